@@ -127,6 +127,35 @@ proc snake {flops} {
   concat $up $down
 }
 
+# Flops that share a clock net stay together in the chain, in the order of their mean place
+# along the snake. Stitched by place alone, most shift paths joined two branches of the tree,
+# and their skew took about 15,700 hold buffers on scan inputs.
+proc snake_by_clock {flops} {
+  set order [snake $flops]
+  set members [dict create]
+  set places [dict create]
+  set position 0
+  foreach flop $order {
+    set net [[$flop findITerm CLK] getNet]
+    dict lappend members $net $flop
+    dict lappend places $net $position
+    incr position
+  }
+  set keys {}
+  dict for {net places_of_net} $places {
+    set sum 0
+    foreach place $places_of_net {
+      incr sum $place
+    }
+    lappend keys [list $net [expr {double($sum) / [llength $places_of_net]}]]
+  }
+  set chain {}
+  foreach key [lsort -real -index 1 $keys] {
+    lappend chain {*}[dict get $members [lindex $key 0]]
+  }
+  return $chain
+}
+
 proc stitch_chains {clock_port first_chain chain_count} {
   set block [ord::get_db_block]
   set flops [lsort -command {apply {{a b} {expr {[centre_x $a] - [centre_x $b]}}}} [scan_flops_of $clock_port]]
@@ -134,7 +163,7 @@ proc stitch_chains {clock_port first_chain chain_count} {
   set start 0
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set length [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
-    set order [snake [lrange $flops $start [expr {$start + $length - 1}]]]
+    set order [snake_by_clock [lrange $flops $start [expr {$start + $length - 1}]]]
     incr start $length
 
     # Move a crossing receiver away from the end of the chain.
