@@ -64,7 +64,6 @@ module axi_wr_port (
 
   // HANDSHAKES AT THE PINS
   wire aw_fire = axw_awvalid & axw_awready;
-  wire w_fire  = axw_wvalid & axw_wready;
   wire b_fire  = axw_bvalid & axw_bready;
 
   // ACCEPTED AW LENGTHS
@@ -78,7 +77,6 @@ module axi_wr_port (
   wire [3:0] queue_count = queue_wr - queue_rd;
   wire       queue_empty = (queue_count == 4'd0);
   wire [1:0] head_len    = len_queue[queue_rd[2:0]];
-  wire       pop_queue   = w_fire & axw_wlast & ~queue_empty;
 
   wire queue_clk;
 
@@ -94,21 +92,20 @@ module axi_wr_port (
       len_queue[queue_wr[2:0]] <= axw_awlen[1:0];
   end
 
+  // The counts are formed for both values of the fabric's ready, which then
+  // only chooses, at the flops.
+  wire       pop_on_ready = w_offer & axw_wlast & ~queue_empty;
+  wire [3:0] queue_wr_idle = rst ? 4'd0 : queue_wr;
+  wire [3:0] queue_wr_ready = rst ? 4'd0 : (aw_offer ? queue_wr + 4'd1 : queue_wr);
+  wire [3:0] queue_rd_idle = rst ? 4'd0 : queue_rd;
+  wire [3:0] queue_rd_ready = rst ? 4'd0 : (pop_on_ready ? queue_rd + 4'd1 : queue_rd);
+  wire [1:0] beats_idle = rst ? 2'd0 : beats_sent;
+  wire [1:0] beats_ready = (rst | pop_on_ready) ? 2'd0 : (w_offer ? beats_sent + 2'd1 : beats_sent);
+
   always @(posedge clk) begin
-    if (rst) begin
-      queue_wr   <= 4'd0;
-      queue_rd   <= 4'd0;
-      beats_sent <= 2'd0;
-    end else begin
-      if (aw_fire)
-        queue_wr <= queue_wr + 4'd1;
-      if (pop_queue)
-        queue_rd <= queue_rd + 4'd1;
-      if (pop_queue)
-        beats_sent <= 2'd0;
-      else if (w_fire)
-        beats_sent <= beats_sent + 2'd1;
-    end
+    queue_wr   <= axw_awready ? queue_wr_ready : queue_wr_idle;
+    queue_rd   <= axw_wready ? queue_rd_ready : queue_rd_idle;
+    beats_sent <= axw_wready ? beats_ready : beats_idle;
   end
 
   // OUTSTANDING WRITES
@@ -163,11 +160,7 @@ module axi_wr_port (
 
   assign aw_in_ready = ~aw_skid_valid & ~drain & ~core_reset & aw_room;
 
-  wire aw_in_fire   = aw_in_valid & aw_in_ready;
-  wire aw_out_free  = ~aw_offer | aw_fire;
-  wire aw_load_skid = aw_out_free & aw_skid_valid & ~core_reset;
-  wire aw_load_in   = aw_out_free & aw_in_fire & ~aw_skid_valid;
-  wire aw_fill_skid = aw_in_fire & ~aw_out_free;
+  wire aw_in_fire = aw_in_valid & aw_in_ready;
 
   // An AW is kept as {id, length, attributes, line address}. Bursts are at
   // most four beats and IDs are queue slots, so the upper bits of both are
@@ -176,20 +169,16 @@ module axi_wr_port (
   reg  [60:0] aw_skid_word;
   reg  [60:0] aw_pins_n;
 
-  always @(posedge clk) begin
-    if (rst | rst_next)
-      aw_offer <= 1'b0;
-    else if (aw_out_free)
-      aw_offer <= aw_load_skid | aw_load_in;
-  end
+  // The output register loads from the skid or the input whenever it is
+  // free, and the skid fills only while an offer waits.
+  wire aw_next_word = (aw_skid_valid & ~core_reset) | (aw_in_fire & ~aw_skid_valid);
+  wire aw_offer_idle = ~(rst | rst_next) & (aw_offer | aw_next_word);
+  wire aw_offer_ready = ~(rst | rst_next) & aw_next_word;
+  wire aw_skid_idle = ~(rst | core_reset) & aw_offer & (aw_skid_valid | aw_in_fire);
 
   always @(posedge clk) begin
-    if (rst | core_reset)
-      aw_skid_valid <= 1'b0;
-    else if (aw_fill_skid)
-      aw_skid_valid <= 1'b1;
-    else if (aw_load_skid)
-      aw_skid_valid <= 1'b0;
+    aw_offer      <= axw_awready ? aw_offer_ready : aw_offer_idle;
+    aw_skid_valid <= ~axw_awready & aw_skid_idle;
   end
 
   wire aw_out_clk;
@@ -197,7 +186,7 @@ module axi_wr_port (
 
   clock_gate u_aw_out_gate (
     .clk         (clk),
-    .enable      (aw_load_skid | aw_load_in | rst),
+    .enable      ((aw_next_word & (~aw_offer | axw_awready)) | rst),
     .test_enable (scan_en),
     .gated_clk   (aw_out_clk)
   );
@@ -218,7 +207,7 @@ module axi_wr_port (
 
   clock_gate u_aw_skid_gate (
     .clk         (clk),
-    .enable      (aw_fill_skid | rst),
+    .enable      ((aw_in_fire & aw_offer & ~axw_awready) | rst),
     .test_enable (scan_en),
     .gated_clk   (aw_skid_clk)
   );
@@ -234,37 +223,41 @@ module axi_wr_port (
   // beat queue. The oldest beat is offered only once the fabric has taken
   // its AW, so no W beat precedes its AW. A beat that was never offered is
   // dropped by a core reset.
-  wire w_out_free = ~w_full | w_fire;
+  wire w_open = ~drain & ~core_reset;
 
-  assign w_in_ready = w_out_free & ~drain & ~core_reset;
-
-  wire w_load_in = w_in_valid & w_in_ready;
+  assign w_in_ready = (~w_full & w_open) | (w_offer & w_open & axw_wready);
 
   // In a drain the port sends the beats still owed itself, with no strobes,
   // one at a time once the offered beat has gone.
   wire w_fill_zero = drain & ~w_full & ~queue_empty;
   wire w_zero_last = (beats_sent == head_len);
-  wire w_full_next = w_out_free ? (w_load_in | w_fill_zero) : (w_full & ~(core_reset & ~w_offer));
 
-  // The oldest beat may be offered when its AW has been taken, in this cycle
-  // or before. Kept shallow, since both readies arrive late in the cycle.
-  wire w_owner_taken = (queue_count > 4'd1) | ((queue_count == 4'd1) & ~pop_queue) | aw_fire;
+  // The next states are formed for each value of the late readies, which
+  // choose last. The oldest beat may be offered when its AW has been taken,
+  // in this cycle or before.
+  wire w_load_idle = w_in_valid & ~w_full & w_open;
+  wire w_load_ready = w_in_valid & (~w_full | w_offer) & w_open;
+  wire w_hold = w_full & ~(core_reset & ~w_offer);
+  wire w_full_idle = ~rst & (w_full ? w_hold : (w_load_idle | w_fill_zero));
+  wire w_full_ready = ~rst & ((~w_full | w_offer) ? (w_load_ready | w_fill_zero) : w_hold);
+  wire w_owner_idle = ~queue_empty;
+  wire w_owner_ready = (queue_count > 4'd1) | ((queue_count == 4'd1) & ~pop_on_ready);
+  wire w_offer_idle = w_full_idle & ~rst_next & (w_owner_idle | aw_offer);
+  wire w_offer_ready = w_full_ready & ~rst_next & (w_owner_ready | aw_offer);
+  wire w_offer_alone_idle = w_full_idle & ~rst_next & w_owner_idle;
+  wire w_offer_alone_ready = w_full_ready & ~rst_next & w_owner_ready;
 
   always @(posedge clk) begin
-    if (rst) begin
-      w_full  <= 1'b0;
-      w_offer <= 1'b0;
-    end else begin
-      w_full  <= w_full_next;
-      w_offer <= w_full_next & w_owner_taken & ~rst_next;
-    end
+    w_full  <= axw_wready ? w_full_ready : w_full_idle;
+    w_offer <= axw_awready ? (axw_wready ? w_offer_ready : w_offer_idle)
+                           : (axw_wready ? w_offer_alone_ready : w_offer_alone_idle);
   end
 
   wire w_out_clk;
 
   clock_gate u_w_out_gate (
     .clk         (clk),
-    .enable      (w_load_in | w_fill_zero | rst),
+    .enable      ((w_load_ready & axw_wready) | w_load_idle | w_fill_zero | rst),
     .test_enable (scan_en),
     .gated_clk   (w_out_clk)
   );

@@ -489,6 +489,8 @@ module bowdene_dma #(
 
   // REORDER BUFFER
   wire [31:0]   rdy_query_row;
+  wire [31:0]   rdy_query_next;
+  wire          rdy_query_load;
   wire [3:0]    rdy_query_hit;
   wire [3:0]    ret_valid;
   wire [31:0]   ret_row;
@@ -523,6 +525,8 @@ module bowdene_dma #(
     .alloc_count      (alloc_count),
     .alloc_ready      (alloc_ready),
     .rdy_query_row    (rdy_query_row),
+    .rdy_query_next   (rdy_query_next),
+    .rdy_query_load   (rdy_query_load),
     .rdy_query_hit    (rdy_query_hit),
     .ret_valid        (ret_valid),
     .ret_row          (ret_row),
@@ -575,6 +579,8 @@ module bowdene_dma #(
     .adv_ctx       (adv_ctx),
     .adv_lines     (adv_lines),
     .rdy_query_row (rdy_query_row),
+    .rdy_query_next (rdy_query_next),
+    .rdy_query_load (rdy_query_load),
     .rdy_query_hit (rdy_query_hit),
     .ret_valid     (ret_valid),
     .ret_row       (ret_row),

@@ -31,6 +31,8 @@ module retire #(
 
   // ROB ready queries and retire reads
   output reg  [31:0]               rdy_query_row,
+  output wire [31:0]               rdy_query_next,   // next value of rdy_query_row
+  output wire                      rdy_query_load,   // load of rdy_query_row, without reset
   input  wire [3:0]                rdy_query_hit,
   output wire [3:0]                ret_valid,
   output wire [31:0]               ret_row,
@@ -253,6 +255,11 @@ module retire #(
   always @(posedge p1_clk) begin
     rdy_query_row <= cand_row;
   end
+
+  // The ROB keeps local copies of the query row, which must load exactly
+  // when the register above does. Their clock gates add the reset.
+  assign rdy_query_next = cand_row;
+  assign rdy_query_load = poll;
 
   always @(posedge clk) begin
     if (rst)

@@ -33,6 +33,8 @@ module rob #(
 
   // Ready query, one per bank
   input  wire [31:0]   rdy_query_row,
+  input  wire [31:0]   rdy_query_next,
+  input  wire          rdy_query_load,
   output wire [3:0]    rdy_query_hit,
 
   // Retire reads, one per bank
@@ -147,6 +149,8 @@ module rob #(
     .next_bank_lo    (next_bank_lo),
     .next_full       (next_full),
     .query_row       (rdy_query_row),
+    .query_next      (rdy_query_next),
+    .query_load      (rdy_query_load),
     .query_busy      (query_busy),
     .rbeat_valid     (rbeat_valid),
     .stage1_valid    (stage1_valid),
@@ -214,6 +218,8 @@ module rob #(
         .alloc_count    (alloc_count),
         .alloc_ready    (bank_alloc_ready[bank]),
         .query_row      (rdy_query_row[8*bank +: 8]),
+        .query_next     (rdy_query_next[8*bank +: 8]),
+        .query_load     (rdy_query_load),
         .query_ready    (query_ready[bank]),
         .ret_valid      (ret_valid[bank]),
         .ret_row        (ret_row[8*bank +: 8]),

@@ -31,7 +31,9 @@ module rob_bank (
   input  wire [5:0]   alloc_count,
   output wire         alloc_ready,
 
-  input  wire [7:0]   query_row,
+  input  wire [7:0]   query_row,      // checks only
+  input  wire [7:0]   query_next,
+  input  wire         query_load,
   output reg          query_ready,
 
   input  wire         ret_valid,
@@ -335,8 +337,14 @@ module rob_bank (
     .gated_clk   (ret_clk)
   );
 
+  // The row is also kept as two one-hot halves, for the failed bit's read
+  reg [15:0] ret_high;
+  reg [15:0] ret_low;
+
   always @(posedge ret_clk) begin
     ret_line <= ret_row;
+    ret_high <= 16'd1 << ret_row[7:4];
+    ret_low  <= 16'd1 << ret_row[3:0];
   end
 
   rob_mask_ram u_mask_ram (
@@ -355,6 +363,17 @@ module rob_bank (
   wire        out_clk;
   reg [511:0] ret_data_n;
   reg [31:0]  ret_mask_n;
+  reg         fail_read;
+  integer     fail_group;
+  integer     fail_member;
+
+  always @(*) begin
+    fail_read = 1'b0;
+    for (fail_group = 0; fail_group < 16; fail_group = fail_group + 1)
+      for (fail_member = 0; fail_member < 16; fail_member = fail_member + 1)
+        fail_read = fail_read | (ret_high[fail_group] & ret_low[fail_member]
+                                 & state_flat[7*(16*fail_group + fail_member) + 5]);
+  end
 
   clock_gate u_out_gate (
     .clk         (clk),
@@ -366,15 +385,18 @@ module rob_bank (
   always @(posedge out_clk) begin
     ret_data_n <= ~ram_rdata;
     ret_mask_n <= ~mask_rdata;
-    ret_fail   <= state_flat[7*ret_line + 5];
+    ret_fail   <= fail_read;
   end
 
   assign ret_data = ~ret_data_n;
   assign ret_mask = ~ret_mask_n;
 
   // READY QUERY
-  // The row is decoded into two one-hot halves first, which keeps the
-  // 256-way read shallow behind the long wires from the completion tracker.
+  // The query row is copied into a local register that loads together with
+  // the completion tracker's, so the 256-way read starts inside the bank.
+  // The copy is decoded into two one-hot halves first.
+  wire        query_clk;
+  reg  [7:0]  query_local;
   wire [15:0] query_high;
   wire [15:0] query_low;
   wire        query_pending;
@@ -382,9 +404,20 @@ module rob_bank (
   integer     query_group;
   integer     query_member;
 
-  assign query_high    = 16'd1 << query_row[7:4];
-  assign query_low     = 16'd1 << query_row[3:0];
-  assign query_pending = (pend_valid0 & (pend_row0 == query_row)) | (pend_valid1 & (pend_row1 == query_row));
+  clock_gate u_query_gate (
+    .clk         (clk),
+    .enable      (query_load | rst),
+    .test_enable (scan_en),
+    .gated_clk   (query_clk)
+  );
+
+  always @(posedge query_clk) begin
+    query_local <= query_next;
+  end
+
+  assign query_high    = 16'd1 << query_local[7:4];
+  assign query_low     = 16'd1 << query_local[3:0];
+  assign query_pending = (pend_valid0 & (pend_row0 == query_local)) | (pend_valid1 & (pend_row1 == query_local));
 
   always @(*) begin
     query_hit = 1'b0;
@@ -423,6 +456,8 @@ module rob_bank (
       assert (!(alloc_take & (alloc_count == 6'd0)));
       assert (!(alloc_take & (alloc_count > 6'd32)));
       assert (!(alloc_take & pend_valid0 & pend_valid1));
+      assert (!(ret_stage & (fail_read != state_flat[7*ret_line + 5])));
+      assert (query_local == query_row);
     end
   end
 

@@ -28,7 +28,9 @@ module rob_wbuf #(
   input  wire [1:0]           next_bank_lo,   // the high line is in the next bank
   input  wire [7:0]           next_full,
 
-  input  wire [31:0]          query_row,
+  input  wire [31:0]          query_row,      // checks only
+  input  wire [31:0]          query_next,
+  input  wire                 query_load,
   output reg  [3:0]           query_busy,     // an entry of the row asked about last cycle was held
 
   // Read credit
@@ -507,17 +509,26 @@ module rob_wbuf #(
   // Registered, the same test stands for this cycle's parts: an entry met
   // in the cycle before is still there.
   //
-  // The free entries are compared with the registered part of the need
-  // once for every step that the late terms can add, and the step then
-  // chooses. The late terms are the credit, the port flops, the new parts
-  // of the next cycle and the entries that leave in this one.
+  // The beats in flight are kept subtracted from the free entries in a
+  // register of their own, formed from the next-state terms like the free
+  // count, so that no sum of registered terms comes before the compares.
+  // The step's registered terms choose among the compares, and the late
+  // terms, from the next cycle's parts and the entries that leave, choose
+  // last.
   reg        credit;
   reg  [1:0] in_flight;      // the credit before and the beats in stages 1 and 2
   wire [1:0] next_new;
   reg  [1:0] part_new;
-  wire [6:0] base_need;
-  wire [8:0] room_by_step;
-  wire [3:0] step;
+  reg  [6:0] room;           // free_count - 2 * in_flight, signed
+  wire [1:0] in_flight_next;
+  wire [6:0] room_less_none;
+  wire [6:0] room_less_one;
+  wire [6:0] room_less_two;
+  wire [10:0] room_by_step;
+  reg  [4:0] room_by_late;
+  wire [2:0] step_early;
+  wire [2:0] step_late;
+  integer    late;
 
   generate
     for (part = 0; part < 2; part = part + 1) begin : g_next
@@ -526,30 +537,62 @@ module rob_wbuf #(
                             & ~(part_valid[1] & next_meets[2*part + 1]);
     end
 
-    for (offset = 0; offset < 9; offset = offset + 1) begin : g_room
-      assign room_by_step[offset] = {1'b0, free_count} + 7'd2 >= base_need + offset;
+    assign room_by_step[0] = ~room[6];
+
+    for (offset = 1; offset < 11; offset = offset + 1) begin : g_room
+      localparam [5:0] OFFSET = offset;
+
+      assign room_by_step[offset] = ~room[6] & (room[5:0] >= OFFSET);
     end
   endgenerate
 
-  assign base_need = {4'd0, in_flight, 1'b0} + 7'd2 + {6'd0, part_new[0]} + {6'd0, part_new[1]};
-  assign step      = 4'd2 + {2'd0, credit, 1'b0} + {2'd0, rbeat_valid, 1'b0}
-                   + {3'd0, next_new[0]} + {3'd0, next_new[1]} - {1'b0, released_count[2:0]};
+  // The step is step_early + step_late, from 0 to 10
+  assign step_early = {1'b0, credit, 1'b0} + {1'b0, rbeat_valid, 1'b0} + {2'd0, part_new[0]} + {2'd0, part_new[1]};
+  assign step_late  = 3'd2 + {2'd0, next_new[0]} + {2'd0, next_new[1]} - released_count[2:0];
+
+  always @(*) begin
+    for (late = 0; late < 5; late = late + 1)
+      room_by_late[late] = room_by_step[{1'b0, step_early} + late[3:0]];
+  end
+
+  assign in_flight_next = {1'b0, credit} + {1'b0, rbeat_valid} + {1'b0, stage1_valid};
+  assign room_less_none = {1'b0, free_count} - {4'd0, in_flight_next, 1'b0} + {1'b0, released_count};
+  assign room_less_one  = room_less_none - 7'd1;
+  assign room_less_two  = room_less_none - 7'd2;
 
   always @(posedge clk) begin
     if (rst) begin
       part_new  <= 2'd0;
       credit    <= 1'b0;
       in_flight <= 2'd0;
+      room      <= ENTRIES;
     end else begin
       part_new  <= next_new;
-      credit    <= room_by_step[step];
-      in_flight <= {1'b0, credit} + {1'b0, rbeat_valid} + {1'b0, stage1_valid};
+      credit    <= room_by_late[step_late];
+      in_flight <= in_flight_next;
+      room      <= (miss0 & miss1) ? room_less_two : ((miss0 | miss1) ? room_less_one : room_less_none);
     end
   end
 
   assign r_credit_ok = credit;
 
   // READY QUERY
+  // The compares take a local copy of the query row, loaded together with
+  // the completion tracker's, to keep its long wires off this path.
+  wire        query_clk;
+  reg  [31:0] query_local;
+
+  clock_gate u_query_gate (
+    .clk         (clk),
+    .enable      (query_load | rst),
+    .test_enable (scan_en),
+    .gated_clk   (query_clk)
+  );
+
+  always @(posedge query_clk) begin
+    query_local <= query_next;
+  end
+
   generate
     for (bank = 0; bank < 4; bank = bank + 1) begin : g_query
       localparam [1:0] BANK_INDEX = bank;
@@ -558,7 +601,7 @@ module rob_wbuf #(
 
       for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : g_match
         assign match[entry] = valid[entry] & (bank_flat[2*entry +: 2] == BANK_INDEX)
-                            & (row_flat[8*entry +: 8] == query_row[8*bank +: 8]);
+                            & (row_flat[8*entry +: 8] == query_local[8*bank +: 8]);
       end
 
       always @(posedge clk) begin
@@ -573,6 +616,23 @@ module rob_wbuf #(
   // CHECKS
   reg [5:0] free_check;
   integer   check_entry;
+
+  // The credit as first written, from the separate registered terms
+  wire [6:0] need_check;
+  wire [8:0] credit_check;
+  wire [3:0] step_check;
+
+  generate
+    for (offset = 0; offset < 9; offset = offset + 1) begin : g_credit_check
+      localparam [6:0] OFFSET = offset;
+
+      assign credit_check[offset] = {1'b0, free_count} + 7'd2 >= need_check + OFFSET;
+    end
+  endgenerate
+
+  assign need_check = {4'd0, in_flight, 1'b0} + 7'd2 + {6'd0, part_new[0]} + {6'd0, part_new[1]};
+  assign step_check = 4'd2 + {2'd0, credit, 1'b0} + {2'd0, rbeat_valid, 1'b0}
+                    + {3'd0, next_new[0]} + {3'd0, next_new[1]} - {1'b0, released_count[2:0]};
 
   always @(*) begin
     free_check = 6'd0;
@@ -603,6 +663,9 @@ module rob_wbuf #(
       assert ((hit1 & (hit1 - 1'b1)) == {ENTRIES{1'b0}});
       assert (!(|(new0 & new1)));
       assert (free_count == free_check);
+      assert (room == {1'b0, free_count} - {4'd0, in_flight, 1'b0});
+      assert (room_by_late[step_late] == credit_check[step_check]);
+      assert (query_local == query_row);
     end
   end
 

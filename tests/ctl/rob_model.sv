@@ -7,7 +7,8 @@ module rob #(parameter NUM_STREAMS = 8) (
   output reg [1:0] tag_rd_next, output reg id_release_valid, output reg [7:0] id_release_id,
   input  wire alloc_valid, input wire [9:0] alloc_line, input wire [31:0] alloc_mask,
   input  wire [5:0] alloc_count, output wire alloc_ready,
-  input  wire [31:0] rdy_query_row, output reg [3:0] rdy_query_hit,
+  input  wire [31:0] rdy_query_row, input wire [31:0] rdy_query_next, input wire rdy_query_load,
+  output reg [3:0] rdy_query_hit,
   input  wire [3:0] ret_valid, input wire [31:0] ret_row, input wire [15:0] ret_ctx,
   output wire [3:0] ret_ready, output reg [3:0] ret_data_valid, output reg [2047:0] ret_data,
   output reg [127:0] ret_mask, output reg [3:0] ret_fail);
@@ -28,6 +29,10 @@ module rob #(parameter NUM_STREAMS = 8) (
   always @(posedge clk) alloc_block <= ($urandom % 32) == 0;
   assign alloc_ready = ~alloc_block;
   assign ret_ready = ret_valid & {4{~stall_ret}};
+
+  // copy of the query row, as the banks keep it
+  reg [31:0] query_copy;
+  always @(posedge clk) if (rst || rdy_query_load) query_copy <= rdy_query_next;
 
   // delayed retire data (2 cycle)
   reg [3:0] d1_valid; reg [9:0] d1_line [0:3];
@@ -80,6 +85,7 @@ module rob #(parameter NUM_STREAMS = 8) (
         beat_no[rbeat_id] = bi + 1;
         if (rbeat_last) begin id_release_valid <= 1'b1; id_release_id <= rbeat_id; end
       end
+      if (query_copy !== rdy_query_row) begin $display("ROBMODEL ERROR query row copy %h, row %h", query_copy, rdy_query_row); errors = errors + 1; end
       for (b = 0; b < 4; b = b + 1) begin : q
         reg [9:0] ln;
         ln = {rdy_query_row[8*b +: 8], 2'(b)};

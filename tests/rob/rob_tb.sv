@@ -47,6 +47,8 @@ module rob_tb #(
   logic [5:0]    alloc_count;
   logic          alloc_ready;
   logic [31:0]   rdy_query_row;
+  logic [31:0]   rdy_query_next;
+  logic          rdy_query_load;
   logic [3:0]    rdy_query_hit;
   logic [3:0]    ret_valid;
   logic [31:0]   ret_row;
@@ -82,6 +84,8 @@ module rob_tb #(
     .alloc_count      (alloc_count),
     .alloc_ready      (alloc_ready),
     .rdy_query_row    (rdy_query_row),
+    .rdy_query_next   (rdy_query_next),
+    .rdy_query_load   (rdy_query_load),
     .rdy_query_hit    (rdy_query_hit),
     .ret_valid        (ret_valid),
     .ret_row          (ret_row),
@@ -281,6 +285,7 @@ module rob_tb #(
   // RETIRE STATE
   int   retire_next [NCTX];
   int   query_code [4];
+  int   query_code_q [4];
   int   query_code_d [4];
   int   query_rr [4];
   bit   ready_seen [NCTX][MAXL];
@@ -310,6 +315,7 @@ module rob_tb #(
       alloc_valid  <= 1'b0;
       ret_valid    <= 4'd0;
       rready_q     <= 1'b0;
+      rdy_query_load <= 1'b0;
     end else begin
       cycle = cycle + 1;
 
@@ -601,12 +607,14 @@ module rob_tb #(
       for (int bank = 0; bank < 4; bank++) begin
         if (query_code_d[bank] >= 0 && rdy_query_hit[bank])
           ready_seen[query_code_d[bank] / MAXL][query_code_d[bank] % MAXL] = 1'b1;
-        query_code_d[bank] = query_code[bank];
+        query_code_d[bank] = query_code_q[bank];
+        query_code_q[bank] = query_code[bank];
         query_code[bank] = -1;
       end
 
       // Requests for heads seen ready, queries for the lines behind them
       ret_valid <= 4'd0;
+      rdy_query_load <= 1'b0;
       for (int bank = 0; bank < 4; bank++) begin
         if (request_ctx[bank] < 0) begin
           for (int t = 0; t < contexts; t++) begin
@@ -638,15 +646,25 @@ module rob_tb #(
           k = retire_next[c] + ((query_rr[bank] + t) / contexts) % 4;
           code = c * MAXL + k;
           if (k < ctx_lines[c] && line_alloced[c][k] && line_rob[c][k] % 4 == bank
-              && !ready_seen[c][k] && query_code_d[bank] != code) begin
+              && !ready_seen[c][k] && query_code_q[bank] != code && query_code_d[bank] != code) begin
             query_code[bank] = code;
-            rdy_query_row[8*bank +: 8] <= line_rob[c][k][9:2];
+            rdy_query_next[8*bank +: 8] <= line_rob[c][k][9:2];
+            rdy_query_load <= 1'b1;
             query_rr[bank] = (query_rr[bank] + t + 1) % (4 * contexts);
             break;
           end
         end
       end
     end
+  end
+
+  // QUERY ROW REGISTER
+  // The completion tracker's register, with the load and reset that the
+  // ROB's copies take. A query is therefore seen one cycle after its
+  // choice above.
+  always @(posedge clk) begin
+    if (rst || rdy_query_load)
+      rdy_query_row <= rdy_query_next;
   end
 
   // CONTROL OUTPUTS KNOWN AFTER RESET
@@ -687,6 +705,7 @@ module rob_tb #(
     end
     for (int bank = 0; bank < 4; bank++) begin
       query_code[bank] = -1;
+      query_code_q[bank] = -1;
       query_code_d[bank] = -1;
       query_rr[bank] = 0;
       request_ctx[bank] = -1;
@@ -740,7 +759,8 @@ module rob_tb #(
 
     cycle = 0;
     errors = 0;
-    rdy_query_row = 32'd0;
+    rdy_query_next = 32'd0;
+    rdy_query_load = 1'b0;
     ret_row = 32'd0;
     ret_ctx = 16'd0;
     tag_wr_id = 8'd0;
