@@ -58,18 +58,15 @@ report_checks -path_delay max -group_path_count 5 -digits 1 > $reports_dir/5_1_g
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports_dir/5_1_grt_hold.rpt
 write_stage 5_1_grt
 
-# Detailed routing starts only from a clean global route whose setup slack is within the
-# placed budget of 5% of the period (36 ps).
-set slack_floor -36
+# Overflow and slack here are judged by the flow gate against the open items. Detailed
+# routing runs either way, because the router reports no gcell edge short of free tracks
+# where the global router's adjusted capacity overflows.
 set overflow [marker_count $congestion_file]
 set setup_slack [sta::worst_slack -max]
 puts [format "global route: overflow %d, setup slack %.1f ps" $overflow $setup_slack]
-if {$overflow > 0} {
-  error "global route overflows in $overflow places, see $congestion_file"
-}
-if {$setup_slack < $slack_floor} {
-  error [format "setup slack %.1f ps after global route is below %d ps" $setup_slack $slack_floor]
-}
+
+# Cells that repair added since the grid was built take their supplies here.
+global_connect
 
 # DETAILED ROUTE
 set drc_file $reports_dir/5_2_route_drc.rpt
@@ -82,3 +79,63 @@ set antenna_violations [check_antennas -report_file $reports_dir/5_2_route_anten
 write_stage 5_route
 report_slack 5_route
 puts "detailed route: [marker_count $drc_file] router markers, $antenna_violations antenna violations"
+
+# ROUTED DESIGN CHECKS
+# Counts for the flow gate: endpoints that no clock reaches, constraints that match nothing,
+# nets with pins and no wire, supply pins left open, and macros off the core or overlapping.
+set checks $reports_dir/5_route_checks.rpt
+check_setup -unconstrained_endpoints > $reports_dir/5_route_check_setup.rpt
+set stream [open $reports_dir/5_route_check_setup.rpt]
+if {![regexp {(\d+) unconstrained endpoint} [read $stream] -> unconstrained]} {
+  set unconstrained 0
+}
+close $stream
+
+set block [ord::get_db_block]
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+
+set core [$block getCoreArea]
+set bad_macros 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set bad [expr {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+    || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]}]
+  foreach other [$block getInsts] {
+    if {$other ne $inst && [[$other getMaster] isBlock]} {
+      set other_box [$other getBBox]
+      if {[$box xMax] > [$other_box xMin] && [$other_box xMax] > [$box xMin]
+          && [$box yMax] > [$other_box yMin] && [$other_box yMax] > [$box yMin]} {
+        set bad 1
+      }
+    }
+  }
+  incr bad_macros $bad
+}
+
+set stream [open $checks w]
+puts $stream "unconstrained endpoints $unconstrained"
+puts $stream "unrouted nets $unrouted"
+puts $stream "open supply pins $open_supplies"
+puts $stream "misplaced macros $bad_macros"
+close $stream
+puts [exec cat $checks]

@@ -85,6 +85,14 @@ def main():
             stage_slack("5_route", "route:setup", "route:hold")
             drc = markers(args.reports / "5_2_route_drc.rpt")
             judge("route:drc", f"{drc} markers", drc == 0)
+            path = args.reports / "5_route_checks.rpt"
+            text = path.read_text()
+            for label, item in (("unconstrained endpoints", "route:unconstrained"),
+                                ("unrouted nets", "route:unrouted"),
+                                ("open supply pins", "route:supply"),
+                                ("misplaced macros", "route:macros")):
+                count = number_after(text, label, path)
+                judge(item, f"{count:.0f}", count == 0)
         else:
             judge("route:reached", "not reached", False)
     except (OSError, ValueError) as error:

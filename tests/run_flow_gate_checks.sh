@@ -20,6 +20,7 @@ expect() {
 expect pass flow_gate_clean
 expect fail flow_gate_negative
 expect fail flow_gate_missing
+expect fail flow_gate_unrouted
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
