@@ -26,6 +26,9 @@ include tools/tools.mk
 
 all: finish
 
+include tools/gatesim.mk
+include tools/equiv.mk
+
 # RTL
 # The file list comes from design.json where it exists.
 RTL_FILES := $(shell test -f design.json && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -150,13 +153,13 @@ check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS)
 
 # CI
-# The flow runs at full size as far as it goes. Detailed routing starts only from a clean
-# global route, so a stop there is judged by the flow gate against signoff/pending.
+# The flow runs at full size to the final views, and the flow gate judges every stage's
+# misses against signoff/pending.
 check-floorplan: $(BUILD)/3_place.def
 	scripts/check_floorplan --start $(BUILD)/2_1_floorplan.def $(BUILD)/3_place.def 2>&1 | tee $(LOGS)/check_floorplan.log
 
 flow-ci: cts
-	-$(MAKE) route
+	-$(MAKE) finish
 	python3 scripts/flow_gate.py $(BUILD)/reports 2>&1 | tee $(LOGS)/flow_gate.log
 
 test-scripts:
@@ -167,7 +170,7 @@ test-scripts:
 signoff: finish
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
-ci: test-scripts check flow-ci early check-floorplan
+ci: test-scripts check flow-ci equiv early check-floorplan scan-sim reset-sim gatesim-test
 
 # MODEL AND BENCH
 ifneq ($(wildcard model/model.mk),)
