@@ -228,4 +228,24 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # SCAN
 swap_scan_flops
 
+# WRITE-SIDE FENCE
+# The write master and the AXI write port are fenced into the east region, beside their pins,
+# where the plan puts the retire mux and the AW, W and B flops. Left free, the placer put them
+# in the band, where the ready inputs crossed 100 um of wire in their 344 ps and the band's
+# routes overflowed most. The fence binds global placement alone, and is drawn after the scan
+# swap, which replaces every flop.
+set region [odb::dbRegion_create $block write_side]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [expr {round(($row_x1 + $mask_width) * $dbu)}] [expr {round($core_y0 * $dbu)}] \
+  [expr {round($core_x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]
+set group [odb::dbGroup_create $region write_side]
+set members 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_(wr_master|axi_wr_port)\.} [$inst getName]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+puts "fence write_side: $members cells east of x = [format %.2f [expr {$row_x1 + $mask_width}]] um"
+
 write_stage 2_1_floorplan

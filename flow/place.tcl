@@ -20,6 +20,15 @@ global_placement -skip_io -density $place_density
 place_block_pins
 global_placement -timing_driven -routability_driven -density $place_density
 
+# The fence ends with global placement, so that repair and the tree may place buffers anywhere.
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  if {$region ne "NULL"} {
+    odb::dbRegion_destroy $region
+  }
+}
+
 # SCAN CHAINS
 stitch_chains clk_core 0 $scan_core_chains
 stitch_chains clk_reg $scan_core_chains $scan_reg_chains
