@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/procs.tcl
 
-read_db $results_dir/5_route.odb
+read_db $results_dir/5_3_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_design_rc
@@ -18,26 +18,15 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_placement
+write_routed_checks $reports_dir/6_final_checks.rpt
 
 # FINAL VIEWS
 # The database and DEF are written before extraction, which drops the router's patches.
 write_stage 6_final
 write_verilog -remove_cells [concat $fillers $tap_master] $results_dir/6_final.v
-
-# PARASITICS
-# ASAP7 has one set of extraction rules, so every corner gets the same SPEF under its own name.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/6_final_slow.spef
-file copy -force $results_dir/6_final_slow.spef $results_dir/6_final_fast.spef
-file copy -force $results_dir/6_final_slow.spef $results_dir/6_final_typical.spef
-
-# FINAL TIMING
-# Each corner reads its own SPEF, or the fast corner keeps the slow one's wires.
-foreach corner {slow fast} {
-  read_spef -corner $corner $results_dir/6_final_$corner.spef
+foreach mode {func shift} {
+  file copy -force $project_dir/constraints/${design}_$mode.sdc $results_dir/6_final_$mode.sdc
 }
-report_slack 6_final
 
 # GDS
 set lefs [list $platform_dir/lef/asap7_tech_1x_201209.lef]
@@ -58,3 +47,18 @@ exec klayout -zz -r $flow_dir/def_to_gds.py \
   -rd lef_files=$lefs \
   -rd cell_gds=$cell_gds \
   -rd empty_cells=fakeram.* >@ stdout 2>@ stderr
+
+# PARASITICS
+# ASAP7 has one set of extraction rules, so every corner gets the same SPEF under its own name.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/6_final_slow.spef
+file copy -force $results_dir/6_final_slow.spef $results_dir/6_final_fast.spef
+file copy -force $results_dir/6_final_slow.spef $results_dir/6_final_typical.spef
+
+# FINAL TIMING
+# Each corner reads its own SPEF, or the fast corner keeps the slow one's wires.
+foreach corner {slow fast} {
+  read_spef -corner $corner $results_dir/6_final_$corner.spef
+}
+report_slack 6_final

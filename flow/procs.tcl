@@ -140,3 +140,76 @@ proc report_vt_mix {} {
   }
   return [join $lines \n]
 }
+
+# Markers in a router report: congested places after global routing, rule violations after
+# detailed routing. The router writes the file only where there are some.
+proc marker_count {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set stream [open $file]
+  set count [regexp -all -line {^\s*violation type} [read $stream]]
+  close $stream
+  return $count
+}
+
+# ROUTED DESIGN CHECKS
+# Counts for the flow gate: endpoints that no clock reaches, nets with pins and no wire,
+# supply pins left open, and macros off the core or overlapping.
+proc write_routed_checks {checks} {
+  check_setup -unconstrained_endpoints > [file rootname $checks]_setup.rpt
+  set stream [open [file rootname $checks]_setup.rpt]
+  if {![regexp {(\d+) unconstrained endpoint} [read $stream] -> unconstrained]} {
+    set unconstrained 0
+  }
+  close $stream
+
+  set block [ord::get_db_block]
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+
+  set open_supplies 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr open_supplies
+      }
+    }
+  }
+
+  set core [$block getCoreArea]
+  set bad_macros 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set bad [expr {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]}]
+    foreach other [$block getInsts] {
+      if {$other ne $inst && [[$other getMaster] isBlock]} {
+        set other_box [$other getBBox]
+        if {[$box xMax] > [$other_box xMin] && [$other_box xMax] > [$box xMin]
+            && [$box yMax] > [$other_box yMin] && [$other_box yMax] > [$box yMin]} {
+          set bad 1
+        }
+      }
+    }
+    incr bad_macros $bad
+  }
+
+  set stream [open $checks w]
+  puts $stream "unconstrained endpoints $unconstrained"
+  puts $stream "unrouted nets $unrouted"
+  puts $stream "open supply pins $open_supplies"
+  puts $stream "misplaced macros $bad_macros"
+  close $stream
+  puts [exec cat $checks]
+}

@@ -14,18 +14,6 @@ set_design_routing_layers
 set_dont_use $dont_use_cells
 set_cell_padding
 
-# Markers in a router report: congested places after global routing, rule violations after
-# detailed routing. The router writes the file only where there are some.
-proc marker_count {file} {
-  if {![file exists $file]} {
-    return 0
-  }
-  set stream [open $file]
-  set count [regexp -all -line {^\s*violation type} [read $stream]]
-  close $stream
-  return $count
-}
-
 # GLOBAL ROUTE
 # The reserved M6 and M7 tracks are obstructions from the floorplan, so they take no
 # capacity here and no wire in detailed routing.
@@ -77,65 +65,14 @@ detailed_route -output_drc $drc_file -bottom_routing_layer M2 -top_routing_layer
 set antenna_violations [check_antennas -report_file $reports_dir/5_2_route_antenna.rpt]
 
 write_stage 5_route
+
+# Slack of the routed wires. Extraction refuses a layout with shorts, and the slack then keeps
+# the global-route estimate, as the log says; the repair stage after this one judges the wires.
+define_process_corner -ext_model_index 0 X
+if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
+  puts "routed slack: extraction refused the layout ($message), global-route estimate kept"
+}
 report_slack 5_route
 puts "detailed route: [marker_count $drc_file] router markers, $antenna_violations antenna violations"
 
-# ROUTED DESIGN CHECKS
-# Counts for the flow gate: endpoints that no clock reaches, constraints that match nothing,
-# nets with pins and no wire, supply pins left open, and macros off the core or overlapping.
-set checks $reports_dir/5_route_checks.rpt
-check_setup -unconstrained_endpoints > $reports_dir/5_route_check_setup.rpt
-set stream [open $reports_dir/5_route_check_setup.rpt]
-if {![regexp {(\d+) unconstrained endpoint} [read $stream] -> unconstrained]} {
-  set unconstrained 0
-}
-close $stream
-
-set block [ord::get_db_block]
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
-
-set open_supplies 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      incr open_supplies
-    }
-  }
-}
-
-set core [$block getCoreArea]
-set bad_macros 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set bad [expr {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
-    || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]}]
-  foreach other [$block getInsts] {
-    if {$other ne $inst && [[$other getMaster] isBlock]} {
-      set other_box [$other getBBox]
-      if {[$box xMax] > [$other_box xMin] && [$other_box xMax] > [$box xMin]
-          && [$box yMax] > [$other_box yMin] && [$other_box yMax] > [$box yMin]} {
-        set bad 1
-      }
-    }
-  }
-  incr bad_macros $bad
-}
-
-set stream [open $checks w]
-puts $stream "unconstrained endpoints $unconstrained"
-puts $stream "unrouted nets $unrouted"
-puts $stream "open supply pins $open_supplies"
-puts $stream "misplaced macros $bad_macros"
-close $stream
-puts [exec cat $checks]
+write_routed_checks $reports_dir/5_route_checks.rpt

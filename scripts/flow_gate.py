@@ -80,12 +80,16 @@ def main():
         overflow = markers(args.reports / "5_1_grt_congestion.rpt")
         judge("global_route:overflow", f"{overflow} places", overflow == 0)
 
-        # DETAILED ROUTE
+        # DETAILED ROUTE, REPAIR AND FINAL VIEWS
+        # Slack at the route stage may rest on the global-route estimate. The final views
+        # carry the extracted slack and the routed design checks, and the repair stage the
+        # router's last markers.
         if (args.reports / "5_route_slack.rpt").exists():
             stage_slack("5_route", "route:setup", "route:hold")
-            drc = markers(args.reports / "5_2_route_drc.rpt")
+            stage_slack("6_final", "final:setup", "final:hold")
+            drc = markers(args.reports / "5_3_eco_drc.rpt")
             judge("route:drc", f"{drc} markers", drc == 0)
-            path = args.reports / "5_route_checks.rpt"
+            path = args.reports / "6_final_checks.rpt"
             text = path.read_text()
             for label, item in (("unconstrained endpoints", "route:unconstrained"),
                                 ("unrouted nets", "route:unrouted"),

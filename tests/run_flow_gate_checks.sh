@@ -21,6 +21,7 @@ expect pass flow_gate_clean
 expect fail flow_gate_negative
 expect fail flow_gate_missing
 expect fail flow_gate_unrouted
+expect fail flow_gate_eco_markers
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
