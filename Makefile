@@ -22,7 +22,9 @@ export PNR_HOOKS
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route finish early check model bench ci signoff clean FORCE check-floorplan flow-ci test-scripts check-rules check-clock test-checks
+SIGNOFF_THREADS ?= 4
+
+.PHONY: power-sources all synth floorplan place cts route eco finish early check model bench ci signoff clean FORCE check-floorplan flow-ci test-scripts check-rules check-clock test-checks
 
 all: finish
 
@@ -116,11 +118,23 @@ $(BUILD)/5_route.odb $(BUILD)/5_route.def &: $(STAMPS)/route.sha
 
 route: $(BUILD)/5_route.odb
 
+# REPAIR OF THE ROUTER'S LAST MARKERS
+ECO_INPUTS = $(BUILD)/5_route.odb $(FUNC_SDC) flow/setup.tcl flow/procs.tcl flow/eco.tcl
+
+$(STAMPS)/eco.sha: $(BUILD)/5_route.odb FORCE
+	$(call content_stamp,eco,$(ECO_INPUTS),$(PNR_VERSION) $(PLATFORM_DIR))
+
+$(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco.def &: $(STAMPS)/eco.sha
+	@mkdir -p $(LOGS)
+	$(PNR) $(PNR_LOG) $(LOGS)/5_3_eco.log flow/eco.tcl
+
+eco: $(BUILD)/5_3_eco.odb
+
 # FINAL VIEWS
-FINISH_INPUTS = $(BUILD)/5_route.odb $(FUNC_SDC) flow/setup.tcl flow/procs.tcl flow/finish.tcl \
+FINISH_INPUTS = $(BUILD)/5_3_eco.odb $(FUNC_SDC) constraints/$(DESIGN)_shift.sdc flow/setup.tcl flow/procs.tcl flow/finish.tcl \
   flow/def_to_gds.py
 
-$(STAMPS)/finish.sha: $(BUILD)/5_route.odb FORCE
+$(STAMPS)/finish.sha: $(BUILD)/5_3_eco.odb FORCE
 	$(call content_stamp,finish,$(FINISH_INPUTS),$(PNR_VERSION) $(PLATFORM_DIR))
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.gds &: $(STAMPS)/finish.sha
@@ -150,7 +164,7 @@ early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) -j $(THREADS)
 
 check:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS)
 
 # CI
 # The flow runs at full size to the final views, and the flow gate judges every stage's
@@ -167,8 +181,21 @@ test-scripts:
 	tests/run_flow_gate_checks.sh
 	TIMER=$(TIMER) tests/run_checks.sh
 
-signoff: finish
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+# The bump points follow the outline, so the grid's own list is copied into the configuration
+# before a whole run.
+power-sources: $(BUILD)/2_floorplan.odb
+	python3 scripts/power_sources.py $(BUILD)/power_sources.toml $(SIGNOFF_CONFIG)
+
+# A whole run: the sign-off command, then the project's own checks of what it does not
+# measure. Every one runs, and the target fails if any did.
+signoff: finish power-sources
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) check-rules || status=1; \
+	$(MAKE) check-clock || status=1; \
+	$(MAKE) equiv || status=1; \
+	$(MAKE) scan-sim reset-sim || status=1; \
+	exit $$status
 
 ci: test-scripts check flow-ci equiv early check-floorplan scan-sim reset-sim gatesim-test
 
