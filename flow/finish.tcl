@@ -50,15 +50,32 @@ exec klayout -zz -r $flow_dir/def_to_gds.py \
 
 # PARASITICS
 # ASAP7 has one set of extraction rules, so every corner gets the same SPEF under its own name.
+# Extraction refuses a layout with shorts. The final slack then rests on the placement
+# estimate, the SPEF files are not written, and the flow gate fails the extraction.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/6_final_slow.spef
-file copy -force $results_dir/6_final_slow.spef $results_dir/6_final_fast.spef
-file copy -force $results_dir/6_final_slow.spef $results_dir/6_final_typical.spef
+set extraction $reports_dir/6_final_extraction.rpt
+foreach corner {slow fast typical} {
+  file delete -force $results_dir/6_final_$corner.spef
+}
+if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
+  set stream [open $extraction w]
+  puts $stream "extraction refused: $message"
+  close $stream
+  puts "final views: extraction refused the layout ($message), slack from the placement estimate"
+  estimate_parasitics -placement
+} else {
+  set stream [open $extraction w]
+  puts $stream "extraction done"
+  close $stream
+  write_spef $results_dir/6_final_slow.spef
+  file copy -force $results_dir/6_final_slow.spef $results_dir/6_final_fast.spef
+  file copy -force $results_dir/6_final_slow.spef $results_dir/6_final_typical.spef
+
+  # Each corner reads its own SPEF, or the fast corner keeps the slow one's wires.
+  foreach corner {slow fast} {
+    read_spef -corner $corner $results_dir/6_final_$corner.spef
+  }
+}
 
 # FINAL TIMING
-# Each corner reads its own SPEF, or the fast corner keeps the slow one's wires.
-foreach corner {slow fast} {
-  read_spef -corner $corner $results_dir/6_final_$corner.spef
-}
 report_slack 6_final

@@ -86,6 +86,9 @@ def main():
         # router's last markers.
         if (args.reports / "5_route_slack.rpt").exists():
             stage_slack("5_route", "route:setup", "route:hold")
+            path = args.reports / "6_final_extraction.rpt"
+            extracted = path.read_text().strip() == "extraction done"
+            judge("final:extraction", path.read_text().strip(), extracted)
             stage_slack("6_final", "final:setup", "final:hold")
             drc = markers(args.reports / "5_3_eco_drc.rpt")
             judge("route:drc", f"{drc} markers", drc == 0)

@@ -22,6 +22,7 @@ expect fail flow_gate_negative
 expect fail flow_gate_missing
 expect fail flow_gate_unrouted
 expect fail flow_gate_eco_markers
+expect fail flow_gate_refused
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
