@@ -218,6 +218,20 @@ foreach inst $tag_rams {
 
 place_ram [lindex $queue_rams 0] $core_x0 $core_y0 MY
 
+# CHANNEL BLOCKAGES
+# Soft blockages keep the placer's cells out of the channels between the RAMs of each pair, so
+# that the RAM pins there keep their tracks. With cells in the channels, the router's last
+# markers gathered on M6 over the pins of the middle pairs. Repair and legalization may still
+# put buffers there.
+foreach y0 [list $core_y0 $north_y] {
+  for {set pair 0} {$pair < 4} {incr pair} {
+    set channel_x0 [expr {$row_x0 + $pair * $pair_width + $data_width}]
+    set blockage [odb::dbBlockage_create $block [expr {round($channel_x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round(($channel_x0 + $channel_width) * $dbu)}] [expr {round(($y0 + $data_height) * $dbu)}]]
+    $blockage setSoft
+  }
+}
+
 # PINS
 place_block_pins
 
