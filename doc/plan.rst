@@ -1067,7 +1067,9 @@ Floorplan
 
 The block is a single flat level. There are no hardened partitions, since
 its cells fit one level and the ROB, the crossbar and their RAMs form one
-physical unit.
+physical unit. Its timing is therefore flat by construction: there are no
+partition views, so no flat timing across a hierarchy has to be reconciled
+with them.
 
 Outline
 ~~~~~~~
@@ -1120,8 +1122,10 @@ outputs in the low part of that edge.
   are in the north row and banks 2 and 3 in the south, bank 0 and bank 2 at
   the west end. A row is four pairs, and each bank is two pairs.
 - In each pair the west macro is mirrored (MY), so that both pin edges face
-  a channel of about 12 um. The channel holds that pair's merge flops and
-  its retire register. Pairs stand back to back. A row is then 8 x 16.72 +
+  a channel of 12 um. The channel carries the routes to the RAM pins, and a
+  soft blockage keeps placed cells out of it. With the bank logic placed in
+  the channels, the router's last markers gathered on M6 over the pins of
+  the middle pairs. Pairs stand back to back. A row is then 8 x 16.72 +
   4 x 12 = 182 um long.
 - The south row is also mirrored about x (MX for the east macro of a pair,
   R180 for the west one), so that its read outputs face the band as the
@@ -1160,12 +1164,18 @@ At the planned outline the rows run from about x = 101 um to 282 um.
        register domain
    * - rows and band
      - 182 um
-     - data RAMs, merge flops and retire registers in the channels,
-       crossbar output registers, line state, bank schedulers
+     - data RAMs, and in the band the write buffer, crossbar output
+       registers, line state and bank schedulers as the placer spreads them
    * - east
      - about 71 um
      - retire walkers, burst buffer, AW, W and B flops at the edge, mask
        RAMs of banks 1 and 3
+
+The write master and the AXI write port are fenced into the east region
+for global placement, beside their pins. Left free, the placer put them in
+the band, where the ready inputs crossed about 100 um of wire. Fences
+around the banks and the write buffer as well closed placement but could
+not be routed, so the banks are left to the placer.
 
 At the middle of the rows about 1,100 crossbar wires run east to banks 1
 and 3, and about 1,100 retire wires run east from banks 0 and 2. The band's
@@ -1451,6 +1461,29 @@ limit, comes off what is left inside.
      - south
      - 3.0 ns of 10 ns
      -
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``f9bea9e``. Its last changes came from the
+placed and routed timing reports: the write buffer's credit, a bank's retire
+flag, the AXI write port's ready inputs and the ready query. At that commit
+the bench's runs reach 99.7% of the RTL's lines and 99.2% of its branches,
+and synthesis gives 89,154 cells. A later RTL change must name the report,
+review finding or failing test that calls for it.
+
+The outline is frozen with it, at 58.0% starting utilization of 18,296 um2
+of cells after the scan swap and 26,155 um2 of macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Size (um)
+   * - die
+     - 355.840 x 222.464
+   * - core, 2.16 um inside the die
+     - 351.486 x 217.890
 
 Protocol models
 ---------------
