@@ -157,12 +157,25 @@ proc marker_count {file} {
 # Counts for the flow gate: endpoints that no clock reaches, nets with pins and no wire,
 # supply pins left open, and macros off the core or overlapping.
 proc write_routed_checks {checks} {
-  check_setup -unconstrained_endpoints > [file rootname $checks]_setup.rpt
+  # An input port that drives nothing counts apart, since no path starts there.
+  check_setup -verbose -unconstrained_endpoints > [file rootname $checks]_setup.rpt
   set stream [open [file rootname $checks]_setup.rpt]
-  if {![regexp {(\d+) unconstrained endpoint} [read $stream] -> unconstrained]} {
-    set unconstrained 0
-  }
+  set text [read $stream]
   close $stream
+  set unconstrained 0
+  set unloaded 0
+  foreach {- name} [regexp -all -inline -line {^  (\S+)$} $text] {
+    set port [[ord::get_db_block] findBTerm $name]
+    if {$port ne "NULL" && [$port getIoType] eq "INPUT"
+        && ([$port getNet] eq "NULL" || [llength [[$port getNet] getITerms]] == 0)} {
+      incr unloaded
+    } else {
+      incr unconstrained
+    }
+  }
+  if {[regexp {(\d+) unconstrained endpoint} $text -> listed] && $listed != $unconstrained + $unloaded} {
+    error "check_setup lists $listed unconstrained endpoints, of which [expr {$unconstrained + $unloaded}] were read"
+  }
 
   set block [ord::get_db_block]
   set unrouted 0
@@ -207,6 +220,7 @@ proc write_routed_checks {checks} {
 
   set stream [open $checks w]
   puts $stream "unconstrained endpoints $unconstrained"
+  puts $stream "unloaded inputs $unloaded"
   puts $stream "unrouted nets $unrouted"
   puts $stream "open supply pins $open_supplies"
   puts $stream "misplaced macros $bad_macros"

@@ -66,11 +66,16 @@ set antenna_violations [check_antennas -report_file $reports_dir/5_2_route_anten
 
 write_stage 5_route
 
-# Slack of the routed wires. Extraction refuses a layout with shorts, and the slack then keeps
-# the global-route estimate, as the log says; the repair stage after this one judges the wires.
+# Slack of the routed wires, read back from their SPEF for each corner. Extraction refuses a
+# layout with shorts, and the slack then keeps the global-route estimate, as the log says.
 define_process_corner -ext_model_index 0 X
 if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
   puts "routed slack: extraction refused the layout ($message), global-route estimate kept"
+} else {
+  write_spef $reports_dir/5_route.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $reports_dir/5_route.spef
+  }
 }
 report_slack 5_route
 puts "detailed route: [marker_count $drc_file] router markers, $antenna_violations antenna violations"
