@@ -29,6 +29,8 @@ set m5_first [expr {0.012 + 0.048 * ceil(($core_x0 + 0.5 - 0.012) / 0.048)}]
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch \
   -offset [expr {$m5_first - $core_x0}] -spacing [expr {22 * 0.048 - $m5_width}]
 
+# The M7 straps run to the die's edge. Cut at the top M8 strap, they enclosed its top row of V7
+# cuts by 4 nm, against the deck's 11 nm (V7.M7.EN.1).
 # M6 and M7 carry minimum-width straps on the tracks halfway between reserved tracks
 # (track 2 of each group of four), VDD and VSS sixteen tracks apart. A wider strap would need
 # 0.072 um to the chip's wires, which the 0.256 um between reserved tracks cannot give.
@@ -40,7 +42,7 @@ add_pdn_stripe -grid core -layer M6 -width $reserved_width -pitch $thin_pitch \
 set group_first [expr {$reserved_offset + $reserved_pitch * ceil(($core_x0 + 0.5) / $reserved_pitch)}]
 add_pdn_stripe -grid core -layer M7 -width $reserved_width -pitch $thin_pitch \
   -offset [expr {$group_first + 2 * $track_pitch - $core_x0}] \
-  -spacing [expr {$thin_pitch / 2.0 - $reserved_width}]
+  -spacing [expr {$thin_pitch / 2.0 - $reserved_width}] -extend_to_boundary
 
 # The M8 and M9 mesh carries the current from the bumps. At 1.6 um a strap needs 1.0 um to its
 # neighbour over a long run, so VDD and VSS alternate 2.8 um apart.

@@ -36,7 +36,11 @@ remove_loose_ties
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
-repair_design
+
+# Every port meets a buffer before any logic, and slews keep a margin for the routed wires,
+# which sign-off found up to 0.57 ns against 0.32 ns on long repair nets.
+buffer_ports -inputs -outputs
+repair_design -slew_margin 20 -cap_margin 20
 
 # Setup repair here, ahead of the clock tree, keeps the long paths from
 # steering the tree and the router. The first netlists placed without it.

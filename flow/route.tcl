@@ -32,6 +32,7 @@ report_slack 5_1_grt_before_repair
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -hold -hold_margin 10
 detailed_placement
 hold_clock_layers
