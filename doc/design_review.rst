@@ -117,8 +117,8 @@ pending.
        wider ones, so no wider shape fits between reserved tracks. M6 and
        M7 carry supply only as minimum-width straps and via landings.
      - Manufacturability check, seen to fail on a 0.16 um strap between
-       reserved tracks (``tests/run_checks.sh``); on the routed database,
-       pending (no routed database yet).
+       reserved tracks (``tests/run_checks.sh``); 0 violations on the routed
+       layouts of ``a37db34`` and ``23a8a4c`` (runs, First full pass).
    * - B1. Static IR drop does not close as planned
      - The block draws about 3.4 W/mm2. The kit's measured example drops
        1.3 to 2.7% at 1.6 W/mm2 with bumps 50 um apart, which scales to 2.8
@@ -138,10 +138,13 @@ pending.
        retire path from the farthest south-row RAM to the east region came
        to about 300 ps.
      - moderate
-     - Retire data is registered in each channel, and the south row is
-       mirrored about x so that its read outputs face the band.
+     - Retire data is registered in each bank before it crosses the band,
+       and the south row is mirrored about x so that its read outputs face
+       the band.
      - Placed timing report at the trial netlist (runs, First placements);
-       the RAM-to-retire paths were not among the worst.
+       the RAM-to-retire paths were not among the worst. Sign-off slack
+       passes at every corner and mode on the routed layout of ``a37db34``
+       (runs, First full pass), with the RAM views typical-only.
    * - B3. The mask RAMs do not fit in the band
      - They are 42 um tall and the band was about 35 um. At the band's
        ends they would close its mouth on M1 to M4.

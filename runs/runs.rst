@@ -67,3 +67,73 @@ One row per run that decided something. Slack in ps at the slow corner
      - not run
      - not recorded
      - second_netlist_flow
+   * - scan chains ordered by clock net
+     - 8422300 (RTL of 6dcc2e9)
+     - detailed route, stopped at round 14
+     - -198.0 (place -25.6, tree -108.4)
+     - -83,562
+     - -8.8
+     - 6,163 places
+     - about 650 (stopped)
+     - not recorded
+     - first_full_pass
+   * - all ROB units fenced
+     - 6dcc2e9 with fences of that time
+     - global route
+     - -243.2 (place -2.5, tree -34.5)
+     - not recorded
+     - -21.6 before repair
+     - over 20,000 places
+     - not run
+     - not recorded
+     - first_full_pass
+   * - write side fenced (4 threads)
+     - 6dcc2e9 with the fence of 70ce4b9
+     - global route
+     - -105.3 (place -58.3, tree -52.8)
+     - -182.5
+     - +9.2
+     - 2,966 places
+     - not run
+     - not recorded
+     - first_full_pass
+   * - RTL timing fixes, no fence
+     - f9bea9e
+     - detailed route
+     - -222.5 at global route (place -76.4, tree -150.1)
+     - -54,326
+     - +7.7
+     - 10,268 places
+     - 255 (165 after one more start)
+     - not recorded
+     - first_full_pass
+   * - RTL timing fixes, write side fenced
+     - f9bea9e with 70ce4b9
+     - detailed route
+     - -42.7 at global route (place -61.7, tree -1.3)
+     - -360
+     - -3.5
+     - 9,089 places
+     - 327
+     - not recorded
+     - first_full_pass
+   * - RAM channels blocked (first full pass)
+     - a37db34 (RTL of f9bea9e)
+     - GDS and whole sign-off
+     - +3.9 extracted (global route -4.6)
+     - 0
+     - +7.7
+     - 2,056 places
+     - 0 (sign-off deck: 48 V7.M7.EN.1)
+     - 45,727 placed with macros
+     - first_full_pass
+   * - M7 straps to the edge, ports buffered, slew margin
+     - 23a8a4c
+     - GDS and partial sign-off
+     - +19.6 extracted (global route -7.6)
+     - 0
+     - +2.8
+     - 558 places
+     - 0
+     - not recorded
+     - first_full_pass

@@ -35,6 +35,25 @@ output_ns = [0.0, 0.3]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# CONSTANT PORTS
+# Every burst is of whole 64-byte lines, so the AXI size, burst type, the low address bits and
+# the upper length bits are fixed, and write IDs are queue slots under 64.
+[[allow]]
+what = "constant_output"
+names = [
+  "axr_araddr[0]", "axr_araddr[1]", "axr_araddr[2]", "axr_araddr[3]", "axr_araddr[4]", "axr_araddr[5]",
+  "axr_arsize", "axr_arburst", "axr_arlen[2]", "axr_arlen[3]", "axr_arlen[4]", "axr_arlen[5]",
+  "axr_arlen[6]", "axr_arlen[7]", "axw_awaddr[0]", "axw_awaddr[1]", "axw_awaddr[2]", "axw_awaddr[3]",
+  "axw_awaddr[4]", "axw_awaddr[5]", "axw_awsize", "axw_awburst", "axw_awlen[2]", "axw_awlen[3]",
+  "axw_awlen[4]", "axw_awlen[5]", "axw_awlen[6]", "axw_awlen[7]", "axw_awid[6]", "axw_awid[7]",
+]
+reason = "bursts of whole 64-byte lines (size 6, INCR, at most four beats) and write IDs under 64"
+
+[[allow]]
+what = "unread_input"
+names = ["axw_bid[6]", "axw_bid[7]"]
+reason = "write IDs are queue slots under 64, so a B response carries zero in these bits"
+
 # MEMORIES
 # The kit's fakeram model ORs a write into the old word, and the other three ship as
 # empty stubs, so every macro is simulated with our own model.
@@ -108,27 +127,24 @@ sources.VDD = [
   ["M9", 67.560, 134.000], ["M9", 67.560, 138.000], ["M9", 67.560, 142.000], ["M9", 67.560, 146.000],
   ["M9", 61.960, 134.000], ["M9", 61.960, 138.000], ["M9", 61.960, 142.000], ["M9", 61.960, 146.000],
   ["M9", 56.360, 134.000], ["M9", 56.360, 138.000], ["M9", 56.360, 142.000], ["M9", 56.360, 146.000],
-  ["M9", 67.560, 214.000], ["M9", 67.560, 218.000], ["M9", 67.560, 222.000], ["M9", 67.560, 226.000],
-  ["M9", 61.960, 214.000], ["M9", 61.960, 218.000], ["M9", 61.960, 222.000], ["M9", 61.960, 226.000],
-  ["M9", 56.360, 214.000], ["M9", 56.360, 218.000], ["M9", 56.360, 222.000], ["M9", 56.360, 226.000],
-  ["M9", 106.760, 14.000], ["M9", 106.760, 18.000], ["M9", 106.760, 22.000], ["M9", 106.760, 26.000],
-  ["M9", 101.160, 14.000], ["M9", 101.160, 18.000], ["M9", 101.160, 22.000], ["M9", 101.160, 26.000],
-  ["M9", 95.560, 14.000], ["M9", 95.560, 18.000], ["M9", 95.560, 22.000], ["M9", 95.560, 26.000],
-  ["M9", 106.760, 94.000], ["M9", 106.760, 98.000], ["M9", 106.760, 102.000], ["M9", 106.760, 106.000],
-  ["M9", 101.160, 94.000], ["M9", 101.160, 98.000], ["M9", 101.160, 102.000], ["M9", 101.160, 106.000],
-  ["M9", 95.560, 94.000], ["M9", 95.560, 98.000], ["M9", 95.560, 102.000], ["M9", 95.560, 106.000],
-  ["M9", 106.760, 174.000], ["M9", 106.760, 178.000], ["M9", 106.760, 182.000], ["M9", 106.760, 186.000],
-  ["M9", 101.160, 174.000], ["M9", 101.160, 178.000], ["M9", 101.160, 182.000], ["M9", 101.160, 186.000],
-  ["M9", 95.560, 174.000], ["M9", 95.560, 178.000], ["M9", 95.560, 182.000], ["M9", 95.560, 186.000],
-  ["M9", 145.960, 54.000], ["M9", 145.960, 58.000], ["M9", 145.960, 62.000], ["M9", 145.960, 66.000],
-  ["M9", 140.360, 54.000], ["M9", 140.360, 58.000], ["M9", 140.360, 62.000], ["M9", 140.360, 66.000],
-  ["M9", 134.760, 54.000], ["M9", 134.760, 58.000], ["M9", 134.760, 62.000], ["M9", 134.760, 66.000],
-  ["M9", 145.960, 134.000], ["M9", 145.960, 138.000], ["M9", 145.960, 142.000], ["M9", 145.960, 146.000],
-  ["M9", 140.360, 134.000], ["M9", 140.360, 138.000], ["M9", 140.360, 142.000], ["M9", 140.360, 146.000],
-  ["M9", 134.760, 134.000], ["M9", 134.760, 138.000], ["M9", 134.760, 142.000], ["M9", 134.760, 146.000],
-  ["M9", 145.960, 214.000], ["M9", 145.960, 218.000], ["M9", 145.960, 222.000], ["M9", 145.960, 226.000],
-  ["M9", 140.360, 214.000], ["M9", 140.360, 218.000], ["M9", 140.360, 222.000], ["M9", 140.360, 226.000],
-  ["M9", 134.760, 214.000], ["M9", 134.760, 218.000], ["M9", 134.760, 222.000], ["M9", 134.760, 226.000],
+  ["M9", 67.560, 214.000], ["M9", 67.560, 218.000], ["M9", 61.960, 214.000], ["M9", 61.960, 218.000],
+  ["M9", 56.360, 214.000], ["M9", 56.360, 218.000], ["M9", 106.760, 14.000], ["M9", 106.760, 18.000],
+  ["M9", 106.760, 22.000], ["M9", 106.760, 26.000], ["M9", 101.160, 14.000], ["M9", 101.160, 18.000],
+  ["M9", 101.160, 22.000], ["M9", 101.160, 26.000], ["M9", 95.560, 14.000], ["M9", 95.560, 18.000],
+  ["M9", 95.560, 22.000], ["M9", 95.560, 26.000], ["M9", 106.760, 94.000], ["M9", 106.760, 98.000],
+  ["M9", 106.760, 102.000], ["M9", 106.760, 106.000], ["M9", 101.160, 94.000], ["M9", 101.160, 98.000],
+  ["M9", 101.160, 102.000], ["M9", 101.160, 106.000], ["M9", 95.560, 94.000], ["M9", 95.560, 98.000],
+  ["M9", 95.560, 102.000], ["M9", 95.560, 106.000], ["M9", 106.760, 174.000], ["M9", 106.760, 178.000],
+  ["M9", 106.760, 182.000], ["M9", 106.760, 186.000], ["M9", 101.160, 174.000], ["M9", 101.160, 178.000],
+  ["M9", 101.160, 182.000], ["M9", 101.160, 186.000], ["M9", 95.560, 174.000], ["M9", 95.560, 178.000],
+  ["M9", 95.560, 182.000], ["M9", 95.560, 186.000], ["M9", 145.960, 54.000], ["M9", 145.960, 58.000],
+  ["M9", 145.960, 62.000], ["M9", 145.960, 66.000], ["M9", 140.360, 54.000], ["M9", 140.360, 58.000],
+  ["M9", 140.360, 62.000], ["M9", 140.360, 66.000], ["M9", 134.760, 54.000], ["M9", 134.760, 58.000],
+  ["M9", 134.760, 62.000], ["M9", 134.760, 66.000], ["M9", 145.960, 134.000], ["M9", 145.960, 138.000],
+  ["M9", 145.960, 142.000], ["M9", 145.960, 146.000], ["M9", 140.360, 134.000], ["M9", 140.360, 138.000],
+  ["M9", 140.360, 142.000], ["M9", 140.360, 146.000], ["M9", 134.760, 134.000], ["M9", 134.760, 138.000],
+  ["M9", 134.760, 142.000], ["M9", 134.760, 146.000], ["M9", 145.960, 214.000], ["M9", 145.960, 218.000],
+  ["M9", 140.360, 214.000], ["M9", 140.360, 218.000], ["M9", 134.760, 214.000], ["M9", 134.760, 218.000],
   ["M9", 185.160, 14.000], ["M9", 185.160, 18.000], ["M9", 185.160, 22.000], ["M9", 185.160, 26.000],
   ["M9", 179.560, 14.000], ["M9", 179.560, 18.000], ["M9", 179.560, 22.000], ["M9", 179.560, 26.000],
   ["M9", 173.960, 14.000], ["M9", 173.960, 18.000], ["M9", 173.960, 22.000], ["M9", 173.960, 26.000],
@@ -144,42 +160,31 @@ sources.VDD = [
   ["M9", 224.360, 134.000], ["M9", 224.360, 138.000], ["M9", 224.360, 142.000], ["M9", 224.360, 146.000],
   ["M9", 218.760, 134.000], ["M9", 218.760, 138.000], ["M9", 218.760, 142.000], ["M9", 218.760, 146.000],
   ["M9", 213.160, 134.000], ["M9", 213.160, 138.000], ["M9", 213.160, 142.000], ["M9", 213.160, 146.000],
-  ["M9", 224.360, 214.000], ["M9", 224.360, 218.000], ["M9", 224.360, 222.000], ["M9", 224.360, 226.000],
-  ["M9", 218.760, 214.000], ["M9", 218.760, 218.000], ["M9", 218.760, 222.000], ["M9", 218.760, 226.000],
-  ["M9", 213.160, 214.000], ["M9", 213.160, 218.000], ["M9", 213.160, 222.000], ["M9", 213.160, 226.000],
-  ["M9", 263.560, 14.000], ["M9", 263.560, 18.000], ["M9", 263.560, 22.000], ["M9", 263.560, 26.000],
-  ["M9", 257.960, 14.000], ["M9", 257.960, 18.000], ["M9", 257.960, 22.000], ["M9", 257.960, 26.000],
-  ["M9", 252.360, 14.000], ["M9", 252.360, 18.000], ["M9", 252.360, 22.000], ["M9", 252.360, 26.000],
-  ["M9", 263.560, 94.000], ["M9", 263.560, 98.000], ["M9", 263.560, 102.000], ["M9", 263.560, 106.000],
-  ["M9", 257.960, 94.000], ["M9", 257.960, 98.000], ["M9", 257.960, 102.000], ["M9", 257.960, 106.000],
-  ["M9", 252.360, 94.000], ["M9", 252.360, 98.000], ["M9", 252.360, 102.000], ["M9", 252.360, 106.000],
-  ["M9", 263.560, 174.000], ["M9", 263.560, 178.000], ["M9", 263.560, 182.000], ["M9", 263.560, 186.000],
-  ["M9", 257.960, 174.000], ["M9", 257.960, 178.000], ["M9", 257.960, 182.000], ["M9", 257.960, 186.000],
-  ["M9", 252.360, 174.000], ["M9", 252.360, 178.000], ["M9", 252.360, 182.000], ["M9", 252.360, 186.000],
-  ["M9", 302.760, 54.000], ["M9", 302.760, 58.000], ["M9", 302.760, 62.000], ["M9", 302.760, 66.000],
-  ["M9", 297.160, 54.000], ["M9", 297.160, 58.000], ["M9", 297.160, 62.000], ["M9", 297.160, 66.000],
-  ["M9", 302.760, 134.000], ["M9", 302.760, 138.000], ["M9", 302.760, 142.000], ["M9", 302.760, 146.000],
-  ["M9", 297.160, 134.000], ["M9", 297.160, 138.000], ["M9", 297.160, 142.000], ["M9", 297.160, 146.000],
-  ["M9", 302.760, 214.000], ["M9", 302.760, 218.000], ["M9", 302.760, 222.000], ["M9", 302.760, 226.000],
-  ["M9", 297.160, 214.000], ["M9", 297.160, 218.000], ["M9", 297.160, 222.000], ["M9", 297.160, 226.000],
-  ["M9", 347.560, 14.000], ["M9", 347.560, 18.000], ["M9", 347.560, 22.000], ["M9", 347.560, 26.000],
-  ["M9", 341.960, 14.000], ["M9", 341.960, 18.000], ["M9", 341.960, 22.000], ["M9", 341.960, 26.000],
-  ["M9", 336.360, 14.000], ["M9", 336.360, 18.000], ["M9", 336.360, 22.000], ["M9", 336.360, 26.000],
-  ["M9", 347.560, 94.000], ["M9", 347.560, 98.000], ["M9", 347.560, 102.000], ["M9", 347.560, 106.000],
-  ["M9", 341.960, 94.000], ["M9", 341.960, 98.000], ["M9", 341.960, 102.000], ["M9", 341.960, 106.000],
-  ["M9", 336.360, 94.000], ["M9", 336.360, 98.000], ["M9", 336.360, 102.000], ["M9", 336.360, 106.000],
-  ["M9", 347.560, 174.000], ["M9", 347.560, 178.000], ["M9", 347.560, 182.000], ["M9", 347.560, 186.000],
-  ["M9", 341.960, 174.000], ["M9", 341.960, 178.000], ["M9", 341.960, 182.000], ["M9", 341.960, 186.000],
-  ["M9", 336.360, 174.000], ["M9", 336.360, 178.000], ["M9", 336.360, 182.000], ["M9", 336.360, 186.000],
-  ["M9", 386.760, 54.000], ["M9", 386.760, 58.000], ["M9", 386.760, 62.000], ["M9", 386.760, 66.000],
-  ["M9", 381.160, 54.000], ["M9", 381.160, 58.000], ["M9", 381.160, 62.000], ["M9", 381.160, 66.000],
-  ["M9", 375.560, 54.000], ["M9", 375.560, 58.000], ["M9", 375.560, 62.000], ["M9", 375.560, 66.000],
-  ["M9", 386.760, 134.000], ["M9", 386.760, 138.000], ["M9", 386.760, 142.000], ["M9", 386.760, 146.000],
-  ["M9", 381.160, 134.000], ["M9", 381.160, 138.000], ["M9", 381.160, 142.000], ["M9", 381.160, 146.000],
-  ["M9", 375.560, 134.000], ["M9", 375.560, 138.000], ["M9", 375.560, 142.000], ["M9", 375.560, 146.000],
-  ["M9", 386.760, 214.000], ["M9", 386.760, 218.000], ["M9", 386.760, 222.000], ["M9", 386.760, 226.000],
-  ["M9", 381.160, 214.000], ["M9", 381.160, 218.000], ["M9", 381.160, 222.000], ["M9", 381.160, 226.000],
-  ["M9", 375.560, 214.000], ["M9", 375.560, 218.000], ["M9", 375.560, 222.000], ["M9", 375.560, 226.000],
+  ["M9", 224.360, 214.000], ["M9", 224.360, 218.000], ["M9", 218.760, 214.000], ["M9", 218.760, 218.000],
+  ["M9", 213.160, 214.000], ["M9", 213.160, 218.000], ["M9", 263.560, 14.000], ["M9", 263.560, 18.000],
+  ["M9", 263.560, 22.000], ["M9", 263.560, 26.000], ["M9", 257.960, 14.000], ["M9", 257.960, 18.000],
+  ["M9", 257.960, 22.000], ["M9", 257.960, 26.000], ["M9", 252.360, 14.000], ["M9", 252.360, 18.000],
+  ["M9", 252.360, 22.000], ["M9", 252.360, 26.000], ["M9", 263.560, 94.000], ["M9", 263.560, 98.000],
+  ["M9", 263.560, 102.000], ["M9", 263.560, 106.000], ["M9", 257.960, 94.000], ["M9", 257.960, 98.000],
+  ["M9", 257.960, 102.000], ["M9", 257.960, 106.000], ["M9", 252.360, 94.000], ["M9", 252.360, 98.000],
+  ["M9", 252.360, 102.000], ["M9", 252.360, 106.000], ["M9", 263.560, 174.000], ["M9", 263.560, 178.000],
+  ["M9", 263.560, 182.000], ["M9", 263.560, 186.000], ["M9", 257.960, 174.000], ["M9", 257.960, 178.000],
+  ["M9", 257.960, 182.000], ["M9", 257.960, 186.000], ["M9", 252.360, 174.000], ["M9", 252.360, 178.000],
+  ["M9", 252.360, 182.000], ["M9", 252.360, 186.000], ["M9", 302.760, 54.000], ["M9", 302.760, 58.000],
+  ["M9", 302.760, 62.000], ["M9", 302.760, 66.000], ["M9", 297.160, 54.000], ["M9", 297.160, 58.000],
+  ["M9", 297.160, 62.000], ["M9", 297.160, 66.000], ["M9", 302.760, 134.000], ["M9", 302.760, 138.000],
+  ["M9", 302.760, 142.000], ["M9", 302.760, 146.000], ["M9", 297.160, 134.000], ["M9", 297.160, 138.000],
+  ["M9", 297.160, 142.000], ["M9", 297.160, 146.000], ["M9", 302.760, 214.000], ["M9", 302.760, 218.000],
+  ["M9", 297.160, 214.000], ["M9", 297.160, 218.000], ["M9", 347.560, 14.000], ["M9", 347.560, 18.000],
+  ["M9", 347.560, 22.000], ["M9", 347.560, 26.000], ["M9", 341.960, 14.000], ["M9", 341.960, 18.000],
+  ["M9", 341.960, 22.000], ["M9", 341.960, 26.000], ["M9", 336.360, 14.000], ["M9", 336.360, 18.000],
+  ["M9", 336.360, 22.000], ["M9", 336.360, 26.000], ["M9", 347.560, 94.000], ["M9", 347.560, 98.000],
+  ["M9", 347.560, 102.000], ["M9", 347.560, 106.000], ["M9", 341.960, 94.000], ["M9", 341.960, 98.000],
+  ["M9", 341.960, 102.000], ["M9", 341.960, 106.000], ["M9", 336.360, 94.000], ["M9", 336.360, 98.000],
+  ["M9", 336.360, 102.000], ["M9", 336.360, 106.000], ["M9", 347.560, 174.000], ["M9", 347.560, 178.000],
+  ["M9", 347.560, 182.000], ["M9", 347.560, 186.000], ["M9", 341.960, 174.000], ["M9", 341.960, 178.000],
+  ["M9", 341.960, 182.000], ["M9", 341.960, 186.000], ["M9", 336.360, 174.000], ["M9", 336.360, 178.000],
+  ["M9", 336.360, 182.000], ["M9", 336.360, 186.000],
 ]
 sources.VSS = [
   ["M9", 25.560, 54.000], ["M9", 25.560, 58.000], ["M9", 25.560, 62.000], ["M9", 25.560, 66.000],
@@ -188,27 +193,24 @@ sources.VSS = [
   ["M9", 25.560, 134.000], ["M9", 25.560, 138.000], ["M9", 25.560, 142.000], ["M9", 25.560, 146.000],
   ["M9", 19.960, 134.000], ["M9", 19.960, 138.000], ["M9", 19.960, 142.000], ["M9", 19.960, 146.000],
   ["M9", 14.360, 134.000], ["M9", 14.360, 138.000], ["M9", 14.360, 142.000], ["M9", 14.360, 146.000],
-  ["M9", 25.560, 214.000], ["M9", 25.560, 218.000], ["M9", 25.560, 222.000], ["M9", 25.560, 226.000],
-  ["M9", 19.960, 214.000], ["M9", 19.960, 218.000], ["M9", 19.960, 222.000], ["M9", 19.960, 226.000],
-  ["M9", 14.360, 214.000], ["M9", 14.360, 218.000], ["M9", 14.360, 222.000], ["M9", 14.360, 226.000],
-  ["M9", 64.760, 14.000], ["M9", 64.760, 18.000], ["M9", 64.760, 22.000], ["M9", 64.760, 26.000],
-  ["M9", 59.160, 14.000], ["M9", 59.160, 18.000], ["M9", 59.160, 22.000], ["M9", 59.160, 26.000],
-  ["M9", 53.560, 14.000], ["M9", 53.560, 18.000], ["M9", 53.560, 22.000], ["M9", 53.560, 26.000],
-  ["M9", 64.760, 94.000], ["M9", 64.760, 98.000], ["M9", 64.760, 102.000], ["M9", 64.760, 106.000],
-  ["M9", 59.160, 94.000], ["M9", 59.160, 98.000], ["M9", 59.160, 102.000], ["M9", 59.160, 106.000],
-  ["M9", 53.560, 94.000], ["M9", 53.560, 98.000], ["M9", 53.560, 102.000], ["M9", 53.560, 106.000],
-  ["M9", 64.760, 174.000], ["M9", 64.760, 178.000], ["M9", 64.760, 182.000], ["M9", 64.760, 186.000],
-  ["M9", 59.160, 174.000], ["M9", 59.160, 178.000], ["M9", 59.160, 182.000], ["M9", 59.160, 186.000],
-  ["M9", 53.560, 174.000], ["M9", 53.560, 178.000], ["M9", 53.560, 182.000], ["M9", 53.560, 186.000],
-  ["M9", 103.960, 54.000], ["M9", 103.960, 58.000], ["M9", 103.960, 62.000], ["M9", 103.960, 66.000],
-  ["M9", 98.360, 54.000], ["M9", 98.360, 58.000], ["M9", 98.360, 62.000], ["M9", 98.360, 66.000],
-  ["M9", 92.760, 54.000], ["M9", 92.760, 58.000], ["M9", 92.760, 62.000], ["M9", 92.760, 66.000],
-  ["M9", 103.960, 134.000], ["M9", 103.960, 138.000], ["M9", 103.960, 142.000], ["M9", 103.960, 146.000],
-  ["M9", 98.360, 134.000], ["M9", 98.360, 138.000], ["M9", 98.360, 142.000], ["M9", 98.360, 146.000],
-  ["M9", 92.760, 134.000], ["M9", 92.760, 138.000], ["M9", 92.760, 142.000], ["M9", 92.760, 146.000],
-  ["M9", 103.960, 214.000], ["M9", 103.960, 218.000], ["M9", 103.960, 222.000], ["M9", 103.960, 226.000],
-  ["M9", 98.360, 214.000], ["M9", 98.360, 218.000], ["M9", 98.360, 222.000], ["M9", 98.360, 226.000],
-  ["M9", 92.760, 214.000], ["M9", 92.760, 218.000], ["M9", 92.760, 222.000], ["M9", 92.760, 226.000],
+  ["M9", 25.560, 214.000], ["M9", 25.560, 218.000], ["M9", 19.960, 214.000], ["M9", 19.960, 218.000],
+  ["M9", 14.360, 214.000], ["M9", 14.360, 218.000], ["M9", 64.760, 14.000], ["M9", 64.760, 18.000],
+  ["M9", 64.760, 22.000], ["M9", 64.760, 26.000], ["M9", 59.160, 14.000], ["M9", 59.160, 18.000],
+  ["M9", 59.160, 22.000], ["M9", 59.160, 26.000], ["M9", 53.560, 14.000], ["M9", 53.560, 18.000],
+  ["M9", 53.560, 22.000], ["M9", 53.560, 26.000], ["M9", 64.760, 94.000], ["M9", 64.760, 98.000],
+  ["M9", 64.760, 102.000], ["M9", 64.760, 106.000], ["M9", 59.160, 94.000], ["M9", 59.160, 98.000],
+  ["M9", 59.160, 102.000], ["M9", 59.160, 106.000], ["M9", 53.560, 94.000], ["M9", 53.560, 98.000],
+  ["M9", 53.560, 102.000], ["M9", 53.560, 106.000], ["M9", 64.760, 174.000], ["M9", 64.760, 178.000],
+  ["M9", 64.760, 182.000], ["M9", 64.760, 186.000], ["M9", 59.160, 174.000], ["M9", 59.160, 178.000],
+  ["M9", 59.160, 182.000], ["M9", 59.160, 186.000], ["M9", 53.560, 174.000], ["M9", 53.560, 178.000],
+  ["M9", 53.560, 182.000], ["M9", 53.560, 186.000], ["M9", 103.960, 54.000], ["M9", 103.960, 58.000],
+  ["M9", 103.960, 62.000], ["M9", 103.960, 66.000], ["M9", 98.360, 54.000], ["M9", 98.360, 58.000],
+  ["M9", 98.360, 62.000], ["M9", 98.360, 66.000], ["M9", 92.760, 54.000], ["M9", 92.760, 58.000],
+  ["M9", 92.760, 62.000], ["M9", 92.760, 66.000], ["M9", 103.960, 134.000], ["M9", 103.960, 138.000],
+  ["M9", 103.960, 142.000], ["M9", 103.960, 146.000], ["M9", 98.360, 134.000], ["M9", 98.360, 138.000],
+  ["M9", 98.360, 142.000], ["M9", 98.360, 146.000], ["M9", 92.760, 134.000], ["M9", 92.760, 138.000],
+  ["M9", 92.760, 142.000], ["M9", 92.760, 146.000], ["M9", 103.960, 214.000], ["M9", 103.960, 218.000],
+  ["M9", 98.360, 214.000], ["M9", 98.360, 218.000], ["M9", 92.760, 214.000], ["M9", 92.760, 218.000],
   ["M9", 143.160, 14.000], ["M9", 143.160, 18.000], ["M9", 143.160, 22.000], ["M9", 143.160, 26.000],
   ["M9", 137.560, 14.000], ["M9", 137.560, 18.000], ["M9", 137.560, 22.000], ["M9", 137.560, 26.000],
   ["M9", 143.160, 94.000], ["M9", 143.160, 98.000], ["M9", 143.160, 102.000], ["M9", 143.160, 106.000],
@@ -221,27 +223,24 @@ sources.VSS = [
   ["M9", 187.960, 134.000], ["M9", 187.960, 138.000], ["M9", 187.960, 142.000], ["M9", 187.960, 146.000],
   ["M9", 182.360, 134.000], ["M9", 182.360, 138.000], ["M9", 182.360, 142.000], ["M9", 182.360, 146.000],
   ["M9", 176.760, 134.000], ["M9", 176.760, 138.000], ["M9", 176.760, 142.000], ["M9", 176.760, 146.000],
-  ["M9", 187.960, 214.000], ["M9", 187.960, 218.000], ["M9", 187.960, 222.000], ["M9", 187.960, 226.000],
-  ["M9", 182.360, 214.000], ["M9", 182.360, 218.000], ["M9", 182.360, 222.000], ["M9", 182.360, 226.000],
-  ["M9", 176.760, 214.000], ["M9", 176.760, 218.000], ["M9", 176.760, 222.000], ["M9", 176.760, 226.000],
-  ["M9", 227.160, 14.000], ["M9", 227.160, 18.000], ["M9", 227.160, 22.000], ["M9", 227.160, 26.000],
-  ["M9", 221.560, 14.000], ["M9", 221.560, 18.000], ["M9", 221.560, 22.000], ["M9", 221.560, 26.000],
-  ["M9", 215.960, 14.000], ["M9", 215.960, 18.000], ["M9", 215.960, 22.000], ["M9", 215.960, 26.000],
-  ["M9", 227.160, 94.000], ["M9", 227.160, 98.000], ["M9", 227.160, 102.000], ["M9", 227.160, 106.000],
-  ["M9", 221.560, 94.000], ["M9", 221.560, 98.000], ["M9", 221.560, 102.000], ["M9", 221.560, 106.000],
-  ["M9", 215.960, 94.000], ["M9", 215.960, 98.000], ["M9", 215.960, 102.000], ["M9", 215.960, 106.000],
-  ["M9", 227.160, 174.000], ["M9", 227.160, 178.000], ["M9", 227.160, 182.000], ["M9", 227.160, 186.000],
-  ["M9", 221.560, 174.000], ["M9", 221.560, 178.000], ["M9", 221.560, 182.000], ["M9", 221.560, 186.000],
-  ["M9", 215.960, 174.000], ["M9", 215.960, 178.000], ["M9", 215.960, 182.000], ["M9", 215.960, 186.000],
-  ["M9", 266.360, 54.000], ["M9", 266.360, 58.000], ["M9", 266.360, 62.000], ["M9", 266.360, 66.000],
-  ["M9", 260.760, 54.000], ["M9", 260.760, 58.000], ["M9", 260.760, 62.000], ["M9", 260.760, 66.000],
-  ["M9", 255.160, 54.000], ["M9", 255.160, 58.000], ["M9", 255.160, 62.000], ["M9", 255.160, 66.000],
-  ["M9", 266.360, 134.000], ["M9", 266.360, 138.000], ["M9", 266.360, 142.000], ["M9", 266.360, 146.000],
-  ["M9", 260.760, 134.000], ["M9", 260.760, 138.000], ["M9", 260.760, 142.000], ["M9", 260.760, 146.000],
-  ["M9", 255.160, 134.000], ["M9", 255.160, 138.000], ["M9", 255.160, 142.000], ["M9", 255.160, 146.000],
-  ["M9", 266.360, 214.000], ["M9", 266.360, 218.000], ["M9", 266.360, 222.000], ["M9", 266.360, 226.000],
-  ["M9", 260.760, 214.000], ["M9", 260.760, 218.000], ["M9", 260.760, 222.000], ["M9", 260.760, 226.000],
-  ["M9", 255.160, 214.000], ["M9", 255.160, 218.000], ["M9", 255.160, 222.000], ["M9", 255.160, 226.000],
+  ["M9", 187.960, 214.000], ["M9", 187.960, 218.000], ["M9", 182.360, 214.000], ["M9", 182.360, 218.000],
+  ["M9", 176.760, 214.000], ["M9", 176.760, 218.000], ["M9", 227.160, 14.000], ["M9", 227.160, 18.000],
+  ["M9", 227.160, 22.000], ["M9", 227.160, 26.000], ["M9", 221.560, 14.000], ["M9", 221.560, 18.000],
+  ["M9", 221.560, 22.000], ["M9", 221.560, 26.000], ["M9", 215.960, 14.000], ["M9", 215.960, 18.000],
+  ["M9", 215.960, 22.000], ["M9", 215.960, 26.000], ["M9", 227.160, 94.000], ["M9", 227.160, 98.000],
+  ["M9", 227.160, 102.000], ["M9", 227.160, 106.000], ["M9", 221.560, 94.000], ["M9", 221.560, 98.000],
+  ["M9", 221.560, 102.000], ["M9", 221.560, 106.000], ["M9", 215.960, 94.000], ["M9", 215.960, 98.000],
+  ["M9", 215.960, 102.000], ["M9", 215.960, 106.000], ["M9", 227.160, 174.000], ["M9", 227.160, 178.000],
+  ["M9", 227.160, 182.000], ["M9", 227.160, 186.000], ["M9", 221.560, 174.000], ["M9", 221.560, 178.000],
+  ["M9", 221.560, 182.000], ["M9", 221.560, 186.000], ["M9", 215.960, 174.000], ["M9", 215.960, 178.000],
+  ["M9", 215.960, 182.000], ["M9", 215.960, 186.000], ["M9", 266.360, 54.000], ["M9", 266.360, 58.000],
+  ["M9", 266.360, 62.000], ["M9", 266.360, 66.000], ["M9", 260.760, 54.000], ["M9", 260.760, 58.000],
+  ["M9", 260.760, 62.000], ["M9", 260.760, 66.000], ["M9", 255.160, 54.000], ["M9", 255.160, 58.000],
+  ["M9", 255.160, 62.000], ["M9", 255.160, 66.000], ["M9", 266.360, 134.000], ["M9", 266.360, 138.000],
+  ["M9", 266.360, 142.000], ["M9", 266.360, 146.000], ["M9", 260.760, 134.000], ["M9", 260.760, 138.000],
+  ["M9", 260.760, 142.000], ["M9", 260.760, 146.000], ["M9", 255.160, 134.000], ["M9", 255.160, 138.000],
+  ["M9", 255.160, 142.000], ["M9", 255.160, 146.000], ["M9", 266.360, 214.000], ["M9", 266.360, 218.000],
+  ["M9", 260.760, 214.000], ["M9", 260.760, 218.000], ["M9", 255.160, 214.000], ["M9", 255.160, 218.000],
   ["M9", 305.560, 14.000], ["M9", 305.560, 18.000], ["M9", 305.560, 22.000], ["M9", 305.560, 26.000],
   ["M9", 299.960, 14.000], ["M9", 299.960, 18.000], ["M9", 299.960, 22.000], ["M9", 299.960, 26.000],
   ["M9", 294.360, 14.000], ["M9", 294.360, 18.000], ["M9", 294.360, 22.000], ["M9", 294.360, 26.000],
@@ -257,16 +256,6 @@ sources.VSS = [
   ["M9", 344.760, 134.000], ["M9", 344.760, 138.000], ["M9", 344.760, 142.000], ["M9", 344.760, 146.000],
   ["M9", 339.160, 134.000], ["M9", 339.160, 138.000], ["M9", 339.160, 142.000], ["M9", 339.160, 146.000],
   ["M9", 333.560, 134.000], ["M9", 333.560, 138.000], ["M9", 333.560, 142.000], ["M9", 333.560, 146.000],
-  ["M9", 344.760, 214.000], ["M9", 344.760, 218.000], ["M9", 344.760, 222.000], ["M9", 344.760, 226.000],
-  ["M9", 339.160, 214.000], ["M9", 339.160, 218.000], ["M9", 339.160, 222.000], ["M9", 339.160, 226.000],
-  ["M9", 333.560, 214.000], ["M9", 333.560, 218.000], ["M9", 333.560, 222.000], ["M9", 333.560, 226.000],
-  ["M9", 383.960, 14.000], ["M9", 383.960, 18.000], ["M9", 383.960, 22.000], ["M9", 383.960, 26.000],
-  ["M9", 378.360, 14.000], ["M9", 378.360, 18.000], ["M9", 378.360, 22.000], ["M9", 378.360, 26.000],
-  ["M9", 372.760, 14.000], ["M9", 372.760, 18.000], ["M9", 372.760, 22.000], ["M9", 372.760, 26.000],
-  ["M9", 383.960, 94.000], ["M9", 383.960, 98.000], ["M9", 383.960, 102.000], ["M9", 383.960, 106.000],
-  ["M9", 378.360, 94.000], ["M9", 378.360, 98.000], ["M9", 378.360, 102.000], ["M9", 378.360, 106.000],
-  ["M9", 372.760, 94.000], ["M9", 372.760, 98.000], ["M9", 372.760, 102.000], ["M9", 372.760, 106.000],
-  ["M9", 383.960, 174.000], ["M9", 383.960, 178.000], ["M9", 383.960, 182.000], ["M9", 383.960, 186.000],
-  ["M9", 378.360, 174.000], ["M9", 378.360, 178.000], ["M9", 378.360, 182.000], ["M9", 378.360, 186.000],
-  ["M9", 372.760, 174.000], ["M9", 372.760, 178.000], ["M9", 372.760, 182.000], ["M9", 372.760, 186.000],
+  ["M9", 344.760, 214.000], ["M9", 344.760, 218.000], ["M9", 339.160, 214.000], ["M9", 339.160, 218.000],
+  ["M9", 333.560, 214.000], ["M9", 333.560, 218.000],
 ]
