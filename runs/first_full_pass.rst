@@ -166,15 +166,16 @@ all corners; sign-off's figures follow.
 Sign-off
 --------
 
-One whole ``signoff`` run (four jobs, about two hours) judged the layout
-of ``a37db34``, and a partial run with structure, electrical, slack, clocks,
-DRC, routing and placement judged that of ``23a8a4c``. The whole run's
-lines, as it printed them:
+One whole ``signoff`` run (four jobs, 8,276 s beside other runs) judged the
+layout of ``a37db34`` and ended in SIGNOFF FAIL. Its lines, as it printed
+them, in short:
 
 .. code-block:: text
 
    PASS  lock, size, design, grid, bench, equiv, lvs, coverage, crossings,
-         gatesim, mutants, parasitics, slack (39 of 39), corners, power, macros
+         placement, gatesim, mutants, parasitics, slack (39 of 39), corners,
+         power, macros, exceptions, clocks (16 of 16), sdc, constrained,
+         ir, routing
    FAIL  structure    fail constant_output: 36 constant outputs not listed
                       fail unread_input: axw_bid[6], axw_bid[7]
    FAIL  rtl          fail macros: only in the final netlist:
@@ -184,6 +185,10 @@ lines, as it printed them:
    FAIL  electrical   fail slew/func/SS: 290 pins over; worst rebuffer1034/A
                       0.5737 ns (at most 0.32)
                       fail port_buffers: 508 ports meet logic with no buffer
+   OPEN  goals        bench_read_lines_per_cycle 0.931, bench_write_lines_per_cycle 0.93
+   ERROR record       runs/signoff.csv has no row for bowdene_dma
+   figures: setup_slack_ns=0.009041 hold_slack_ns=0.003512 power_mw=163.24
+            ir_drop VDD 1.245 %, VSS 1.21 %; clock_latency_ns=0.3237 clock_skew_ns=0.04675
 
 - The constant outputs are the fixed AXI size, burst type, low address bits
   and upper length bits of whole-line bursts, and the upper write-ID bits,
@@ -199,6 +204,22 @@ lines, as it printed them:
 - The slew misses sat on long repair nets and scan-enable pins, and no port
   had a buffer. Placement now buffers every port, and design repair keeps a
   20% margin at placement and at global route.
+
+The partial run on the layout of ``23a8a4c`` (structure, electrical,
+slack, clocks, DRC, routing, placement) passed structure, placement and DRC,
+and showed what the fixes cost:
+
+.. code-block:: text
+
+   FAIL  electrical   fail slew/func/SS: 210 pins over; worst
+                      u_rob.u_rd_return.g_bank[1].full[1]$_DFF_P_/SE 0.4733 ns
+   FAIL  slack        fail hold/func/FF: -0.001123 ns, axr_rdata[396] to
+                      u_axi_rd_port.rbeat_data[396]$_DFF_P_/D; 1 of 69941 endpoints
+
+The ports are all buffered now, and the remaining slew misses sit on the
+scan enable pins at the ends of the ``scan_en`` tree. The port buffer on
+``axr_rdata[396]`` moved its hold by a few ps, which the flow's own
+extraction still read as +2.8 ps. Both are listed in ``signoff/pending``.
 
 The mutant check passed with three survivors noted (a stuck
 ``~dst_outstanding`` in ``cdc_handshake``, a stuck bit of one line word in
