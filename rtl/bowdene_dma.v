@@ -641,6 +641,7 @@ module bowdene_dma #(
     .ctx_attr         (ctx_attr),
     .ret_data_valid   (ret_data_valid),
     .ret_data         (ret_data),
+    .ret_mask         (ret_mask),
     .ret_fail         (ret_fail),
     .aw_valid         (aw_valid),
     .aw_ready         (aw_ready),

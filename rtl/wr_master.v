@@ -29,6 +29,7 @@ module wr_master #(
   // Retired lines from the ROB, in grant order per bank
   input  wire [3:0]    ret_data_valid,
   input  wire [2047:0] ret_data,
+  input  wire [127:0]  ret_mask,      // halfword-valid mask of each line, from the mask RAMs
   input  wire [3:0]    ret_fail,
 
   // AW and W towards the write port; w_ready follows the fabric's ready in the same cycle
@@ -112,18 +113,18 @@ module wr_master #(
 
   // LINE BUFFERS
   // A ring per bank, filled in grant order. Retire reads a line only while
-  // its bank has a free entry, so a returned line always finds room. The
-  // strobes are not stored: a context writes one contiguous range, so they
-  // follow from the range ends that the burst carries.
+  // its bank has a free entry, so a returned line always finds room. Each
+  // entry keeps the line's halfword-valid mask, read from the bank's mask RAM
+  // at retirement, and the mask gives the strobes of the line's beat.
   reg  [EBITS-1:0]    put [0:3];
-  wire [513*LINES-1:0] entries;
+  wire [545*LINES-1:0] entries;
 
   generate
     for (g = 0; g < LINES; g = g + 1) begin : g_entry
       localparam BANK = g / LINE_DEPTH;
       localparam SLOT = g % LINE_DEPTH;
 
-      reg  [512:0] line_r;
+      reg  [544:0] line_r;
       wire         entry_clk;
 
       clock_gate u_entry_gate (
@@ -134,10 +135,10 @@ module wr_master #(
       );
 
       always @(posedge entry_clk) begin
-        line_r <= {ret_fail[BANK], ret_data[512*BANK +: 512]};
+        line_r <= {ret_fail[BANK], ret_mask[32*BANK +: 32], ret_data[512*BANK +: 512]};
       end
 
-      assign entries[513*g +: 513] = line_r;
+      assign entries[545*g +: 545] = line_r;
     end
   endgenerate
 
@@ -244,20 +245,24 @@ module wr_master #(
   wire             head_last   = beat_head[LINES + 17];
   wire [5:0]       head_slot   = beat_head[LINES + 23 -: 6];
 
-  reg [512:0] line;
+  reg [544:0] line;
 
   always @(*) begin
-    line = 513'd0;
+    line = 545'd0;
     for (i = 0; i < LINES; i = i + 1) begin
       if (head_select[i])
-        line = line | entries[513*i +: 513];
+        line = line | entries[545*i +: 545];
     end
   end
 
-  wire        line_bad   = line[512];
+  // A beat with a ROB line takes its strobes from the line's stored mask. A
+  // beat without one (padding past the last data line) writes the range
+  // ends that the burst carries. A line with a failed read writes nothing.
+  wire        line_bad   = line[544];
+  wire [31:0] line_mask  = line[543:512];
   wire [31:0] range_mask = ({32{1'b1}} << head_lo) & ({32{1'b1}} >> (5'd31 - head_hi));
   wire [31:0] keep_mask  = head_pad[5] ? {32{1'b1}} : ~({32{1'b1}} << head_pad[4:0]);
-  wire [31:0] hw_strobe  = line_bad ? 32'd0 : range_mask;
+  wire [31:0] hw_strobe  = line_bad ? 32'd0 : head_rob ? line_mask : range_mask;
 
   reg [511:0] beat_data;
   reg [63:0]  beat_strb;
