@@ -1485,6 +1485,29 @@ of cells after the scan swap and 26,155 um2 of macros:
    * - core, 2.16 um inside the die
      - 351.486 x 217.890
 
+Changes after freeze
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The write master keeps each retired line's halfword mask in its line
+       buffer and drives the W strobes of a ROB line from it.
+     - Sign-off's RTL check (``rtl:macros``) on the layout of ``a37db34``:
+       the mask RAMs' read data reached no output, because the strobes came
+       from the burst's range ends.
+   * - A bank's retire output registers and the write port's W output
+       registers are clocked by four gates each, one for each quarter of the
+       line, in place of one gate.
+     - The project's clock check on the layout of ``a37db34``: the latest
+       clk_core pin, behind the bank's single gate, arrived at 384.3 ps at
+       SS against 380. The flow's final timing on the first netlist with the
+       stored masks: the path from ``axw_wready`` to the single W gate's
+       enable missed by 22.2 ps, since that gate was clocked 180 ps ahead of
+       the mean arrival.
+
 Protocol models
 ---------------
 

@@ -253,34 +253,51 @@ module axi_wr_port (
                            : (axw_wready ? w_offer_alone_ready : w_offer_alone_idle);
   end
 
-  wire w_out_clk;
+  // One gate for each quarter of the beat. A single gate behind 580 flops sat
+  // 180 ps ahead of the mean clock arrival, which left the path from
+  // axw_wready to its enable 22 ps short at SS.
+  // The beat is held as complements, like the AW.
+  reg wlast_n;
 
-  clock_gate u_w_out_gate (
-    .clk         (clk),
-    .enable      ((w_load_ready & axw_wready) | w_load_idle | w_fill_zero | rst),
-    .test_enable (scan_en),
-    .gated_clk   (w_out_clk)
-  );
+  genvar lane;
 
-  // Held as complements, like the AW.
-  reg [511:0] wdata_n;
-  reg [63:0]  wstrb_n;
-  reg         wlast_n;
+  generate
+    for (lane = 0; lane < 4; lane = lane + 1) begin : g_w_lane
+      wire        lane_clk;
+      reg [127:0] data_n;
+      reg [15:0]  strb_n;
 
-  always @(posedge w_out_clk) begin
-    if (drain) begin
-      wdata_n <= {512{1'b1}};
-      wstrb_n <= {64{1'b1}};
-      wlast_n <= ~w_zero_last;
-    end else begin
-      wdata_n <= ~w_in_data;
-      wstrb_n <= ~w_in_strb;
-      wlast_n <= ~w_in_last;
+      clock_gate u_w_out_gate (
+        .clk         (clk),
+        .enable      ((w_load_ready & axw_wready) | w_load_idle | w_fill_zero | rst),
+        .test_enable (scan_en),
+        .gated_clk   (lane_clk)
+      );
+
+      always @(posedge lane_clk) begin
+        if (drain) begin
+          data_n <= {128{1'b1}};
+          strb_n <= {16{1'b1}};
+        end else begin
+          data_n <= ~w_in_data[128*lane +: 128];
+          strb_n <= ~w_in_strb[16*lane +: 16];
+        end
+      end
+
+      if (lane == 0) begin : g_last
+        always @(posedge lane_clk) begin
+          if (drain)
+            wlast_n <= ~w_zero_last;
+          else
+            wlast_n <= ~w_in_last;
+        end
+      end
+
+      assign axw_wdata[128*lane +: 128] = ~data_n;
+      assign axw_wstrb[16*lane +: 16]   = ~strb_n;
     end
-  end
+  endgenerate
 
-  assign axw_wdata = ~wdata_n;
-  assign axw_wstrb = ~wstrb_n;
   assign axw_wlast = ~wlast_n;
 
   // B CAPTURE

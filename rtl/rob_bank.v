@@ -42,7 +42,7 @@ module rob_bank (
   output reg          ret_data_valid,
   output wire [511:0] ret_data,       // in destination order
   output wire [31:0]  ret_mask,
-  output reg          ret_fail
+  output wire         ret_fail
 );
 
   genvar line;
@@ -360,9 +360,6 @@ module rob_bank (
   // The failed bit is read in the cycle after the grant, from the registered
   // row, before the close can land. Data and mask are held inverted, which
   // leaves their flops without inverters.
-  wire        out_clk;
-  reg [511:0] ret_data_n;
-  reg [31:0]  ret_mask_n;
   reg         fail_read;
   integer     fail_group;
   integer     fail_member;
@@ -375,21 +372,41 @@ module rob_bank (
                                  & state_flat[7*(16*fail_group + fail_member) + 5]);
   end
 
-  clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (ret_stage),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
-  );
+  // One gate for each data RAM's quarter of the line, with its eight mask
+  // bits. A single gate behind the 545 flops of the line took the latest
+  // clock pin of the layout of 23a8a4c to 384.3 ps at SS, against 380.
+  reg fail_r;
 
-  always @(posedge out_clk) begin
-    ret_data_n <= ~ram_rdata;
-    ret_mask_n <= ~mask_rdata;
-    ret_fail   <= fail_read;
-  end
+  generate
+    for (ram = 0; ram < 4; ram = ram + 1) begin : g_out
+      wire        out_clk;
+      reg [127:0] data_n;
+      reg [7:0]   mask_n;
 
-  assign ret_data = ~ret_data_n;
-  assign ret_mask = ~ret_mask_n;
+      clock_gate u_out_gate (
+        .clk         (clk),
+        .enable      (ret_stage),
+        .test_enable (scan_en),
+        .gated_clk   (out_clk)
+      );
+
+      always @(posedge out_clk) begin
+        data_n <= ~ram_rdata[128*ram +: 128];
+        mask_n <= ~mask_rdata[8*ram +: 8];
+      end
+
+      if (ram == 0) begin : g_fail
+        always @(posedge out_clk) begin
+          fail_r <= fail_read;
+        end
+      end
+
+      assign ret_data[128*ram +: 128] = ~data_n;
+      assign ret_mask[8*ram +: 8]     = ~mask_n;
+    end
+  endgenerate
+
+  assign ret_fail = fail_r;
 
   // READY QUERY
   // The query row is copied into a local register that loads together with
