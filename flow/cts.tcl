@@ -7,7 +7,7 @@ if {[info exists ::env(PNR_HOOKS)]} {
 }
 
 read_db $results_dir/3_place.odb
-read_sdc $::env(SDC_FILE)
+read_flow_sdc
 set_design_rc
 set_design_routing_layers
 set_dont_use $dont_use_cells
@@ -154,7 +154,7 @@ foreach entry $detached {
 # TIMING WITH THE TREE
 # Port budgets count from the mean arrival at the registers, so the SDC is read again.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_flow_sdc
 set_design_rc
 estimate_parasitics -placement
 report_cts -out_file $reports_dir/4_cts_tree.rpt
@@ -165,6 +165,7 @@ report_cts -out_file $reports_dir/4_cts_tree.rpt
 set hold_margin 10
 set cells_before [llength [$block getInsts]]
 repair_timing -setup -hold -hold_margin $hold_margin -verbose
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 check_placement
 puts "repair: [expr {[llength [$block getInsts]] - $cells_before}] cells added"

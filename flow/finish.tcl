@@ -3,7 +3,7 @@ source $flow_dir/procs.tcl
 
 read_db $results_dir/5_3_eco.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_flow_sdc
 set_design_rc
 
 # FILL

@@ -4,7 +4,7 @@ source $flow_dir/pins.tcl
 
 read_verilog $::env(NETLIST)
 link_design $design
-read_sdc $::env(SDC_FILE)
+read_flow_sdc
 set_design_rc
 
 set block [ord::get_db_block]

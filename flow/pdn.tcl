@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $results_dir/2_1_floorplan.odb
-read_sdc $::env(SDC_FILE)
+read_flow_sdc
 set_design_rc
 set_design_routing_layers
 

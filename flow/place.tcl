@@ -4,7 +4,7 @@ source $flow_dir/scan_stitch.tcl
 source $flow_dir/pins.tcl
 
 read_db $results_dir/2_floorplan.odb
-read_sdc $::env(SDC_FILE)
+read_flow_sdc
 set_design_rc
 set_design_routing_layers
 set_dont_use $dont_use_cells

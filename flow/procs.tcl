@@ -157,8 +157,11 @@ proc marker_count {file} {
 # Counts for the flow gate: endpoints that no clock reaches, nets with pins and no wire,
 # supply pins left open, and macros off the core or overlapping.
 proc write_routed_checks {checks} {
+  # Endpoints are counted in the functional mode, with scan_en held as sign-off holds it.
   # An input port that drives nothing counts apart, since no path starts there.
+  hold_func_mode
   check_setup -verbose -unconstrained_endpoints > [file rootname $checks]_setup.rpt
+  free_scan_enable
   set stream [open [file rootname $checks]_setup.rpt]
   set text [read $stream]
   close $stream

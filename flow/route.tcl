@@ -8,7 +8,7 @@ if {[info exists ::env(PNR_HOOKS)]} {
 
 read_db $results_dir/4_cts.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_flow_sdc
 set_design_rc
 set_design_routing_layers
 set_dont_use $dont_use_cells
@@ -31,9 +31,15 @@ estimate_parasitics -global_routing
 report_slack 5_1_grt_before_repair
 
 # REPAIR ON GLOBAL ROUTES
+# Hold repair aims 15 ps past the limit: on the layout of 23a8a4c, a margin of 10 here left
+# +2.8 ps in the flow's own extraction and -1.1 ps at FF in sign-off's. Hold buffers that
+# drive long wires broke the slew limit (42 pins at SS in the flow's own extraction), so
+# design repair runs again after them, and hold repair once more for what that resized.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -hold -hold_margin 10
+repair_timing -setup -hold -hold_margin 15
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -hold -hold_margin 15
 detailed_placement
 hold_clock_layers
 file delete -force $congestion_file

@@ -107,6 +107,26 @@ proc set_design_rc {} {
   set_layer_rc -layer M9 -resistance 0.01 -capacitance 0.15
 }
 
+# CONSTRAINTS
+# Sign-off holds scan_en at 0 in func and at 1 in shift by case analysis, and still checks the
+# slew of every pin of its tree: the layout of 23a8a4c had 210 scan-enable pins over 0.32 ns at
+# SS. With the case analysis in, repair sees no slew on that tree, so the flow frees scan_en:
+# repair then sizes the tree, and the scan inputs' paths are timed for setup and hold. scan_en
+# has no input delay in either SDC, so no timed path starts at it.
+proc read_flow_sdc {} {
+  read_sdc $::env(SDC_FILE)
+  unset_case_analysis [get_ports scan_en]
+}
+
+# The checks that stand for sign-off's read the functional mode as sign-off does.
+proc hold_func_mode {} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 proc set_design_routing_layers {} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
