@@ -3,9 +3,10 @@ source $flow_dir/procs.tcl
 
 read_db $results_dir/5_route.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_flow_sdc
 set_design_rc
 set_design_routing_layers
+set_dont_use $dont_use_cells
 
 # ROUNDS
 # The router stops once its count no longer falls. Started again on its own wires with another
@@ -20,7 +21,9 @@ if {[file exists $drc_file]} {
 }
 write_stage 5_3_eco
 
+set block [ord::get_db_block]
 set markers [marker_count $drc_file]
+set memory_kept 1
 puts "repair: $markers markers from detailed routing"
 set rounds 4
 for {set round 1} {$round <= $rounds && $markers > 0} {incr round} {
@@ -28,6 +31,7 @@ for {set round 1} {$round <= $rounds && $markers > 0} {incr round} {
   file delete -force $drc_file
   detailed_route -output_drc $drc_file -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 \
     -or_seed [expr {2 * $round + 1}]
+  set memory_kept 0
   set previous $markers
   set markers [marker_count $drc_file]
   puts "repair round $round: $previous markers before, $markers after"
@@ -40,5 +44,52 @@ for {set round 1} {$round <= $rounds && $markers > 0} {incr round} {
     file copy $drc_file $kept_drc
   }
   write_stage 5_3_eco
+  set memory_kept 1
 }
 puts "repair: [marker_count $kept_drc] markers left"
+
+# THRESHOLD SWAPS
+# The last setup misses are mended on the routed wires by threshold swaps alone. The three
+# flavors of a cell share their footprint and pins, so the routes stand as they are. Slack
+# changed by up to 30 ps from one netlist to the next at global route, where repair aims.
+if {!$memory_kept} {
+  puts "threshold swaps: skipped, since the database in memory is not the one kept"
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $reports_dir/5_3_eco.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $reports_dir/5_3_eco.spef
+  }
+  report_slack 5_3_eco_before_swaps
+
+  # Scan flops are kept from repair elsewhere, but a late launching flop may take its SLVT twin.
+  # Without that, swaps left the first netlist with stored masks 7 ps short on a RAM address.
+  unset_dont_use [get_lib_cells {*/SDFHx*_ASAP7_75t_SL}]
+  set masters_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_last_gasp -skip_placing_again \
+    -setup_margin 5
+  if {[llength [$block getInsts]] != [dict size $masters_before]} {
+    error "threshold swaps changed the cell count"
+  }
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $masters_before [$inst getName]]} {
+      error "threshold swaps added [$inst getName]"
+    }
+    set before [[ord::get_db] findMaster [dict get $masters_before [$inst getName]]]
+    set after [$inst getMaster]
+    if {$before ne $after} {
+      if {[$before getWidth] != [$after getWidth] || [$before getHeight] != [$after getHeight]} {
+        error "threshold swaps changed the footprint of [$inst getName]"
+      }
+      incr swapped
+    }
+  }
+  puts "threshold swaps: $swapped cells"
+  report_slack 5_3_eco
+  write_stage 5_3_eco
+}
