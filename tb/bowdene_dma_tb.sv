@@ -1031,6 +1031,22 @@ module bowdene_dma_tb;
     for (int i = 0; i < 8; i++)
       list.push_back(random_desc($sformatf("reordered %0d", i), 5000));
     run_descs(list, 16, 150000);
+
+    // Short rows ending inside a quarter
+    // Rows of eight halfwords start 8 bytes into a line, so each beat leaves two 16-byte quarters
+    // partly written. A random return order without gaps keeps many such lines open together, and
+    // the in-order pass after it writes the same pattern again.
+    list.delete();
+    fabric_random(ORDER_INTERLEAVE, 20, 80, 0);
+    for (int i = 0; i < 2; i++)
+      list.push_back(make_convert($sformatf("short rows, random return %0d", i), OP_CONVERT, 0, 1, 0, 2, 16, 16, 8, 0,
+                                  8));
+    run_descs(list, 4, 60000);
+    list.delete();
+    fabric_random(ORDER_FIFO, 300, 300, 0);
+    for (int i = 0; i < 2; i++)
+      list.push_back(make_convert($sformatf("short rows, in order %0d", i), OP_CONVERT, 0, 1, 0, 2, 16, 16, 8, 0, 8));
+    run_descs(list, 4, 60000);
   endtask
 
   task automatic test_lockstep();
