@@ -61,6 +61,7 @@ if {!$memory_kept} {
   foreach corner {slow fast} {
     read_spef -corner $corner $reports_dir/5_3_eco.spef
   }
+  read_flow_sdc
   report_slack 5_3_eco_before_swaps
 
   # Scan flops are kept from repair elsewhere, but a late launching flop may take its SLVT twin.
@@ -72,6 +73,86 @@ if {!$memory_kept} {
   }
   repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_last_gasp -skip_placing_again \
     -setup_margin 5
+
+  # Hold misses that the routed wires leave are mended the other way: cells on the data path of
+  # an end under the hold target take the slowest flavor, where their setup slack is ample.
+  set hold_target 5.0                   ;# ps
+  set setup_reserve 50.0                ;# ps
+  set slowed 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set ends [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+      -slack_max $hold_target]
+    set changed 0
+    foreach end $ends {
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+          continue
+        }
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        set name [[$inst getMaster] getName]
+        if {![regexp {^(.*_ASAP7_75t)_(L|SL)$} $name -> stem]
+            || [string match SDF* $name] || [string match ICG* $name]
+            || [get_property $pin slack_max] < $setup_reserve} {
+          continue
+        }
+        set slower [[ord::get_db] findMaster ${stem}_R]
+        if {$slower eq "NULL"} {
+          continue
+        }
+        $inst swapMaster $slower
+        incr changed
+      }
+    }
+    puts "hold swaps, round $round: [llength $ends] ends under $hold_target ps, $changed cells slowed"
+    incr slowed $changed
+    if {$changed == 0} {
+      break
+    }
+  }
+  puts "hold swaps: $slowed cells"
+
+  # Pins near the slew limit at the slow corner get the fastest flavor of their driver, where its
+  # hold slack is ample. The flow's extraction read 6 pins over on the netlist with stored masks.
+  set slew_reserve 10.0                 ;# ps
+  set hold_reserve 10.0                 ;# ps
+  set slew_report $reports_dir/5_3_eco_slew.rpt
+  report_check_types -max_slew -max_count 500 > $slew_report
+  set stream [open $slew_report]
+  set lines [split [read $stream] \n]
+  close $stream
+  set quickened 0
+  set read_pins 0
+  foreach line $lines {
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> name limit slew slack]} {
+      continue
+    }
+    incr read_pins
+    if {$slack >= $slew_reserve} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects [get_pins -quiet [string map {[ \\[ ] \\]} $name]]]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [[sta::sta_to_db_pin $driver] getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t)_(L|R)$} $master -> stem] || [string match ICG* $master]
+          || [get_property $driver slack_min] < $hold_reserve} {
+        continue
+      }
+      set faster [[ord::get_db] findMaster ${stem}_SL]
+      if {$faster ne "NULL"} {
+        $inst swapMaster $faster
+        incr quickened
+      }
+    }
+  }
+  if {$read_pins == 0} {
+    error "no pin read from $slew_report"
+  }
+  puts "slew swaps: $quickened drivers"
   if {[llength [$block getInsts]] != [dict size $masters_before]} {
     error "threshold swaps changed the cell count"
   }
@@ -89,7 +170,7 @@ if {!$memory_kept} {
       incr swapped
     }
   }
-  puts "threshold swaps: $swapped cells"
+  puts "threshold swaps: $swapped cells in all"
   report_slack 5_3_eco
   write_stage 5_3_eco
 }

@@ -75,6 +75,7 @@ if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules}
   foreach corner {slow fast} {
     read_spef -corner $corner $results_dir/6_final_$corner.spef
   }
+  read_flow_sdc
 }
 
 # FINAL TIMING

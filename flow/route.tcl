@@ -28,6 +28,7 @@ set congestion_file $reports_dir/5_1_grt_congestion.rpt
 file delete -force $congestion_file
 global_route -allow_congestion -congestion_report_file $congestion_file -verbose
 estimate_parasitics -global_routing
+read_flow_sdc
 report_slack 5_1_grt_before_repair
 
 # REPAIR ON GLOBAL ROUTES
@@ -83,6 +84,7 @@ if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules}
   foreach corner {slow fast} {
     read_spef -corner $corner $reports_dir/5_route.spef
   }
+  read_flow_sdc
 }
 report_slack 5_route
 puts "detailed route: [marker_count $drc_file] router markers, $antenna_violations antenna violations"

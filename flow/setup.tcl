@@ -118,6 +118,11 @@ proc read_flow_sdc {} {
   unset_case_analysis [get_ports scan_en]
 }
 
+# Port delays count from the register clock pin nearest the mean arrival, which the SDC picks
+# when it is read, from the parasitics loaded then. Picked on the placement estimate, it left the
+# flow 9 ps more hold at FF on the input ports than sign-off, which picks it on the extracted
+# layout. Each stage therefore reads the SDC again once its parasitics change.
+
 # The checks that stand for sign-off's read the functional mode as sign-off does.
 proc hold_func_mode {} {
   set_case_analysis 0 [get_ports scan_en]
