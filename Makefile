@@ -187,10 +187,13 @@ power-sources: $(BUILD)/2_floorplan.odb
 	python3 scripts/power_sources.py $(BUILD)/power_sources.toml $(SIGNOFF_CONFIG)
 
 # A whole run: the sign-off command, then the project's own checks of what it does not
-# measure. Every one runs, and the target fails if any did.
+# measure. Every one runs, and the target fails if any did. SIGNOFF_ARGS=--record keeps the
+# run's row in runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: finish power-sources
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check-rules || status=1; \
 	$(MAKE) check-clock || status=1; \
 	$(MAKE) equiv || status=1; \
