@@ -137,3 +137,23 @@ One row per run that decided something. Slack in ps at the slow corner
      - 0
      - not recorded
      - first_full_pass
+   * - stored masks, quarter gates, ``scan_en`` free, flavor swaps
+     - 32e666e (RTL of 175ad53)
+     - GDS and quick sign-off (slack, electrical, clocks)
+     - +5.1 extracted (global route -22.3)
+     - 0
+     - +7.7 (sign-off -1.8 at FF)
+     - 1,128 places
+     - 0
+     - not recorded
+     - second_full_pass
+   * - SDC read on each stage's parasitics, hold and slew swaps
+     - 7bfe7eb (RTL of 175ad53)
+     - GDS and whole sign-off
+     - +7.5 extracted (global route -46.6); sign-off +5.5
+     - 0
+     - +9.2 (sign-off +7.2 at FF)
+     - 1,014 places
+     - 0
+     - not recorded
+     - second_full_pass
