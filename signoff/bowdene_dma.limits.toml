@@ -86,3 +86,8 @@ min = 1.0
 [[goal]]
 figure = "bench_write_lines_per_cycle"
 min = 1.0
+
+# Frozen outline: die 355.840 x 222.464 um, from 58.0% starting utilization at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 79162
