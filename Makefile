@@ -24,7 +24,7 @@ include tools/tools.mk
 
 SIGNOFF_THREADS ?= 4
 
-.PHONY: power-sources all synth floorplan place cts route eco finish early check model bench ci signoff clean FORCE check-floorplan flow-ci test-scripts check-rules check-clock test-checks
+.PHONY: power-sources all synth floorplan place cts route eco finish early check model bench ci signoff clean FORCE check-floorplan flow-ci test-scripts check-rules check-clock test-checks handoff check-handoff
 
 all: finish
 
@@ -143,6 +143,63 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.gds &: $(STAMPS)/fini
 
 finish: $(BUILD)/6_final.gds
 
+# HAND-OFF VIEWS
+# The chip's views of the final layout. Each SDC session loads SS, TT and FF together, and
+# each timing model is written in a session of its own.
+HANDOFF = $(BUILD)/handoff
+HANDOFF_CORNERS = ss tt ff
+HANDOFF_SPEF_ss = slow
+HANDOFF_SPEF_tt = typical
+HANDOFF_SPEF_ff = fast
+HANDOFF_PROCESS_ss = SS
+HANDOFF_PROCESS_tt = TT
+HANDOFF_PROCESS_ff = FF
+HANDOFF_VIEWS = $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v \
+  $(HANDOFF)/$(DESIGN)_physical.v $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef)
+
+$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_physical.v &: $(BUILD)/6_final.odb \
+  flow/setup.tcl flow/handoff.tcl flow/handoff_lef.py
+	@mkdir -p $(LOGS)
+	$(PNR) $(PNR_LOG) $(LOGS)/handoff.log flow/handoff.tcl
+
+$(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/work/model_func.sdc &: $(BUILD)/6_final.odb $(FUNC_SDC) \
+  flow/handoff_corners.tcl flow/handoff_sdc.tcl
+	@mkdir -p $(LOGS)
+	HANDOFF_MODE=func $(PNR) $(PNR_LOG) $(LOGS)/handoff_sdc_func.log flow/handoff_sdc.tcl
+
+$(HANDOFF)/$(DESIGN)_shift.sdc: $(BUILD)/6_final.odb constraints/$(DESIGN)_shift.sdc \
+  flow/handoff_corners.tcl flow/handoff_sdc.tcl
+	@mkdir -p $(LOGS)
+	HANDOFF_MODE=shift $(PNR) $(PNR_LOG) $(LOGS)/handoff_sdc_shift.log flow/handoff_sdc.tcl
+
+$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/work/model_func.sdc flow/handoff_corners.tcl flow/handoff_model.tcl
+	@mkdir -p $(LOGS)
+	HANDOFF_CORNER=$* $(PNR) $(PNR_LOG) $(LOGS)/handoff_model_$*.log flow/handoff_model.tcl
+
+$(HANDOFF)/$(DESIGN)_%.spef: $(BUILD)/6_final.gds
+	@mkdir -p $(HANDOFF)
+	cp $(BUILD)/6_final_$(HANDOFF_SPEF_$*).spef $@
+
+$(HANDOFF)/$(DESIGN).gds: $(BUILD)/6_final.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+handoff: $(HANDOFF_VIEWS)
+
+# The abstract against the final DEF and the reserved tracks, and each model against the block's
+# own timing at its corner. Only the router's timer reads the final database.
+check-handoff: handoff
+	@status=0; \
+	python3 scripts/check_lef.py $(HANDOFF)/$(DESIGN).lef $(BUILD)/6_final.def 2>&1 | tee $(LOGS)/check_lef.log || status=1; \
+	for corner in $(HANDOFF_CORNERS); do $(MAKE) --no-print-directory check-model-$$corner || status=1; done; \
+	exit $$status
+
+check-model-%: $(HANDOFF)/$(DESIGN)_%.lib
+	LAYOUT=$(BUILD)/6_final.odb MODEL=$< SDC=$(HANDOFF)/work/model_func.sdc \
+	  SPEF=$(BUILD)/6_final_$(HANDOFF_SPEF_$*).spef PROCESS=$(HANDOFF_PROCESS_$*) \
+	  ARCS=$(HANDOFF)/reports/block_arcs_$*.txt $(PNR) scripts/check_timing_model.tcl 2>&1 | tee $(LOGS)/check_model_$*.log
+
 # PROJECT CHECKS
 # Both run in OpenROAD on the final DEF; each exits non-zero on a miss.
 TIMER ?= openroad
@@ -180,6 +237,7 @@ test-scripts:
 	tests/run_floorplan_checks.sh
 	tests/run_flow_gate_checks.sh
 	TIMER=$(TIMER) tests/run_checks.sh
+	TIMER=$(TIMER) tests/run_handoff_checks.sh
 
 # The bump points follow the outline, so the grid's own list is copied into the configuration
 # before a whole run.
@@ -198,6 +256,7 @@ signoff: finish power-sources
 	$(MAKE) check-clock || status=1; \
 	$(MAKE) equiv || status=1; \
 	$(MAKE) scan-sim reset-sim || status=1; \
+	$(MAKE) check-handoff || status=1; \
 	exit $$status
 
 ci: test-scripts check flow-ci equiv early check-floorplan scan-sim reset-sim gatesim-test

@@ -1,0 +1,479 @@
+Bowdene-DMA integration notes
+=============================
+
+The chip takes Bowdene-DMA as a hard macro, eight times over, one copy
+beside each pair of HBM3 channels. Each copy is the same flat layout, with
+its AXI read master on the west edge toward the HBM fabric, its AXI write
+master on the east edge toward the scratchpad fabric, and the register
+port, clocks, resets and scan on the south edge. The chip's global nets
+cross the block on every fourth M6 and M7 track, and the chip feeds its
+supplies from bumps onto the block's M9 straps.
+
+These notes give what the chip needs to place, route, power, clock, time
+and test the block. The figures are from the layout of commit ``7bfe7eb``
+and will be refreshed on the release layout. Each figure names its source:
+
+- *sign-off*: the whole ``signoff`` run on that layout, recorded in
+  ``runs/second_full_pass.rst``;
+- *check-clock*: ``make check-clock`` on that layout;
+- *hand-off*: ``make handoff`` on that layout (reports in
+  ``build/bowdene_dma/handoff/reports/``).
+
+Views
+-----
+
+``make handoff`` builds every view from the final database into
+``build/bowdene_dma/handoff/``, and ``make check-handoff`` checks them.
+``make signoff`` runs both. On the layout of ``7bfe7eb`` the views take
+about 1.5 minutes and the checks about 20 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``bowdene_dma.gds``
+     - the filled, merged layout that sign-off reads (the SRAMs are empty
+       cells, as in the kit)
+   * - ``bowdene_dma.lef``
+     - the abstract: outline, signal pins, supply pins and obstructions
+   * - ``bowdene_dma.v``
+     - final netlist without fill and tap cells
+   * - ``bowdene_dma_physical.v``
+     - final netlist with every cell and the supply connections
+   * - ``bowdene_dma_func.sdc``, ``bowdene_dma_shift.sdc``
+     - constraints of each mode, with the port delays' reference pins
+       resolved on the final layout
+   * - ``bowdene_dma_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing model of the block in functional mode at each corner
+   * - ``bowdene_dma_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - parasitics at each corner (ASAP7 has one set of extraction rules,
+       so the three hold the same values)
+
+The project's SDC sources a helper of the sign-off installation to place
+the port delays at the mean clock arrival. The hand-off SDC does not. It is
+written by ``flow/handoff_sdc.tcl``, which evaluates the helper on the
+final layout with SS, TT and FF loaded and writes the register clock pin
+that it picks, with the mean arrivals as a comment. The script then reads
+the written SDC alone and requires the same worst setup and hold slack as
+the project's SDC (func: +6.338 and +8.630 ps over the three corners).
+
+Each timing model is written in a session with only its own corner loaded,
+from the hand-off SDC without ``set_driving_cell``, so that no arc counts
+the port driver.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - size (LEF ``SIZE``)
+     - 356.864 x 222.976 um, origin at the lower-left corner
+   * - grid
+     - both sides are whole multiples of 0.256 um (1,394 x 871)
+   * - orientation
+     - R0; the abstract declares no symmetry
+
+Each copy's origin must sit on a multiple of 0.256 um in both axes, so that
+the block's reserved tracks fall on the chip's. A mirrored copy moves them:
+mirrored about the y axis its reserved M7 tracks line up only if its origin
+x is 0.032 um past a multiple of 0.256 um, and the same holds for y and M6
+about the x axis. We have not checked the other layers' tracks for that
+case, so we advise R0 placement.
+
+The specification freezes the outline at 355.840 x 222.464 um (plan,
+RTL freeze). The layout of ``7bfe7eb`` is one grid step of 1.024 um wider
+and 0.512 um taller than that, and the release layout is to come back to
+the frozen outline. Pin positions below will move with it.
+
+Pins
+----
+
+The table counts the signal pins by edge, interface and layer. It is
+printed by ``scripts/pin_table.py`` from the final DEF of ``7bfe7eb``
+(``--buses`` gives a row for each bus). Positions run from the die origin
+along the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Interface
+     - M4
+     - M5
+     - M6
+     - M7
+     - Along the edge (um)
+   * - west
+     - AXI read
+     - 446
+     - 0
+     - 161
+     - 0
+     - 50.988 to 211.500
+   * - south
+     - register port
+     - 0
+     - 64
+     - 0
+     - 13
+     - 42.924 to 60.560
+   * - south
+     - scan
+     - 0
+     - 63
+     - 0
+     - 2
+     - 36.492 to 351.228
+   * - south
+     - clocks, resets, test
+     - 0
+     - 5
+     - 0
+     - 0
+     - 58.284 to 172.572
+   * - east
+     - AXI write
+     - 519
+     - 0
+     - 154
+     - 0
+     - 0.780 to 219.660
+
+Pin shapes reach from the die edge into the block: 0.084 x 0.024 um on M4,
+0.069 x 0.032 um on M6, 0.024 um wide and 0.084 or 0.096 um deep on M5,
+and 0.032 x 0.069 um on M7. ``clk_core`` enters on M5 at x = 171.084 um
+and ``clk_reg`` at x = 58.284 um. Both are ``USE SIGNAL`` in the abstract,
+as in the DEF. ``scan_en`` (x = 172.092 um) and ``test_mode``
+(x = 172.572 um) sit beside ``clk_core``.
+
+Reserved tracks
+---------------
+
+Every fourth M6 track (``y = 0.016 + 0.256 k`` um) and every fourth M7
+track (``x = 0.016 + 0.256 k`` um), counted from the block origin, belongs
+to the chip (plan, Reserved tracks). No block shape comes within 0.048 um
+of such a centre line if it is of minimum width, or within 0.088 um if it
+is wider. The layout is held to this by ``make check-rules``.
+
+The abstract keeps the same keep-outs over the whole block:
+
+- M6 and M7 are obstructed only in strips between reserved tracks,
+  0.088 um clear of each centre line, which leaves strips 0.080 um wide.
+- M1 to M5 are obstructed over the whole outline.
+- On every layer the obstruction stops 0.072 um short of each pin shape.
+- M8 and M9 carry only the supply pins. The abstract has no cut-layer
+  obstructions.
+
+A chip wire of minimum width on a reserved track therefore has the kit's
+spacing to everything in the block. Chip nets should change layer outside
+the outline: a via between a reserved M6 and a reserved M7 track inside
+the outline is not cleared against the block's own V6 cuts.
+
+``scripts/check_lef.py`` checks the abstract against the final DEF: the
+size, every signal pin's name, direction, layer and shapes, the supply
+pins on M8 and M9, no obstruction or pin shape within a reserved track's
+keep-out, and obstructions that cover M1 to M7 elsewhere. On the layout of
+``7bfe7eb`` it passes, with 1,427 signal pins and 3,019 obstruction
+rectangles.
+
+Power
+-----
+
+The block's supply pins are its M8 and M9 straps, 1.6 um wide, ``VDD`` and
+``VSS`` alternating at 2.8 um, so 5.6 um for each rail. M8 runs east-west
+(39 straps a rail) and M9 north-south (63 straps a rail). Both are ``VDD``
+and ``VSS`` pins in the abstract.
+
+Sign-off assumes the chip's bumps on a 40 um grid over the block, ``VDD``
+and ``VSS`` in a checkerboard, at ``x = 20 + 40 i``, ``y = 20 + 40 j`` um
+from the block origin, ``VDD`` where ``i + j`` is even. Each bump is a 16 um
+pad that lands on its rail's M9 straps, and each rail is fed only there, at
+four points 4 um apart along each strap under a pad. The points are
+written by the power grid stage and copied into
+``signoff/bowdene_dma.toml`` by ``scripts/power_sources.py``; they follow
+the outline.
+
+The static drop may be 3% of 0.63 V (18.9 mV) on each rail, shared between
+the block and the chip grid, since their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block's own drop (sign-off)
+     - Left for the chip grid
+   * - ``VDD``
+     - 1.10% (6.9 mV)
+     - 1.90% (12.0 mV)
+   * - ``VSS``
+     - 1.21% (7.6 mV)
+     - 1.79% (11.3 mV)
+
+The block draws 164 mW on the sign-off workload at SS (sign-off). The
+drop holds only with the bumps as assumed: with fewer bumps over the block,
+or bumps off the straps, the block's share grows.
+
+Clocks
+------
+
+The neighbours' port flops are balanced against the mean clock arrival at
+the block's port registers, which is also where the port budgets count
+from. The table gives the arrival at the register clock pins behind each
+clock pin, midway between early and late, in functional mode
+(hand-off, ``reports/clock_CORNER.txt``). It leaves out the SDC's port
+driver, which the chip's own clock driver replaces.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean arrival, all registers
+     - Port registers
+     - Port skew (largest offset from the mean)
+   * - ``clk_core``
+     - SS
+     - 291.4 ps
+     - 1,340, 281.9 to 313.7 ps
+     - 22.3 ps
+   * - ``clk_core``
+     - TT
+     - 233.4 ps
+     - 225.0 to 255.1 ps
+     - 21.7 ps
+   * - ``clk_core``
+     - FF
+     - 203.3 ps
+     - 194.5 to 224.2 ps
+     - 20.9 ps
+   * - ``clk_reg``
+     - SS
+     - 158.9 ps
+     - 85, 156.6 to 159.9 ps
+     - 2.2 ps
+   * - ``clk_reg``
+     - TT
+     - 123.2 ps
+     - 121.4 to 124.1 ps
+     - 1.8 ps
+   * - ``clk_reg``
+     - FF
+     - 104.2 ps
+     - 102.7 to 105.0 ps
+     - 1.5 ps
+
+Sign-off measures the same port skew at SS in functional mode, 22.3 ps
+against a limit of 35.7 ps, with a mean of 304.7 ps that includes the
+SDC's port driver (about 14 ps on ``clk_core`` at SS). The timing models
+carry the tree as clock-tree-path arcs, earliest and latest at zero input
+slew: ``clk_core`` 274.6 to 322.2 ps at SS, 218.2 to 259.4 ps at TT and
+187.9 to 227.8 ps at FF; ``clk_reg`` 152.2 to 164.6, 118.4 to 127.3 and
+100.2 to 107.7 ps.
+
+The latest sink and the skew over every sink, SRAM clock pins included,
+with the late derate in (check-clock; limits 380 and 60 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - SS
+     - TT
+     - FF
+   * - func
+     - ``clk_core``
+     - 354.0 ps, skew 35.7 ps
+     - 281.8 ps, 31.1 ps
+     - 245.4 ps, 33.9 ps
+   * - func
+     - ``clk_reg``
+     - 202.2 ps, 4.8 ps
+     - 152.1 ps, 4.1 ps
+     - 125.5 ps, 3.8 ps
+   * - shift
+     - ``clk_core``
+     - 341.4 ps, 23.1 ps
+     - 269.6 ps, 16.9 ps
+     - 233.4 ps, 16.1 ps
+   * - shift
+     - ``clk_reg``
+     - 199.6 ps, 1.6 ps
+     - 150.2 ps, 1.1 ps
+     - 123.4 ps, 1.0 ps
+
+In shift mode the timer passes no edge through a clock gate whose test
+enable is held at 1, so the shift figures cover only the registers with no
+gate above them (483 on ``clk_core``, 22 on ``clk_reg``). ``clk_core`` and ``clk_reg`` are asynchronous,
+and every path between them is held inside the block.
+
+Port budgets
+------------
+
+Every AXI and register signal is registered at the port. Input and output
+delays count from the register clock pin nearest the mean arrival (the
+reference pin in the hand-off SDC), with a ``BUFx2_ASAP7_75t_R`` driving
+each input and 4 fF on each output. Hold is checked against a minimum delay
+of 0 on both sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Budget, in and out
+     - Worst slack in (setup, hold)
+     - Worst slack out (setup, hold)
+   * - AXI read (``axr_``)
+     - ``clk_core``
+     - 300 ps
+     - +37.8, +8.6 ps
+     - +126.1, +28.6 ps
+   * - AXI write (``axw_``)
+     - ``clk_core``
+     - 370 ps
+     - +6.3, +15.6 ps
+     - +59.6, +27.5 ps
+   * - register port (``reg_``)
+     - ``clk_reg``
+     - 1.8 ns
+     - +1,867.7, +16.5 ps
+     - +1,864.5, +42.5 ps
+   * - scan, in functional mode
+     - its chain's clock
+     - 300 ps (1.8 ns on chains 30 and 31)
+     - +94.2, +17.0 ps
+     - +40.5, +29.2 ps
+
+The slack is the worst over SS, TT and FF with the hand-off SDC
+(hand-off, ``reports/ports_func.txt``). Sign-off reads +5.5 ps of setup at
+SS on the tightest port path, from ``axw_bid[4]``. In shift mode every port
+has 3.0 ns of the 10 ns period.
+
+The timing models give each port's arcs at each corner: setup and hold
+from the capturing clock at every input, and clock-to-output at every
+output, as two groups, one with an ``sdf_cond`` for the earliest arrival
+and one for the latest. Setup and hold arcs include the block's 5% derate,
+since the chip cannot derate inside the block. Clock-to-output arcs carry
+none, because the chip's own cell derate applies to them. Neither includes
+clock uncertainty. The reset inputs have setup arcs to the reset
+synchronizers' recovery checks, which the chip may leave untimed, since both
+resets are asynchronous. ``scan_en``, ``test_mode`` and the outputs that
+are constant (listed in the sign-off configuration) have no arcs.
+
+``scripts/check_timing_model.tcl`` times the final database at each corner
+with that corner's SPEF and compares every setup, hold and clock-to-output
+arc of the model with it. It fails on a difference over 1% or 0.5 ps,
+whichever is larger, and on an arc that either side lacks. On the layout of
+``7bfe7eb`` all 5,536 arcs of each corner agree, the largest difference
+0.64 ps (SS), 0.47 ps (TT) and 0.37 ps (FF), all on clock-to-output. Set
+against the FF timing, the SS model misses on 5,437 of them.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_reg_n`` are asynchronous and active low. Each
+must be held low for at least 32 ns (eight ``clk_reg`` cycles, 45
+``clk_core`` cycles) with both clocks running. The block needs 12 ns, and
+the rest is margin for deeper reset trees (plan, Reset lengths).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it does
+   * - ``rst_core_n`` alone
+     - Abandons every queued and active descriptor. The AXI port layers
+       stay out of it: an offered AR, AW or W stays offered until accepted,
+       an open W burst is finished with all strobes low, and every R beat
+       and B response still owed is accepted and dropped. New AR and AW
+       wait until nothing is owed. The register port answers ``PUSH``,
+       ``QUEUED``, ``CPL`` and ``POP`` with ``reg_err`` meanwhile.
+   * - ``rst_reg_n`` alone
+     - Returns the registers to their reset values and lowers ``reg_irq``.
+       The core goes on with the queued descriptors.
+   * - both together
+     - Resets the whole block, the AXI port layers included. The HBM and
+       scratchpad fabric ports must be reset at the same time.
+
+Both count as together when both are low at once for at least 32 ns, and
+as two separate resets when they overlap by at most 26 ns; an overlap in
+between must not be used (interface specification, Resets; plan, A core
+reset alone, and A register reset alone, and both together). In shift mode
+``test_mode`` holds every reset synchronizer output off.
+
+Scan
+----
+
+The block has full scan with mux-D flops, 32 chains that never mix clocks.
+The lengths are those that the scan stitch step printed for the layout of
+``7bfe7eb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Clock
+     - Flops a chain
+   * - 0 to 29
+     - ``scan_in[29:0]``, ``scan_out[29:0]``
+     - ``clk_core``
+     - 1,089 or 1,090 (32,672 in all)
+   * - 30, 31
+     - ``scan_in[31:30]``, ``scan_out[31:30]``
+     - ``clk_reg``
+     - 338 and 337
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - functional
+     - 0
+     - 0
+     - 714 ps and 4.0 ns
+   * - shift
+     - 1
+     - 1
+     - both 10 ns (100 MHz)
+
+A load of the longest chain takes 10.9 us at 100 MHz. The scan flops have
+only an inverted output, so a chain may invert; ``make scan-sim`` traces
+each chain's length and polarity from the netlist and shifts through all
+32. The reset synchronizer flops are outside the chains. ``scan_en`` and
+``test_mode`` have no input delay in either SDC: the chip must settle them
+before the first shift edge. Capture (``test_mode`` at 1, ``scan_en`` at 0)
+is not a timed mode of the block.
+
+Estimates
+---------
+
+The SRAM views are typical only and serve every corner, with a 10% derate
+in place of 5%. The following figures rest on them and are estimates:
+
+- timing of every path into or out of an SRAM, and so the block's internal
+  slack at SS and FF;
+- the clock figures above at SS and FF, where the SRAM clock pins load the
+  tree with their typical capacitance, and the check-clock skew, which
+  counts those pins;
+- the static drop and the power, which count 4 mW for each 256x128 or
+  64x256 macro and 2.5 mW for each 256x32 or 128x64 macro, as the
+  requirements assume.
+
+No port path reaches an SRAM (hand-off session at SS), so the models' port
+arcs rest on the SRAM views only through the clock tree's load.
+
+Open items
+----------
+
+- The layout is larger than the frozen outline (see Outline).
+- The abstract carries no antenna data for the pins.
+- Capture mode is not timed.
