@@ -24,7 +24,7 @@ include tools/tools.mk
 
 SIGNOFF_THREADS ?= 4
 
-.PHONY: power-sources all synth floorplan place cts route eco finish early check model bench ci signoff clean FORCE check-floorplan flow-ci test-scripts check-rules check-clock test-checks handoff check-handoff
+.PHONY: power-sources all synth floorplan place cts route eco finish early check model bench ci signoff clean FORCE check-floorplan flow-ci test-scripts check-rules check-clock check-vt test-checks handoff check-handoff
 
 all: finish
 
@@ -201,7 +201,7 @@ check-model-%: $(HANDOFF)/$(DESIGN)_%.lib
 	  ARCS=$(HANDOFF)/reports/block_arcs_$*.txt $(PNR) scripts/check_timing_model.tcl 2>&1 | tee $(LOGS)/check_model_$*.log
 
 # PROJECT CHECKS
-# Both run in OpenROAD on the final DEF; each exits non-zero on a miss.
+# Each runs in OpenROAD on the final DEF and exits non-zero on a miss.
 TIMER ?= openroad
 
 check-rules: $(BUILD)/6_final.def
@@ -209,6 +209,9 @@ check-rules: $(BUILD)/6_final.def
 
 check-clock: $(BUILD)/6_final.def
 	LAYOUT=$< SPEF=$(BUILD)/6_final_slow.spef $(TIMER) -exit -no_init scripts/check_clock.tcl 2>&1 | tee $(LOGS)/check_clock.log
+
+check-vt: $(BUILD)/6_final.def
+	LAYOUT=$< $(TIMER) -exit -no_init scripts/check_vt.tcl 2>&1 | tee $(LOGS)/check_vt.log
 
 test-checks:
 	TIMER=$(TIMER) tests/run_checks.sh
@@ -254,6 +257,7 @@ signoff: finish power-sources
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check-rules || status=1; \
 	$(MAKE) check-clock || status=1; \
+	$(MAKE) check-vt || status=1; \
 	$(MAKE) equiv || status=1; \
 	$(MAKE) scan-sim reset-sim || status=1; \
 	$(MAKE) check-handoff || status=1; \

@@ -1074,42 +1074,48 @@ with them.
 Outline
 ~~~~~~~
 
-The core area is the standard-cell area after scan insertion plus the
+The outline was derived from the netlist at RTL freeze and is frozen with
+it. The core area is the standard-cell area after the scan swap plus the
 macro area, over the starting utilization of 0.58, in a rectangle of width
-to height 1.6 to 1. Until the first synthesis the cell area is estimated
-from the unit table at ``NUM_STREAMS`` = 2.
+to height 1.6 to 1. The core lies 2.16 um inside the die on every side. The
+die is then put on the chip's 0.256 um grid of M6 and M7, and the core on
+whole sites (0.054 um) and rows (0.27 um).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Area (um2)
-   * - about 36,000 scan flops (SDFHx1, 1.35 x 0.27 um)
-     - 13,100
-   * - about 50,000 other cells at a mean of 0.09 um2
-     - 4,500
-   * - standard cells
-     - 17,600
+     - Value
+   * - standard cells after the scan swap, freeze netlist
+     - 18,296 um2
    * - 16 x ``fakeram_256x128`` (16.72 x 84.0 um)
-     - 22,472
+     - 22,472 um2
    * - 4 x ``fakeram7_256x32`` (8.36 x 42.0 um)
-     - 1,404
+     - 1,404 um2
    * - 2 x ``fakeram7_128x64`` (16.72 x 21.6 um)
-     - 722
+     - 722 um2
    * - 1 x ``fakeram7_64x256`` (33.25 x 46.8 um)
-     - 1,556
+     - 1,556 um2
    * - macros
-     - 26,155
-   * - core area, (17,600 + 26,155) / 0.58
-     - 75,400
-   * - core, 2.16 um inside a die of 1.6 to 1
-     - about 349 x 216 um
-   * - die outline
-     - about 353 x 221 um
+     - 26,155 um2
+   * - core area, (18,296 + 26,155) / 0.58
+     - 76,640 um2
+   * - die height ``h`` from (1.6 h - 4.32)(h - 4.32) = 76,640
+     - 222.372 um
+   * - die on the 0.256 um grid (869 and 1,390 pitches)
+     - 355.840 x 222.464 um, aspect 1.5995
+   * - die area, the limit in the specification's locked targets
+     - 79,162 um2
+   * - core on whole sites and rows (6,509 sites, 807 rows)
+     - 351.486 x 217.890 um, 76,585 um2
 
-Padding reserves two sites beside some 44,000 cells, about 1,300 um2 more,
-so cells and padding fill about 38% of the area outside the macros. The
-outline is recomputed from the first synthesis and frozen at RTL freeze.
+The flow takes the die from these fixed figures and no longer from the
+netlist. The floorplan stage prints the starting utilization that the
+present netlist gives in the frozen outline. At the present netlist
+(18,528 um2 of cells after the scan swap) it is 58.3%, which the floorplan
+check holds to 58% within one point. Padding reserves two sites beside
+some 65,000 cells, about 1,900 um2 more, so cells and padding fill about
+40% of the area outside the macros at the start.
 
 Macros
 ~~~~~~
@@ -1130,7 +1136,7 @@ outputs in the low part of that edge.
 - The south row is also mirrored about x (MX for the east macro of a pair,
   R180 for the west one), so that its read outputs face the band as the
   north row's do.
-- The band between the rows is 216 - 2 x 84 = 48 um tall. It carries
+- The band between the rows is 217.89 - 2 x 84 = 49.9 um tall. It carries
   the crossbar output east and then north and south into the channels, and
   the registered retire data east. It also holds the crossbar output
   registers beside each bank, the line state and the bank schedulers.
@@ -1148,7 +1154,7 @@ Regions
 
 The west region takes 60% of the width left beside the rows and their
 mask RAMs, because it holds about two thirds of the logic outside the ROB.
-At the planned outline the rows run from about x = 101 um to 282 um.
+In the frozen outline the rows run from x = 102.3 um to 284.1 um.
 
 .. list-table::
    :header-rows: 1
@@ -1157,7 +1163,7 @@ At the planned outline the rows run from about x = 101 um to 282 um.
      - Width
      - Contents
    * - west
-     - about 101 um
+     - 100 um
      - R capture and AR flops at the edge, tag RAMs, crossbar, read issue,
        source and allocation walkers, mask RAMs of banks 0 and 2, and in
        the south-west corner the descriptor queue, descriptor engine and
@@ -1167,7 +1173,7 @@ At the planned outline the rows run from about x = 101 um to 282 um.
      - data RAMs, and in the band the write buffer, crossbar output
        registers, line state and bank schedulers as the placer spreads them
    * - east
-     - about 71 um
+     - 69.6 um
      - retire walkers, burst buffer, AW, W and B flops at the edge, mask
        RAMs of banks 1 and 3
 
@@ -1213,7 +1219,7 @@ Pins sit beside the logic that they serve and never on a reserved track or
 inside its keep-out. The west edge gives about 0.36 um a pin against an M4
 pitch of 0.048 um, so pin density is no concern. ``clk_core`` enters on the
 south edge into the south-row channel nearest the middle of the die (x
-about 169 um), and its first buffer stands in that channel. The rows sit
+about 170 um), and its first buffer stands in that channel. The rows sit
 east of the die's middle, so this channel, not the one nearest the middle
 of the row, gives the shortest way to the farthest sink.
 ``clk_reg`` enters beside the register domain.

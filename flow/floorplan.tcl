@@ -15,10 +15,6 @@ proc um {value} {
   expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
 }
 
-proc snap {value grid} {
-  expr {round($value / $grid) * $grid}
-}
-
 proc snap_down {value grid} {
   expr {floor($value / $grid + 1e-9) * $grid}
 }
@@ -89,18 +85,15 @@ foreach inst [$block getInsts] {
   }
   set std_area [expr {$std_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-set core_target [expr {($std_area + $macro_area) / $start_utilization}]
 
 # OUTLINE
-# Solve (1.6 h - 2 m)(h - 2 m) = core area for the die height h, then put the die on the chip's
-# M6/M7 grid and the core on whole sites and rows.
+# The die must sit on the chip's M6/M7 grid, and the core on whole sites and rows.
+foreach size [list $die_width $die_height] {
+  if {abs($size / $die_grid - round($size / $die_grid)) > 1e-6} {
+    error "die size $size um is off the $die_grid um grid"
+  }
+}
 set m $core_margin
-set a $aspect_ratio
-set b [expr {-2.0 * $m * ($a + 1.0)}]
-set c [expr {4.0 * $m * $m - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set die_height [snap $die_height $die_grid]
-set die_width [snap [expr {$die_height * $a}] $die_grid]
 
 set site_width 0.054
 set row_height 0.27
@@ -116,8 +109,8 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
 source $platform_dir/openRoad/make_tracks.tcl
 set_design_routing_layers
 
-puts [format "floorplan: cells %.0f um2 after scan, macros %.0f um2, die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" \
-  $std_area $macro_area $die_width $die_height $core_width $core_height \
+puts [format "floorplan: cells %.0f um2 after scan, macros %.0f um2, die %.3f x %.3f um (%.0f um2), core %.3f x %.3f um, starting utilization %.1f%%" \
+  $std_area $macro_area $die_width $die_height [expr {$die_width * $die_height}] $core_width $core_height \
   [expr {100.0 * ($std_area + $macro_area) / ($core_width * $core_height)}]]
 
 # RESERVED TRACKS

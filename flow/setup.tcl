@@ -68,8 +68,10 @@ set reserved_layers {M6 M7}
 set reserved_width 0.032
 
 # FLOORPLAN
-set start_utilization 0.58
-set aspect_ratio 1.6
+# The outline was frozen with the RTL at 58% of the freeze netlist, so it stays put as the netlist
+# changes.
+set die_width 355.840
+set die_height 222.464
 set die_grid 0.256
 set core_margin 2.16
 set channel_width 12.0

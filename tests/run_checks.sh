@@ -53,5 +53,12 @@ clock clock_clean clock_slew_limit 1 'slew clk_core .*: FAIL'
 expect missing_clock_layout 2 'FAIL' LAYOUT=$cases/no_such_layout.def CLOCK_PORTS=clk_core \
   CLOCK_MODES="func $cases/clock.sdc" REPORTS_DIR=$work/missing_clock_layout
 
+# THRESHOLD VOLTAGES
+# The fill in each case would turn its verdict if it were counted.
+script=scripts/check_vt.tcl
+expect vt_clean 0 '^vt: pass' LAYOUT=$cases/vt_clean.def
+expect vt_over_limit 1 '^vt: FAIL \(SLVT 30\.0%' LAYOUT=$cases/vt_over_limit.def
+expect missing_vt_layout 2 'FAIL' LAYOUT=$cases/no_such_layout.def
+
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
