@@ -318,3 +318,100 @@ what was changed.
        ``FLUSHED`` counts only acknowledged pushes.
      - ``+test=core_reset`` (accepts either answer for a first-cycle push;
        the sweep of the reset over the round trip is pending).
+
+Review of the hand-over and the group cap
+-----------------------------------------
+
+Two changes after freeze altered the architecture: the hand-over of a
+context to its next piece once its walkers are through, and a group cap
+per context derived from ``NUM_STREAMS``. A fresh reviewer, given only the
+requirements and the specification, worked cases through both and
+reported the faults below. The specification was changed as stated. The
+RTL already followed the fixed rule in H1 and H2, so only the text changed
+there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 18 26 8 26 16
+
+   * - Id
+     - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - H1
+     - A new piece and the last AW of the only owed piece in one cycle
+     - Context 0 owes only piece P1 of D1 and is free. In cycle t the
+       engine sends it P2 of D2 while the write master reports P1's last
+       AW. The flags' set and clear rules meet, and one reading drops D2's
+       tracker, so D2 completes before its data is written, or hangs.
+     - serious
+     - Contexts and trackers states the cycle: owed stays set, full stays
+       clear, and D2's tracker goes into the first place. The descriptor
+       engine asserts that a context that owes a piece holds a valid
+       tracker, in both places.
+     - The assertion runs in every bench run. A probe counted no such
+       cycle in any of the 12 runs, so a directed run that makes the two
+       meet is pending.
+   * - H2
+     - The take of a pending piece read as a one-cycle event
+     - A piece that arrives in the cycle of the last release, or after
+       it, would wait in the pending register for ever.
+     - moderate
+     - The retire walker takes the pending piece in every cycle in which
+       the pending register is valid and no line is left to release.
+     - Every run that hands a context over while it retires (second
+       pieces on an owing context: 25 in ``core_reset``, 21 in
+       ``reorder``, 15 in ``reg_reset``, 6 in ``workload``).
+   * - H3
+     - A context whose reads stall takes every AXI ID
+     - NS = 2, two-beat bursts, L = 200, context 0's reads do not return.
+       Its cap of 128 groups (512 lines) lets it take all 256 IDs in about
+       2,500 cycles, and context 1 then issues no AR.
+     - moderate
+     - None in the RTL. IDs are not capped per context; the specification
+       (Covered read latency) states the limit and that nothing deadlocks,
+       since the others go on when the reads return. With four-beat
+       bursts the cap leaves the other context 128 IDs.
+     - None; a stated limit.
+   * - H4
+     - The third piece still waits for retirement
+     - NS = 2, L = 200. A context owes at most two pieces, so its third
+       waits about L + 20 cycles for the first one's last AW. Reads run at
+       0.45 a cycle on 4 KB descriptors and 0.74 on 8 KB.
+     - moderate
+     - Rates states the sizes for which reads keep one beat a cycle
+       (about 16 KB and more at two contexts) and the rates below.
+     - ``workload`` (its descriptors are above that size).
+   * - H5
+     - The write side's line buffer is given two sizes
+     - The unit table counts two bursts (4,608 flops), the RTL and the text
+       three lines a bank (6,912 flops), and the group rings add 2,048.
+     - minor
+     - The unit table gives three lines a bank and the rings, about 9,000
+       flops on that row.
+     - Synthesis reports (``synth_units.txt``).
+
+Cases worked without a fault, each with the run that covers it:
+
+- A fence meeting a context that still owes writes, for the retiring
+  piece and the next: the tracker is held until every B response, and a
+  fenced descriptor issues no AR before that (``queue``, ``orders``).
+- A core reset in the middle of a hand-over: every piece, owed or pending,
+  is dropped from one stage of the reset tree, and nothing stale reaches a
+  new descriptor (``core_reset``, ``reset_sweep``).
+- An invalid descriptor while contexts hand over: it sends no piece,
+  changes no flag, and its record leaves in push order (``errors``).
+- A full ID pool at a hand-over: ``walk_done`` waits for the last burst to
+  be taken, and IDs come back with their R beats (``limits``).
+- Two owed pieces and a third piece for the same context: full holds the
+  third back until the older piece's last AW (``workload``, ``reorder``).
+- The group list across pieces: a burst spans at most two groups, and the
+  second head move comes before the retire walker polls again
+  (``unpack``, ``rows``).
+- The cap's figures (128, 86 and 64 groups at NS = 2, 3 and 12, 57 groups
+  needed at L = 200, 128 left by a stalled context at NS = 2 and 192 from
+  NS = 4) recompute from the rules, and no deadlock arises with every
+  context near its cap and the free list empty, at NS = 2 and 12
+  (``limits`` drives both contexts to 92 groups each).

@@ -35,7 +35,7 @@ Units and pipeline
 ------------------
 
 Data flows from west to east. The descriptor engine sets up a walk and
-splits it over the free stream contexts. Each context's source walker
+splits it into pieces for the stream contexts. Each context's source walker
 offers AR bursts to read issue, and its allocation walker opens ROB lines
 ahead of them. R beats come back in any order, the crossbar puts each
 beat's halfwords into destination order, and the ROB merges them into their
@@ -96,8 +96,11 @@ Two rows are larger than in the reviewed plan:
   ready bit, which is 8,192 flops for 1,024 lines. With per-line clock gates and the query logic this adds
   about 15,000 cells to the 18,000 reviewed for the merge pipelines, and
   line allocation with its group links adds about 3,000.
-- The write side holds two bursts of lines with their strobes (4,608
-  flops), so that the next burst is read while the current one is sent.
+- The write side holds three lines a bank with their strobes (12 lines,
+  6,912 flops), so that the next burst is read while the current one is
+  sent, and the completion tracker's group rings hold 2,048 flops at the
+  built size (two rings of 128 groups). That row is therefore about 9,000
+  flops rather than 6,300.
 
 ``NUM_STREAMS`` sets the size most. It is planned at 8 (the RTL default)
 and accepted from 2 to 12. The first synthesis sets it to the value that
@@ -155,15 +158,102 @@ N the number of rows.
   ``(pad_len - seq_len) * H * D * E`` bytes of zero padding.
 
 The walk is split into contiguous pieces of whole rows (or, for a single
-row, into pieces that end on 4 KB destination boundaries), one piece per
-free stream context. Each context therefore owns one contiguous destination
-range, and visits it in increasing address order.
+row, into pieces that end on 4 KB destination boundaries). The split count
+is the number of contexts that are free when the setup reaches the split,
+or every context when none is free, so the setup never waits for a context.
+Each piece is worked out in full and then goes to the lowest-numbered free
+context. A context therefore owns one contiguous destination range for each
+of its pieces, and visits it in increasing address order.
 
 Because the innermost loop follows the destination, reads go out in
 destination-line order and each destination line fills soon after its first
 read. The descriptor engine starts a fenced descriptor only when every
 earlier descriptor has all its write responses, and it rejects a descriptor
 whose walk runs past 2^48 (the interface specification lists every check).
+
+Contexts and trackers
+---------------------
+
+A context is busy from its piece's ``piece_valid`` until both its walkers
+are through the piece: the source walker has no row left, no burst in
+progress and an empty burst queue, and the ROB has accepted every line that
+the allocation walker produced. The context then raises ``walk_done`` for
+one cycle. The engine counts it as free in that cycle, so the next piece
+can go out in the cycle after. A piece without data lines (``UNPACK``
+padding alone) is through in the cycle after it arrives.
+
+The retire walker is still at work on the old piece at that point. A piece
+that arrives before the retire walker has finished the one before waits in
+the context's pending register (first destination line, lines and data
+lines), while its other fields already sit in the piece registers that the
+source and allocation walkers use. The retire walker takes the pending
+piece in every cycle in which the pending register is valid and the retire
+walker has no line left to release. That is the cycle after the last
+release of the piece before, or the cycle after the piece arrives when the
+retire walker is idle already, and a piece that arrives later than the last
+release is taken in the same way. The retire walker copies the slot, the
+AXI attributes and the halfword ends of the first and last lines then. Until that cycle it works from its own copies, so no field of the new
+piece reaches a burst of the old one.
+
+A context therefore owes the last AW of at most two pieces. The engine
+keeps three flags per context:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - Set when
+     - Cleared when
+   * - busy
+     - a piece goes to the context
+     - ``walk_done``
+   * - owed
+     - a piece goes to the context
+     - the last AW of the only piece owed
+   * - full
+     - a piece goes to the context while one is owed
+     - the last AW of the older piece
+
+A piece can go to a context in the same cycle as the last AW of the only
+piece that the context owes. Owed then stays set, full stays clear, and
+the new piece's tracker goes into the first place, so the new descriptor
+stays held until its own last AW.
+
+A context is free when it is not full and either not busy or raising
+``walk_done``. A full context takes no piece even when its walkers are
+through, so a piece never meets a pending register that is in use.
+
+A started descriptor holds one of four trackers until it completes. The
+engine records the tracker of each piece that a context owes, oldest first,
+and the last AW of a piece (``ctx_done_valid`` from the write master) moves
+the second into the first place. A tracker is done, and its completion
+record is written, once its setup has ended, no context owes an AW for it,
+and every AW that it sent has its B response. Records still leave in push
+order.
+
+These cases follow from the rules above:
+
+- A fenced descriptor is read from the queue only once the engine has sent
+  out every piece of the descriptor before, and it waits before its setup
+  until no tracker is held. A context whose walkers are through keeps its
+  tracker while it owes an AW, and the tracker then waits for every B
+  response, so the fenced descriptor issues no AR before every earlier
+  descriptor has all its B responses. A context freed early stays idle
+  meanwhile, since no later piece exists yet.
+- A core reset in the middle of a hand-over reaches the engine, the
+  contexts with their pending registers, retire and the write master from
+  the same stage of the reset tree. Every piece, owed or pending, is
+  dropped, every context comes out free and owing nothing, and every
+  tracker is free. The AXI port layers drain as described under A core
+  reset alone, and nothing of the hand-over reaches them.
+- An invalid descriptor is found before the split, so it sends out no
+  piece and changes no context flag. A tracker that it took at the start
+  of its setup is given back when its record (status 2) is written.
+- With the ID pool empty, read issue holds a context's bursts, and the
+  context's walk is not through until read issue has taken its last burst.
+  The context keeps its piece, the other contexts go on, and the engine's
+  next piece waits for a free context. IDs come back with the last beats of
+  their bursts, which depends on no context, so the wait ends.
 
 Destination lines and contributions
 -----------------------------------
@@ -240,6 +330,30 @@ run at one line a cycle. The workload run therefore takes its figures over a
 steady-state window that lies inside aligned rows or inside long shifted
 copies, since a window that spans piece starts reads ``n / (n + p)`` on W.
 
+A context takes its next piece as soon as its walkers are through (see
+Contexts and trackers), so the next piece reads while the old one retires,
+and the reads of consecutive pieces follow each other with no wait for
+retirement as long as a piece lasts longer than the retirement of the one
+before it. A context owes at most two pieces, so its third piece waits for
+the first piece's last AW, about L + 20 cycles after that piece's walkers
+finish. With two contexts and L = 200, reads keep one beat a cycle for
+descriptors of about 16 KB (256 lines) and more, and fall to about 0.74 at
+8 KB and 0.45 at 4 KB. What a restart still costs comes from the line allocator, which
+opens one line a cycle and so paces the reads of every context together.
+When the reads move from two-beat bursts (aligned rows of two lines) to
+four-beat bursts (a shifted copy), each burst waits for more accepted lines
+before it goes out (five for the first one of a piece). The allocator has
+no spare cycle to open them sooner, so the reads stop once for the
+difference, two cycles in the workload run.
+
+The workload run's window holds the starts of four pieces of shifted
+copies (two for each of its shifted descriptors), so its 3,943 W beats need
+3,947 R beats. R runs at one beat a cycle, and the latency from R to W is
+no shorter at the window's end than at its start (16 cycles on aligned
+rows), so W takes at least 3,946 cycles and reads at most 0.999 there. Its
+goal of 1.0 on W cannot be met over that window with pieces of shifted
+copies in it.
+
 Rows shorter than a quarter line put several consecutive contributions
 into one quarter of one line. Reads stay at one beat a cycle there only
 because a merge takes the newest copy of its quarter from the pipeline or
@@ -263,10 +377,51 @@ over the RAMs. The shared write buffer (below) merges a partial quarter at
 arrival whatever RAM it belongs to, so the bound no longer depends on that
 spread, and the rotation was dropped to save about 4,500 cells.
 
-The free list holds all 256 groups after reset. A context holds at most
-64 groups (256 lines), so four contexts can share the whole ROB and one
-context alone still covers the read latency derived below. The allocator
-hands a free group to the contexts below their cap in round-robin order.
+The free list holds all 256 groups after reset. The allocator hands a free
+group to the contexts below their cap in round-robin order. The cap is
+derived from ``NUM_STREAMS`` (NS):
+
+    cap = max(ceil(256 / NS), 64) groups
+
+The first term lets the contexts together hold every group, so that no ROB
+row is left unused at a small NS. The floor of 64 groups (256 lines) keeps
+one context alone at full rate up to the latency that the design covers
+(see Covered read latency).
+
+.. list-table::
+   :header-rows: 1
+
+   * - NS
+     - Cap (groups)
+     - All contexts at their cap
+     - Left by one context at its cap
+   * - 2
+     - 128
+     - 256
+     - 128
+   * - 8
+     - 64
+     - 512
+     - 192
+   * - 12
+     - 64
+     - 768
+     - 192
+
+The cap also keeps a reserve for the other contexts. A context whose head
+line waits for a late beat stops retiring, but it goes on allocating until
+it reaches its cap. The others must then run at full rate in what is left.
+At one line a cycle and a read latency of L cycles they hold
+``(L + 25) / 4`` groups, rounded up, which is 57 at the claimed 200 cycles.
+One stalled context leaves at least 128 groups at every size. From NS = 4
+on, three stalled contexts still leave 64, and at NS = 3 two of them leave
+84. A larger cap at NS = 2 would let a context alone cover a longer latency
+than the one claimed, but it would shrink this reserve and lengthen the
+group rings below.
+
+The completion tracker keeps each context's groups in a ring whose depth is
+the cap rounded up to a power of two: 128 entries at NS = 2 and 3, and 64
+from NS = 4 on.
 
 Two placement rules keep merges apart. Context ``c`` starts its lines in
 bank ``c mod 4``, so contexts that run in lockstep start in different banks.
@@ -531,13 +686,15 @@ data RAM serves, in this order:
 4. retire reads
 
 A port of the write buffer chooses an entry in one cycle and takes it into
-its write register in the next, provided the arrival of the cycle after
-does not claim that RAM, and the write follows. A read-modify-write also
-reads its RAM in the cycle of the take, so it is chosen only if neither
-that cycle's arrival nor the drain before it holds the RAM, and it merges
-the read data with the entry's halfwords as it writes. Port 0 serves banks
-0 and 2 and port 1 banks 1 and 3, so the two lines of a beat drain through
-different ports. Each port takes at most one entry a cycle.
+the write register of the entry's bank in the next, provided the arrival
+of the cycle after does not claim that RAM, and the write follows. Each
+bank has a write register of its own, which is placed near the bank's
+RAMs. A read-modify-write also reads its RAM in the cycle of the take, so
+it is chosen only if neither that cycle's arrival nor the drain before it
+holds the RAM, and it merges the read data with the entry's halfwords as
+it writes. Port 0 serves banks 0 and 2 and port 1 banks 1 and 3, so the
+two lines of a beat drain through different ports. Each port takes at most
+one entry a cycle.
 
 A retire read takes all four data RAMs and the mask RAM in one cycle
 without a full-quarter arrival, a drain or an allocation, so ``ret_data``
@@ -628,13 +785,49 @@ At one beat a cycle the IDs in use are ``(L + 6)`` divided by the beats
 per burst, and the lines in use are ``L + 25`` times the lines written per
 cycle.
 
+A context alone holds at most ``4 x cap`` lines, so it covers L up to
+``4 x cap - 25``. The other contexts, while one context is stalled at its
+cap, cover L up to ``4 x (256 - cap) - 25``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - NS
+     - Lines at the cap
+     - Context alone covers L up to
+     - Others, one context stalled, cover L up to
+   * - 2
+     - 512
+     - 487
+     - 487
+   * - 8
+     - 256
+     - 231
+     - 743
+   * - 12
+     - 256
+     - 231
+     - 743
+
 - One-beat bursts (rows of one line, and shorter rows): 256 IDs cover L up
-  to 250. The 1,024 lines cover L up to 999, and a context alone (256
-  lines at its cap) up to 231. The IDs bind. We claim full rate up to 200 cycles and
-  keep the other 50 IDs for the cycles in which the ID allocator waits for
-  the tag RAM that is not being read, and for gaps in AR arbitration.
+  to 250, and the 1,024 lines cover L up to 999. The IDs bind, except for a
+  context alone from NS = 4 on, which its cap holds to 231. We claim full
+  rate up to 200 cycles and keep the other 50 IDs for the cycles in which
+  the ID allocator waits for the tag RAM that is not being read, and for
+  gaps in AR arbitration.
 - Four-beat bursts: the IDs cover L up to about 1,000, and the lines bind at
-  999 (231 for a context alone).
+  999, or at the cap of a context alone in the table above.
+
+The cap counts groups, not AXI IDs, and read issue gives IDs to any
+context with a burst ready. A context whose reads stall therefore keeps
+taking IDs while it is below its cap. With one- and two-beat bursts its
+cap holds more lines than there are IDs, so it can hold every ID (at
+NS = 2 with two-beat bursts and L = 200, all 256 after about 2,500
+cycles), and the other contexts then issue no AR until its reads return.
+Nothing deadlocks, and the others go on as soon as the IDs come back. With
+four-beat bursts at NS = 2 the cap holds 128 IDs, which leaves the other
+context 128. The reserve and the table above hold for groups, and for IDs
+only with four-beat bursts.
 
 The workload run returns reads after a fixed 200 cycles, which is the
 latency that the design covers with any burst length.
@@ -646,9 +839,15 @@ The completion tracker keeps a head pointer per context and walks the
 context's groups in order, asking each bank whether the next line is ready.
 A write burst of up to four lines, which never crosses a 4 KB destination
 boundary, is released when all its lines are ready. The write side reads
-the burst's lines, masks and ``failed`` flags into its burst buffer before
-the AW goes out, so the W beats of a burst never wait. The burst buffer
-holds two bursts, so the next burst is read while the current one is sent.
+the burst's lines, masks and ``failed`` flags into its line buffer (three
+lines a bank) before the AW goes out, so the W beats of a burst never wait.
+A retired line takes one register stage on its way from the bank to the
+line buffer, because the banks sit in the band in the middle of the die
+and the write port on its east edge. Retire counts a line buffer entry as
+taken from the retire read on, so a line in the stage already has its
+entry.
+It holds up to eight released bursts, so later bursts are read while the
+current one is sent.
 
 The write side arbitrates among contexts per burst. It sends AW from the
 retire walker (``awid`` is the descriptor's queue slot) and W with the
@@ -656,6 +855,19 @@ stored strobes, and counts B responses per descriptor. A descriptor
 completes when all its B responses are in. Lines that hold only padding
 come from the retire walker as zero beats with their strobes and take no
 ROB line.
+
+The retire walker takes a context's next piece once no line of the piece
+before is left to release (see Contexts and trackers). Each burst carries
+the slot, the AXI attributes and the halfword ends from the retire walker's
+copies, and the write master keeps the attributes in the burst's entry, so
+an AW never takes the attributes of a later piece of the same context.
+
+A context's groups form one list in allocation order, and the list runs on
+from one piece to the next, because the next piece allocates while the old
+one retires. The release that ends a piece's data moves the head past every
+group that the piece used: the head group, and the next one too when that
+release reaches into it. The second move follows in the next cycle, before
+the retire walker's first poll of the next piece.
 
 Unit interfaces
 ---------------
@@ -722,6 +934,46 @@ Allocation (``line_alloc`` to ``rob``):
      - from ``rob``, combinational
 
 An allocation is accepted before any AR that covers the line is issued.
+
+Pieces and the retire walker (``desc_engine``, ``stream_ctx``, ``retire``
+and ``wr_master``), with one field per context where marked:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``piece_valid``, ``piece_ctx``
+     - 1, 4
+     - from ``desc_engine``: a piece for context ``piece_ctx``; the piece bus
+       holds for this cycle and the next
+   * - ``walk_done``
+     - 1 a context
+     - from ``stream_ctx``, through a few gates from its flops: both walkers
+       are through the piece; the engine counts the context as free in this
+       cycle
+   * - ``ctx_done_valid``, ``ctx_done_ctx``
+     - 1, 4
+     - from ``wr_master``: the last AW of the context's oldest owed piece has
+       gone to the write port
+   * - ``rw_addr``, ``rw_left``, ``rw_data_left``, ``rw_first``, ``rw_pos``
+     - 42, 3, 3, 1, 2 a context
+     - from ``stream_ctx``: the retire walker's next line, the lines and data
+       lines left in its piece (7 for seven or more), whether the next line
+       is the piece's first, and its place in its group
+   * - ``rw_slot``, ``rw_attr``, ``rw_start_hw``, ``rw_end_hw``, ``rw_pad_hw``
+     - 6, 11, 5, 5, 6 a context
+     - from ``stream_ctx``: the retire walker's copies of the piece's slot,
+       AXI attributes (``{qos, prot, cache}``) and halfword ends, taken with
+       the piece
+   * - ``adv_valid``, ``adv_ctx``, ``adv_lines``
+     - 1, 4, 3
+     - from ``retire``, combinational: a release moves the context's retire
+       walker on by ``adv_lines``
+   * - ``wb_attr``
+     - 11
+     - from ``retire`` with ``wb_valid``: the burst's AXI attributes
 
 Retirement (``retire`` and ``wr_master`` with ``rob``), one set per bank:
 
@@ -1513,6 +1765,82 @@ Changes after freeze
        stored masks: the path from ``axw_wready`` to the single W gate's
        enable missed by 22.2 ps, since that gate was clocked 180 ps ahead of
        the mean arrival.
+   * - The reorder buffer's longest paths are shortened with no change of
+       cycle. A bank's decoded row holds its low half four times, and the
+       line-state read selects by the high half last. The write buffer's
+       entry checks take their own copies of each entry's bank and RAM and
+       of each port's choice, and compare an entry with its own port's
+       choice alone. The fields of a port's choice come from a tree over
+       the ready entries. Each bank has a write register of its own, with
+       its drain read and write decoded a cycle ahead. The free count and
+       the credit's room form a sum for every change of the count, and the
+       change chooses last.
+     - Placement reports of the frozen RTL: the decoded row reached the
+       line-state read through four buffer levels and about 100 loads, and
+       missed by up to 39.5 ps. The port's choice and an entry's RAM index
+       reached the next choice with up to 32.4 and 18.2 ps missing, and the
+       room reached the credit with 8.6 ps to spare. Global route of the
+       frozen RTL: port 1's write data register drove the data RAMs of
+       banks 1 and 3, on both sides of the RAM rows, and missed by 46.6 ps.
+       The bench and the ROB unit cases give the same cycle counts and
+       rates as before.
+   * - The group cap per context is derived from ``NUM_STREAMS`` as
+       ``max(ceil(256 / NS), 64)``, which is 128 at the built size, and the
+       completion tracker's group ring is sized to it.
+     - At ``NUM_STREAMS`` = 2 the fixed cap of 64 groups let the two
+       contexts hold at most 128 of the 256 groups. ROB rows 128 to 255 of
+       every data RAM, and half of each mask RAM, never carried data, so a
+       mutant that acts only on those rows survived the mutant check.
+   * - A context takes its next piece once its walkers are through, and its
+       retire walker takes the piece from a pending register at the last
+       release of the one before. The engine splits over every context when
+       none is free, keeps the trackers of two owed pieces a context, and
+       hands the AXI attributes to the write master with each burst. Retire
+       keeps one group list a context across pieces.
+     - The workload run read 0.931 on R and 0.930 on W against the goal of
+       1.0, because a context was free again only at its piece's last AW and
+       the next piece's reads started about 290 cycles late. With the change
+       it reads 0.999 and 0.997.
+   * - ``walk_done`` comes from the context's flops through a few gates, and
+       the engine counts the context as free in the cycle that it rises.
+     - The workload run with the change above: the reads stopped for 4
+       cycles in the window at the restart from aligned rows to the first
+       shifted copy. A free context now gets its next piece two cycles
+       sooner, and the reads stop for 2 cycles (3,956 R beats in 3,958
+       cycles, 0.999). W reads 0.996, 15 idle cycles against 13, from the new
+       phase of the restarts. Over the whole run W idles 18 cycles either
+       way. Rates gives what the two read cycles come from, and why W cannot
+       reach 1.0 over this window.
+   * - The source walker works out the line step past a row's end when the
+       row loads, and a window pop only clears the top bit of
+       ``burst_line``.
+     - Placement of the netlist with the first change: the path from
+       ``burst_shift`` to ``burst_line`` in ``g_ctx[0].u_ctx`` arrived at
+       729 ps against 670 (-59.6 ps, 14 logic levels). At placement the same
+       endpoint now has +59.2 ps, and the worst path of the block is -2.1 ps
+       in the read port's outstanding count, which no change touched.
+   * - The descriptor engine asserts that a context that owes a piece
+       holds a valid tracker for it, in both places.
+     - The review of the hand-over (finding H1 in the design review): a
+       piece sent in the cycle of the last AW of the only piece owed must
+       keep its tracker, which the text had not stated.
+   * - Retired lines take a register stage between the banks and the write
+       master's line buffer. Each bank's mask and ``failed`` output bits
+       have a clock gate of their own instead of riding with a quarter's
+       data. Each bank's quarters covered by an arrival are held in a
+       register on the free clock, which drives the RAMs' write selects.
+     - Global route of the netlist with the changes above on the frozen
+       outline: bank 0's output register to the line buffer at the east
+       edge missed by 65.9 ps (about 240 um of wire, launched 82 ps late).
+       With the stage, the path from bank 0's mask RAM to a mask bit placed
+       by data RAM 2 missed by 46.7 ps and by 17.1 ps after routing. With
+       the mask gate, the AND of ``arr_valid`` and the quarters covered,
+       which fans out to each RAM's address and data selects, missed by
+       62.2 ps. With all three, global route reads -42.8 ps and detailed
+       routing +9.2 ps. The stage lengthens the credit loop of the line
+       buffer by a cycle, so the workload's W rate falls from 0.996 to
+       0.992; four lines a bank would bring it back to 0.995 for about
+       1,900 um2 of cells (3.4 points of utilization) and was not taken.
 
 Protocol models
 ---------------

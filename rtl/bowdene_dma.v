@@ -210,6 +210,7 @@ module bowdene_dma #(
   wire [47:0]  piece_stride1;
   wire [47:0]  piece_stride2;
 
+  wire [NS-1:0] walk_done;
   wire         ctx_done_valid;
   wire [3:0]   ctx_done_ctx;
   wire         write_valid;
@@ -255,6 +256,7 @@ module bowdene_dma #(
     .piece_stride0    (piece_stride0),
     .piece_stride1    (piece_stride1),
     .piece_stride2    (piece_stride2),
+    .walk_done        (walk_done),
     .ctx_done_valid   (ctx_done_valid),
     .ctx_done_ctx     (ctx_done_ctx),
     .write_valid      (write_valid),
@@ -300,6 +302,7 @@ module bowdene_dma #(
   wire [NS*5-1:0]  rw_end_hw;
   wire [NS*6-1:0]  rw_pad_hw;
   wire [NS*6-1:0]  rw_slot;
+  wire [NS*11-1:0] rw_attr;
 
   genvar c;
 
@@ -335,6 +338,7 @@ module bowdene_dma #(
         .src_addr      (src_addr[42*c +: 42]),
         .src_tag       (src_tag[35*c +: 35]),
         .attr          (ctx_attr[11*c +: 11]),
+        .walk_done     (walk_done[c]),
         .line_valid    (line_valid[c]),
         .line_more     (line_more[c]),
         .line_ready    (line_ready[c]),
@@ -358,7 +362,8 @@ module bowdene_dma #(
         .rw_start_hw   (rw_start_hw[5*c +: 5]),
         .rw_end_hw     (rw_end_hw[5*c +: 5]),
         .rw_pad_hw     (rw_pad_hw[6*c +: 6]),
-        .rw_slot       (rw_slot[6*c +: 6])
+        .rw_slot       (rw_slot[6*c +: 6]),
+        .rw_attr       (rw_attr[11*c +: 11])
       );
     end
   endgenerate
@@ -550,6 +555,7 @@ module bowdene_dma #(
   wire [4:0]   wb_lo_hw;
   wire [4:0]   wb_hi_hw;
   wire [5:0]   wb_pad_hw;
+  wire [10:0]  wb_attr;
   wire         wb_credit;
   wire [3:0]   line_credit;
 
@@ -561,8 +567,6 @@ module bowdene_dma #(
     .clk           (clk_core),
     .rst           (rst_retire),
     .scan_en       (scan_en),
-    .piece_valid   (piece_valid),
-    .piece_ctx     (piece_ctx),
     .group_valid   (group_valid),
     .group_ctx     (group_ctx),
     .group_row     (group_row),
@@ -575,6 +579,7 @@ module bowdene_dma #(
     .rw_end_hw     (rw_end_hw),
     .rw_pad_hw     (rw_pad_hw),
     .rw_slot       (rw_slot),
+    .rw_attr       (rw_attr),
     .adv_valid     (adv_valid),
     .adv_ctx       (adv_ctx),
     .adv_lines     (adv_lines),
@@ -600,6 +605,7 @@ module bowdene_dma #(
     .wb_lo_hw      (wb_lo_hw),
     .wb_hi_hw      (wb_hi_hw),
     .wb_pad_hw     (wb_pad_hw),
+    .wb_attr       (wb_attr),
     .wb_credit     (wb_credit),
     .line_credit   (line_credit)
   );
@@ -636,9 +642,9 @@ module bowdene_dma #(
     .wb_lo_hw         (wb_lo_hw),
     .wb_hi_hw         (wb_hi_hw),
     .wb_pad_hw        (wb_pad_hw),
+    .wb_attr          (wb_attr),
     .wb_credit        (wb_credit),
     .line_credit      (line_credit),
-    .ctx_attr         (ctx_attr),
     .ret_data_valid   (ret_data_valid),
     .ret_data         (ret_data),
     .ret_mask         (ret_mask),

@@ -38,6 +38,7 @@ module desc_engine #(
   output wire [47:0]  piece_stride2,
 
   // Completion events
+  input  wire [NUM_STREAMS-1:0] walk_done,
   input  wire         ctx_done_valid,
   input  wire [3:0]   ctx_done_ctx,
   input  wire         write_valid,
@@ -424,15 +425,17 @@ module desc_engine #(
     end
   end
 
-  reg [NS-1:0] ctx_busy;
+  reg [NS-1:0] ctx_busy;       // walkers at work
+  reg [NS-1:0] ctx_full;       // two pieces before their last AW
   reg [3:0]    free_count;
   reg [CB-1:0] first_free;
 
+  // A context counts as free in the cycle of its walk_done already.
   always @(*) begin
     free_count = 4'd0;
     first_free = {CB{1'b0}};
     for (i = NS - 1; i >= 0; i = i - 1) begin
-      if (!ctx_busy[i]) begin
+      if ((!ctx_busy[i] || walk_done[i]) && !ctx_full[i]) begin
         free_count = free_count + 4'd1;
         first_free = i[CB-1:0];
       end
@@ -440,6 +443,12 @@ module desc_engine #(
   end
 
   wire any_free = (free_count != 4'd0);
+
+  // The walk is split over the free contexts, or over all of them when none
+  // is free, so that the setup never waits for a context.
+  localparam [3:0] ALL_CONTEXTS = NS;
+
+  wire [3:0] split_count = any_free ? free_count : ALL_CONTEXTS;
 
   // SETUP SEQUENCE
   // Each state uses the sum of the operands that the state before it
@@ -653,16 +662,14 @@ module desc_engine #(
 
       C_ROW_M1: state_d = C_SPLIT;
 
-      // Chunk of the outer dim: ceil(n0 / free contexts)
+      // Chunk of the outer dim: ceil(n0 / contexts)
       C_SPLIT: begin
-        if (any_free) begin
-          a_load   = 1'b1;
-          a_d      = {34'd0, walk_n0};
-          b_load   = 1'b1;
-          b_d      = {46'd0, free_count - 4'd1};
-          ctl_load = 1'b1;
-          state_d  = C_DIVIDEND;
-        end
+        a_load   = 1'b1;
+        a_d      = {34'd0, walk_n0};
+        b_load   = 1'b1;
+        b_d      = {46'd0, split_count - 4'd1};
+        ctl_load = 1'b1;
+        state_d  = C_DIVIDEND;
       end
 
       C_DIVIDEND: begin
@@ -775,19 +782,17 @@ module desc_engine #(
 
       U_DATA_END: state_d = (overflow | end_beyond) ? S_INVALID : P_PAGES;
 
-      // A single row is cut into as many pieces as there are free contexts,
-      // each ending on a 4 KB destination boundary. The dividend is the
-      // number of pages plus the free contexts less one.
+      // A single row is cut into as many pieces as the split count, each
+      // ending on a 4 KB destination boundary. The dividend is the number of
+      // pages plus the split count less one.
       P_PAGES: begin
-        if (any_free) begin
-          a_load   = 1'b1;
-          a_d      = {13'd0, end_dst[48:12]};
-          b_load   = 1'b1;
-          b_d      = {46'd0, free_count - 4'd1};
-          ctl_load = 1'b1;
-          cin_d    = (end_dst[11:0] != 12'd0);
-          state_d  = P_PAGES2;
-        end
+        a_load   = 1'b1;
+        a_d      = {13'd0, end_dst[48:12]};
+        b_load   = 1'b1;
+        b_d      = {46'd0, split_count - 4'd1};
+        ctl_load = 1'b1;
+        cin_d    = (end_dst[11:0] != 12'd0);
+        state_d  = P_PAGES2;
       end
 
       P_PAGES2: begin
@@ -811,15 +816,15 @@ module desc_engine #(
       P_CHUNK: state_d = E_WAIT;
 
       // PIECES
+      // A piece is worked out in full before it waits for a context, so it
+      // goes out as soon as one is free.
       E_WAIT: begin
-        if (any_free) begin
-          a_load   = 1'b1;
-          a_d      = single ? {2'd0, cur_dst[47:12], 12'd0} : {2'd0, cur_dst};
-          b_load   = 1'b1;
-          b_d      = {1'b0, step_dst};
-          ctl_load = 1'b1;
-          state_d  = E_CUT;
-        end
+        a_load   = 1'b1;
+        a_d      = single ? {2'd0, cur_dst[47:12], 12'd0} : {2'd0, cur_dst};
+        b_load   = 1'b1;
+        b_d      = {1'b0, step_dst};
+        ctl_load = 1'b1;
+        state_d  = E_CUT;
       end
 
       E_CUT: begin
@@ -907,10 +912,10 @@ module desc_engine #(
         a_sum   = 1'b1;
         b_load  = 1'b1;
         b_d     = {1'b0, data_lines};
-        state_d = single ? E_MATCH : E_EMIT;
+        state_d = E_MATCH;
       end
 
-      E_MATCH: state_d = E_EMIT;
+      E_MATCH: state_d = any_free ? E_EMIT : E_MATCH;
 
       E_EMIT: state_d = E_HOLD;
 
@@ -983,7 +988,7 @@ module desc_engine #(
     end else begin
       state       <= state_d;
       ret         <= ret_d;
-      piece_valid <= (state == E_LINES3) ? ~single : (state == E_MATCH);
+      piece_valid <= (state == E_MATCH) & any_free;
       if (state == S_START)
         next_start <= next_start + 7'd1;
     end
@@ -1020,7 +1025,7 @@ module desc_engine #(
           dims <= dims - 2'd1;
       end
       C_SPLIT: begin
-        div_by <= free_count;
+        div_by <= split_count;
       end
       C_CHUNK: begin
         chunk      <= op_a[15:0];
@@ -1031,10 +1036,7 @@ module desc_engine #(
           overflow <= 1'b1;
       end
       P_PAGES: begin
-        div_by <= free_count;
-      end
-      E_WAIT: begin
-        pick_ctx <= first_free;
+        div_by <= split_count;
       end
       E_CUT: begin
         last <= ~single & (outer_left <= chunk);
@@ -1056,6 +1058,7 @@ module desc_engine #(
       end
       E_MATCH: begin
         end_in_data <= same;
+        pick_ctx    <= first_free;
       end
       E_NEXT: begin
         outer_left <= outer_left - chunk;
@@ -1247,19 +1250,34 @@ module desc_engine #(
 
   // CONTEXTS
   // A context is marked busy as its piece goes out, so the next piece
-  // already sees it.
+  // already sees it. It is free again once its walkers are through, so that
+  // the next piece reads while this one retires. A context owes the last AW
+  // of at most two pieces, and keeps the tracker of each, oldest first.
   reg [TB-1:0] ctx_tracker [0:NS-1];
+  reg [TB-1:0] ctx_tracker_next [0:NS-1];
+  reg [NS-1:0] ctx_owed;       // one piece or more before its last AW
 
   wire emit_now = (state == E_EMIT);
 
   always @(posedge clk) begin
     for (i = 0; i < NS; i = i + 1) begin
-      if (rst)
+      if (rst) begin
         ctx_busy[i] <= 1'b0;
-      else if (emit_now & (pick_ctx == i[CB-1:0]))
-        ctx_busy[i] <= 1'b1;
-      else if (ctx_done_valid & (ctx_done_ctx == i[3:0]))
-        ctx_busy[i] <= 1'b0;
+        ctx_owed[i] <= 1'b0;
+        ctx_full[i] <= 1'b0;
+      end else begin
+        if (emit_now & (pick_ctx == i[CB-1:0]))
+          ctx_busy[i] <= 1'b1;
+        else if (walk_done[i])
+          ctx_busy[i] <= 1'b0;
+        if (emit_now & (pick_ctx == i[CB-1:0])) begin
+          ctx_owed[i] <= 1'b1;
+          ctx_full[i] <= ctx_owed[i] & ~(ctx_done_valid & (ctx_done_ctx == i[3:0]));
+        end else if (ctx_done_valid & (ctx_done_ctx == i[3:0])) begin
+          ctx_owed[i] <= ctx_full[i];
+          ctx_full[i] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -1267,15 +1285,21 @@ module desc_engine #(
 
   clock_gate u_ctx_gate (
     .clk         (clk),
-    .enable      (emit_now | rst),
+    .enable      (emit_now | ctx_done_valid | rst),
     .test_enable (scan_en),
     .gated_clk   (ctx_clk)
   );
 
   always @(posedge ctx_clk) begin
     for (i = 0; i < NS; i = i + 1) begin
-      if (pick_ctx == i[CB-1:0])
-        ctx_tracker[i] <= tracker;
+      if (emit_now & (pick_ctx == i[CB-1:0])) begin
+        if (!ctx_owed[i] || (ctx_done_valid && (ctx_done_ctx == i[3:0])))
+          ctx_tracker[i] <= tracker;
+        else
+          ctx_tracker_next[i] <= tracker;
+      end else if (ctx_done_valid & (ctx_done_ctx == i[3:0])) begin
+        ctx_tracker[i] <= ctx_tracker_next[i];
+      end
     end
   end
 
@@ -1293,8 +1317,10 @@ module desc_engine #(
   always @(*) begin
     t_ctx = {TRACKERS{1'b0}};
     for (i = 0; i < NS; i = i + 1) begin
-      if (ctx_busy[i])
+      if (ctx_owed[i])
         t_ctx[ctx_tracker[i]] = 1'b1;
+      if (ctx_full[i])
+        t_ctx[ctx_tracker_next[i]] = 1'b1;
     end
     t_done = t_valid & ~t_setup & ~t_ctx & ~t_owed;
   end
@@ -1429,5 +1455,19 @@ module desc_engine #(
         head <= head + 7'd1;
     end
   end
+
+  // CHECKS
+  // A context that owes a piece holds its descriptor's tracker. Checked on the
+  // falling edge, so that the checks start with the reset as in the other units.
+  generate
+    for (g = 0; g < NS; g = g + 1) begin : g_ctx_check
+      always @(negedge clk) begin
+        if (!rst) begin
+          assert (!ctx_owed[g] || t_valid[ctx_tracker[g]]);
+          assert (!ctx_full[g] || (ctx_owed[g] && t_valid[ctx_tracker_next[g]]));
+        end
+      end
+    end
+  endgenerate
 
 endmodule

@@ -1,7 +1,6 @@
 // Line allocator: group free list, per-context cap and allocation to the ROB.
 module line_alloc #(
-  parameter NUM_STREAMS = 2,
-  parameter GROUP_CAP   = 64       // groups one context may hold
+  parameter NUM_STREAMS = 2
 ) (
   input  wire                      clk,
   input  wire                      rst,
@@ -38,6 +37,14 @@ module line_alloc #(
 
   localparam NS = NUM_STREAMS;
   localparam CB = (NS > 8) ? 4 : (NS > 4) ? 3 : (NS > 2) ? 2 : 1;   // bits of a context number
+
+  // Group cap per context. The contexts together must be able to hold all 256
+  // groups, and no context may fall below 64 groups (256 lines), which one
+  // context alone needs for full rate at the covered read latency.
+  localparam FAIR_SHARE = (256 + NS - 1) / NS;
+  localparam GROUP_CAP  = (FAIR_SHARE > 64) ? FAIR_SHARE : 64;
+  localparam HELD_BITS  = (GROUP_CAP > 127) ? 8 : 7;                 // holds 0 to GROUP_CAP
+  localparam [HELD_BITS-1:0] CAP_COUNT = GROUP_CAP[HELD_BITS-1:0];
 
   integer i;
   genvar  g;
@@ -222,8 +229,8 @@ module line_alloc #(
   // Tail and held count per context
   generate
     for (g = 0; g < NS; g = g + 1) begin : g_ctx_state
-      reg  [7:0] tail_r;
-      reg  [8:0] held_r;
+      reg  [7:0]           tail_r;
+      reg  [HELD_BITS-1:0] held_r;
 
       wire ctx_take  = taken & (taken_ctx == g);
       wire ctx_free  = free_valid & (free_ctx == g);
@@ -238,15 +245,15 @@ module line_alloc #(
 
       always @(posedge ctx_clk) begin
         if (rst)
-          held_r <= 9'd0;
+          held_r <= {HELD_BITS{1'b0}};
         else
-          held_r <= held_r + {8'd0, ctx_take} - {8'd0, ctx_free};
+          held_r <= held_r + {{(HELD_BITS - 1){1'b0}}, ctx_take} - {{(HELD_BITS - 1){1'b0}}, ctx_free};
         if (ctx_take)
           tail_r <= taken_row;
       end
 
       assign tail[8*g +: 8] = tail_r;
-      assign below_cap[g]   = (held_r < GROUP_CAP);
+      assign below_cap[g]   = (held_r < CAP_COUNT);
     end
   endgenerate
 

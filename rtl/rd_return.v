@@ -23,7 +23,7 @@ module rd_return #(
 
   output reg  [3:0]    arr_valid,       // contribution at each bank (cycle 4)
   output wire [31:0]   arr_row,
-  output wire [127:0]  arr_row_hot,     // the same, decoded: {high 16 of row[7:4], low 16 of row[3:0]}
+  output wire [319:0]  arr_row_hot,     // the same, decoded per bank: {4 copies of row[3:0], row[7:4]}, each one-hot
   output wire [15:0]   arr_full,        // quarter covered, per RAM
   output wire [3:0]    arr_error,
   output wire [511:0]  arr_data,        // halfwords in RAM order, for every bank
@@ -387,13 +387,15 @@ module rd_return #(
 
   generate
     for (bank = 0; bank < 4; bank = bank + 1) begin : g_bank
-      wire       bank_clk;
-      wire [7:0] next_row;
-      reg [7:0]  row;
-      reg [31:0] row_hot;
-      reg [3:0]  full;
-      reg       error;
-      reg [3:0] age;
+      wire        bank_clk;
+      wire [7:0]  next_row;
+      wire [15:0] next_low;
+      reg [7:0]   row;
+      reg [15:0]  row_high;
+      reg [63:0]  row_low;     // one copy for each quarter of the rows
+      reg [3:0]   full;        // on the free clock, 0 without an arrival
+      reg         error;
+      reg [3:0]   age;
 
       clock_gate u_bank_gate (
         .clk         (clk),
@@ -403,20 +405,31 @@ module rd_return #(
       );
 
       assign next_row = s3_to_lo[bank] ? s3_row_lo : s3_row_hi;
+      assign next_low = 16'd1 << next_row[3:0];
 
       // The decoded row selects the bank's state read, which keeps the
-      // 256-way read off the wide fanout of the row bits.
+      // 256-way read off the wide fanout of the row bits. The low half is
+      // held four times, each copy serving a quarter of the rows, because a
+      // single copy drove about 110 loads through four buffer levels.
       always @(posedge bank_clk) begin
-        row     <= next_row;
-        row_hot <= {16'd1 << next_row[7:4], 16'd1 << next_row[3:0]};
-        full  <= s3_to_lo[bank] ? s3_full_lo : s3_full_hi;
-        error <= s3_error;
-        age   <= s3_age + 4'd1;
+        row      <= next_row;
+        row_high <= 16'd1 << next_row[7:4];
+        row_low  <= {4{next_low}};
+        error    <= s3_error;
+        age      <= s3_age + 4'd1;
       end
 
       assign arr_row[8*bank +: 8]       = row;
-      assign arr_row_hot[32*bank +: 32] = row_hot;
-      assign arr_full[4*bank +: 4] = {4{arr_valid[bank]}} & full;
+      assign arr_row_hot[80*bank +: 80] = {row_low, row_high};
+      // Each RAM's write select leaves a register, not a gate behind two
+      always @(posedge clk) begin
+        if (rst)
+          full <= 4'd0;
+        else
+          full <= s3_bank_valid[bank] ? (s3_to_lo[bank] ? s3_full_lo : s3_full_hi) : 4'd0;
+      end
+
+      assign arr_full[4*bank +: 4] = full;
       assign arr_error[bank]       = error;
       assign arr_age[4*bank +: 4]  = age;
     end
@@ -491,17 +504,13 @@ module rd_return #(
 
   assign stage1_valid = s1_valid;
 
-  // Checks start once a reset has been seen, because the state before it is arbitrary.
-  reg reset_seen;
-
-  always @(posedge clk) begin
-    if (rst)
-      reset_seen <= 1'b1;
-  end
-
   // CHECKS
-  always @(posedge clk) begin
-    if (!rst && reset_seen) begin
+  // Checked on the falling edge. No flop is known at the first rising edge,
+  // rst included, but the reset pins are low before it, so rst loads the
+  // asserted synchronizer output there and stays high from the first falling
+  // edge until the unit has been reset.
+  always @(negedge clk) begin
+    if (!rst) begin
       assert (!(tag_read[0] & tag_write[0]));
       assert (!(tag_read[1] & tag_write[1]));
       assert (!(s2_valid & (tag_ctx >= NUM_STREAMS)));

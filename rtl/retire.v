@@ -9,8 +9,6 @@ module retire #(
   input  wire                      clk,
   input  wire                      rst,
   input  wire                      scan_en,
-  input  wire                      piece_valid,
-  input  wire [3:0]                piece_ctx,
   input  wire                      group_valid,
   input  wire [3:0]                group_ctx,
   input  wire [7:0]                group_row,
@@ -25,6 +23,7 @@ module retire #(
   input  wire [NUM_STREAMS*5-1:0]  rw_end_hw,
   input  wire [NUM_STREAMS*6-1:0]  rw_pad_hw,
   input  wire [NUM_STREAMS*6-1:0]  rw_slot,
+  input  wire [NUM_STREAMS*11-1:0] rw_attr,
   output wire                      adv_valid,
   output wire [3:0]                adv_ctx,
   output wire [2:0]                adv_lines,
@@ -56,12 +55,19 @@ module retire #(
   output reg  [4:0]                wb_lo_hw,
   output reg  [4:0]                wb_hi_hw,
   output reg  [5:0]                wb_pad_hw,
+  output reg  [10:0]               wb_attr,
   input  wire                      wb_credit,
   input  wire [3:0]                line_credit
 );
 
   localparam NS = NUM_STREAMS;
   localparam CB = (NS > 8) ? 4 : (NS > 4) ? 3 : (NS > 2) ? 2 : 1;   // bits of a context number
+
+  // Group cap per context, as line_alloc computes it
+  localparam FAIR_SHARE = (256 + NS - 1) / NS;
+  localparam GROUP_CAP  = (FAIR_SHARE > 64) ? FAIR_SHARE : 64;
+  localparam RING_BITS  = (GROUP_CAP > 64) ? 7 : 6;
+  localparam RING_DEPTH = 1 << RING_BITS;
 
   integer i;
   integer j;
@@ -337,7 +343,6 @@ module retire #(
   wire       data_ends   = (rel_rob != 3'd0) & (rel_rob == p2_data_left);
   wire       head_passed = (rel_rob != 3'd0) & (rob_end[2] | data_ends);
   wire       next_passed = data_ends & rob_end[2] & (rob_end[1:0] != 2'd0);
-  wire       move_head   = (rel_rob != 3'd0) & rob_end[2];
 
   // Per-line kinds for the write master
   reg [3:0] rel_bank_use;
@@ -381,6 +386,7 @@ module retire #(
     wb_lo_hw     <= p2_first ? rw_start_hw[5*p2_ctx +: 5] : 5'd0;
     wb_hi_hw     <= rw_end_hw[5*p2_ctx +: 5];
     wb_pad_hw    <= data_ends ? rw_pad_hw[6*p2_ctx +: 6] : 6'd32;
+    wb_attr      <= rw_attr[11*p2_ctx +: 11];
   end
 
   // CREDITS UPDATE
@@ -567,62 +573,76 @@ module retire #(
   end
 
   // GROUP LISTS
-  // Each context keeps its groups in allocation order in a ring of 64
-  // entries, which covers the 64 groups that allocation lets a context
-  // hold, with copies of the head and the next group in registers. A group
-  // is written to the ring whatever a release does in that cycle, so the
-  // late release reaches only the two copies.
+  // Each context keeps its groups in allocation order in a ring that covers
+  // the groups that allocation lets it hold, with copies of the head and the
+  // next group in registers. A group is written to the ring whatever a
+  // release does in that cycle, so the late release reaches only the two
+  // copies.
+  //
+  // The list runs on from one piece to the next, because the next piece
+  // allocates while this one retires. The end of a piece's data therefore
+  // moves the head past every group that the piece used. When that is two
+  // groups, the second move follows in the next cycle, before the retire
+  // walker can take the next piece.
   generate
     for (g = 0; g < NS; g = g + 1) begin : g_groups
-      reg  [7:0] head_r;
-      reg  [7:0] next_r;
-      reg  [6:0] held_r;             // groups from the head on
-      reg  [5:0] write_r;
-      reg  [5:0] read_r;             // place of the head in the ring
+      reg  [7:0]           head_r;
+      reg  [7:0]           next_r;
+      reg  [RING_BITS:0]   held_r;       // groups from the head on
+      reg  [RING_BITS-1:0] write_r;
+      reg  [RING_BITS-1:0] read_r;       // place of the head in the ring
+      reg                  move_again;
 
-      wire ctx_start = piece_valid & (piece_ctx == g);
-      wire ctx_group = group_valid & (group_ctx == g);
-      wire ctx_move  = release_burst & move_head & (p2_ctx == g);
+      wire ctx_group   = group_valid & (group_ctx == g);
+      wire ctx_release = release_burst & (p2_ctx == g);
+      wire ctx_move    = (ctx_release & head_passed) | move_again;
 
       // The new group's place once a move in the same cycle has shifted the list
-      wire [6:0] place = held_r - {6'd0, ctx_move};
+      wire [RING_BITS:0] place = held_r - {{RING_BITS{1'b0}}, ctx_move};
       wire [7:0] ring_out;
       wire       list_clk;
 
+      always @(posedge clk) begin
+        if (rst)
+          move_again <= 1'b0;
+        else
+          move_again <= ctx_release & next_passed;
+      end
+
       clock_gate u_list_gate (
         .clk         (clk),
-        .enable      (ctx_start | ctx_group | ctx_move | rst),
+        .enable      (ctx_group | ctx_move | rst),
         .test_enable (scan_en),
         .gated_clk   (list_clk)
       );
 
       always @(posedge list_clk) begin
-        if (rst | ctx_start) begin
-          held_r  <= 7'd0;
-          write_r <= 6'd0;
-          read_r  <= 6'd0;
+        if (rst) begin
+          held_r  <= {(RING_BITS + 1){1'b0}};
+          write_r <= {RING_BITS{1'b0}};
+          read_r  <= {RING_BITS{1'b0}};
         end else begin
-          held_r <= held_r + {6'd0, ctx_group} - {6'd0, ctx_move};
+          held_r <= held_r + {{RING_BITS{1'b0}}, ctx_group} - {{RING_BITS{1'b0}}, ctx_move};
           if (ctx_group)
-            write_r <= write_r + 6'd1;
+            write_r <= write_r + 1'b1;
           if (ctx_move)
-            read_r <= read_r + 6'd1;
-          if (ctx_group & (place == 7'd0))
+            read_r <= read_r + 1'b1;
+          if (ctx_group & (place == {(RING_BITS + 1){1'b0}}))
             head_r <= group_row;
           else if (ctx_move)
             head_r <= next_r;
-          if (ctx_group & (place == 7'd1))
+          if (ctx_group & (place == {{RING_BITS{1'b0}}, 1'b1}))
             next_r <= group_row;
           else if (ctx_move)
             next_r <= ring_out;
         end
       end
 
-      wire [511:0] ring;
-      wire [5:0]   after_next = read_r + 6'd2;
+      wire [8*RING_DEPTH-1:0] ring;
+      wire [RING_BITS-1:0]    after_next = read_r + {{(RING_BITS - 2){1'b0}}, 2'd2};
       genvar       e;
 
-      for (e = 0; e < 64; e = e + 1) begin : g_ring
+      for (e = 0; e < RING_DEPTH; e = e + 1) begin : g_ring
         reg  [7:0] entry_r;
         wire       entry_clk;
 
@@ -643,8 +663,8 @@ module retire #(
       assign ring_out           = ring[8*after_next +: 8];
       assign head_row[8*g +: 8] = head_r;
       assign next_row[8*g +: 8] = next_r;
-      assign head_valid[g]      = (held_r != 7'd0);
-      assign next_valid[g]      = (held_r >= 7'd2);
+      assign head_valid[g]      = (held_r != {(RING_BITS + 1){1'b0}});
+      assign next_valid[g]      = (held_r >= {{(RING_BITS - 1){1'b0}}, 2'd2});
     end
   endgenerate
 

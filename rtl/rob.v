@@ -51,7 +51,7 @@ module rob #(
   // RETURN PATH
   wire [3:0]    arr_valid;
   wire [31:0]   arr_row;
-  wire [127:0]  arr_row_hot;
+  wire [319:0]  arr_row_hot;
   wire [15:0]   arr_full;
   wire [3:0]    arr_error;
   wire [511:0]  arr_data;
@@ -120,11 +120,11 @@ module rob #(
   wire [2*WBUF_PORTS-1:0]   read_ram;
   wire [8*WBUF_PORTS-1:0]   read_row;
   wire [3:0]                drain_write;
-  wire [2*WBUF_PORTS-1:0]   write_ram;
-  wire [8*WBUF_PORTS-1:0]   write_row;
-  wire [WBUF_PORTS-1:0]     write_merge;
-  wire [8*WBUF_PORTS-1:0]   write_hmask;
-  wire [128*WBUF_PORTS-1:0] write_data;
+  wire [7:0]                write_ram;
+  wire [31:0]               write_row;
+  wire [3:0]                write_merge;
+  wire [31:0]               write_hmask;
+  wire [511:0]              write_data;
 
   rob_wbuf #(
     .ENTRIES (WBUF_ENTRIES),
@@ -197,7 +197,7 @@ module rob #(
         .scan_en        (scan_en),
         .arr_valid      (arr_valid[bank]),
         .arr_row        (arr_row[8*bank +: 8]),
-        .arr_row_hot    (arr_row_hot[32*bank +: 32]),
+        .arr_row_hot    (arr_row_hot[80*bank +: 80]),
         .arr_full       (arr_full[4*bank +: 4]),
         .arr_error      (arr_error[bank]),
         .arr_data       (arr_data),
@@ -207,11 +207,11 @@ module rob #(
         .read_ram       (read_ram[2*PORT +: 2]),
         .read_row       (read_row[8*PORT +: 8]),
         .drain_write    (drain_write[bank]),
-        .write_ram      (write_ram[2*PORT +: 2]),
-        .write_row      (write_row[8*PORT +: 8]),
-        .write_merge    (write_merge[PORT]),
-        .write_hmask    (write_hmask[8*PORT +: 8]),
-        .write_data     (write_data[128*PORT +: 128]),
+        .write_ram      (write_ram[2*bank +: 2]),
+        .write_row      (write_row[8*bank +: 8]),
+        .write_merge    (write_merge[bank]),
+        .write_hmask    (write_hmask[8*bank +: 8]),
+        .write_data     (write_data[128*bank +: 128]),
         .alloc_valid    (bank_alloc_valid[bank]),
         .alloc_row      (alloc_line[9:2]),
         .alloc_mask     (alloc_mask),
@@ -237,16 +237,8 @@ module rob #(
   // checked here.
   integer check_bank;
 
-  // Checks start once a reset has been seen, because the state before it is arbitrary.
-  reg reset_seen;
-
-  always @(posedge clk) begin
-    if (rst)
-      reset_seen <= 1'b1;
-  end
-
-  always @(posedge clk) begin
-    if (!rst && reset_seen) begin
+  always @(negedge clk) begin
+    if (!rst) begin
       for (check_bank = 0; check_bank < 4; check_bank = check_bank + 1)
         assert (!(ret_valid[check_bank] & ret_ready[check_bank] & (ret_ctx[4*check_bank +: 4] >= NUM_STREAMS)));
     end

@@ -7,7 +7,7 @@ module rob_bank (
   // Contribution at the bank (cycle 4)
   input  wire         arr_valid,
   input  wire [7:0]   arr_row,
-  input  wire [31:0]  arr_row_hot,    // {row[7:4], row[3:0]}, each one-hot
+  input  wire [79:0]  arr_row_hot,    // {4 copies of row[3:0], row[7:4]}, each one-hot
   input  wire [3:0]   arr_full,       // per RAM: quarter covered, written now
   input  wire         arr_error,
   input  wire [511:0] arr_data,       // RAM order
@@ -186,19 +186,31 @@ module rob_bank (
   // ARRIVAL UPDATE
   // The word is read in the arrival cycle and written back, counted down,
   // in the next. A waiting allocation of the row comes first, then the
-  // write-back of the arrival before, then the table.
-  wire       upd_clk;
-  wire [6:0] arr_word;
-  reg  [6:0] table_word;
-  integer    row_high;
-  integer    row_low;
+  // write-back of the arrival before, then the table. In the table read the
+  // low half of the row selects within each group of 16 rows, from the copy
+  // that serves the group's quarter of the table, and the high half, with
+  // far fewer loads, selects the group last.
+  wire         upd_clk;
+  wire [6:0]   arr_word;
+  reg  [111:0] group_word;
+  reg  [6:0]   table_word;
+  integer      row_group;
+  integer      row_member;
+  integer      word_group;
+
+  always @(*) begin
+    group_word = 112'd0;
+    for (row_group = 0; row_group < 16; row_group = row_group + 1)
+      for (row_member = 0; row_member < 16; row_member = row_member + 1)
+        group_word[7*row_group +: 7] = group_word[7*row_group +: 7]
+                                     | ({7{arr_row_hot[16 + 16*(row_group/4) + row_member]}}
+                                        & state_flat[7*(16*row_group + row_member) +: 7]);
+  end
 
   always @(*) begin
     table_word = 7'd0;
-    for (row_high = 0; row_high < 16; row_high = row_high + 1)
-      for (row_low = 0; row_low < 16; row_low = row_low + 1)
-        table_word = table_word | ({7{arr_row_hot[16 + row_high] & arr_row_hot[row_low]}}
-                                   & state_flat[7*(16*row_high + row_low) +: 7]);
+    for (word_group = 0; word_group < 16; word_group = word_group + 1)
+      table_word = table_word | ({7{arr_row_hot[word_group]}} & group_word[7*word_group +: 7]);
   end
 
   assign arr_word = (pend_valid0 & (pend_row0 == arr_row)) ? {2'b00, pend_count0}
@@ -259,14 +271,6 @@ module rob_bank (
   // word its read returned in the cycle before.
   wire [511:0]  ram_rdata;
 
-  // Checks start once a reset has been seen, because the state before it is arbitrary.
-  reg reset_seen;
-
-  always @(posedge clk) begin
-    if (rst)
-      reset_seen <= 1'b1;
-  end
-
   generate
     for (ram = 0; ram < 4; ram = ram + 1) begin : g_ram
       localparam [1:0] RAM_INDEX = ram;
@@ -293,8 +297,8 @@ module rob_bank (
         .rdata   (ram_rdata[128*ram +: 128])
       );
 
-      always @(posedge clk) begin
-        if (!rst && reset_seen)
+      always @(negedge clk) begin
+        if (!rst)
           assert ({2'b00, arr_full[ram]} + {2'b00, write_here} + {2'b00, read_here} + {2'b00, ret_grant} <= 3'd1);
       end
     end
@@ -372,16 +376,15 @@ module rob_bank (
                                  & state_flat[7*(16*fail_group + fail_member) + 5]);
   end
 
-  // One gate for each data RAM's quarter of the line, with its eight mask
-  // bits. A single gate behind the 545 flops of the line took the latest
-  // clock pin of the layout of 23a8a4c to 384.3 ps at SS, against 380.
+  // One gate for each data RAM's quarter of the line. A single gate behind
+  // the 545 flops of the line took the latest clock pin of the layout of
+  // 23a8a4c to 384.3 ps at SS, against 380.
   reg fail_r;
 
   generate
     for (ram = 0; ram < 4; ram = ram + 1) begin : g_out
       wire        out_clk;
       reg [127:0] data_n;
-      reg [7:0]   mask_n;
 
       clock_gate u_out_gate (
         .clk         (clk),
@@ -392,19 +395,30 @@ module rob_bank (
 
       always @(posedge out_clk) begin
         data_n <= ~ram_rdata[128*ram +: 128];
-        mask_n <= ~mask_rdata[8*ram +: 8];
-      end
-
-      if (ram == 0) begin : g_fail
-        always @(posedge out_clk) begin
-          fail_r <= fail_read;
-        end
       end
 
       assign ret_data[128*ram +: 128] = ~data_n;
-      assign ret_mask[8*ram +: 8]     = ~mask_n;
     end
   endgenerate
+
+  // The mask and fail bits take a gate of their own, so that they are placed
+  // by the mask RAM rather than with a quarter's data RAM.
+  wire        mask_out_clk;
+  reg  [31:0] mask_n;
+
+  clock_gate u_mask_out_gate (
+    .clk         (clk),
+    .enable      (ret_stage),
+    .test_enable (scan_en),
+    .gated_clk   (mask_out_clk)
+  );
+
+  always @(posedge mask_out_clk) begin
+    mask_n <= ~mask_rdata;
+    fail_r <= fail_read;
+  end
+
+  assign ret_mask = ~mask_n;
 
   assign ret_fail = fail_r;
 
@@ -462,8 +476,8 @@ module rob_bank (
 
   // The count is lowered in the cycle after the arrival, when the merge of
   // the contribution is complete.
-  always @(posedge clk) begin
-    if (!rst && reset_seen) begin
+  always @(negedge clk) begin
+    if (!rst) begin
       assert (!(upd_valid & (upd_age > 4'd8)));
       assert (!(arr_valid & arr_word[6] & (arr_word[4:0] == 5'd0)));
       assert (!(arr_valid & ~arr_word[6] & arr_word[5]));

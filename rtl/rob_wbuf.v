@@ -43,11 +43,11 @@ module rob_wbuf #(
   output wire [2*PORTS-1:0]   read_ram,
   output wire [8*PORTS-1:0]   read_row,
   output wire [3:0]           drain_write,    // per bank: write the drained quarter
-  output wire [2*PORTS-1:0]   write_ram,
-  output wire [8*PORTS-1:0]   write_row,
-  output wire [PORTS-1:0]     write_merge,    // keep the RAM word outside the halfword mask
-  output wire [8*PORTS-1:0]   write_hmask,
-  output wire [128*PORTS-1:0] write_data
+  output wire [7:0]           write_ram,      // per bank, as are the write ports below
+  output wire [31:0]          write_row,
+  output wire [3:0]           write_merge,    // keep the RAM word outside the halfword mask
+  output wire [31:0]          write_hmask,
+  output wire [511:0]         write_data
 );
 
   genvar entry;
@@ -56,12 +56,15 @@ module rob_wbuf #(
   genvar bank;
   genvar part;
   genvar offset;
+  genvar node;
+  genvar change;
 
   // ENTRY STATE
   wire [ENTRIES-1:0]     valid;
   wire [ENTRIES-1:0]     young;          // entered last cycle, base not known yet
   wire [ENTRIES-1:0]     base;           // the RAM word holds nothing of the line
   wire [2*ENTRIES-1:0]   bank_flat;
+  wire [4*ENTRIES-1:0]   target_flat;    // {bank, RAM} again, for the drain checks
   wire [8*ENTRIES-1:0]   row_flat;
   wire [2*ENTRIES-1:0]   ram_flat;
   wire [8*ENTRIES-1:0]   hmask_flat;
@@ -147,7 +150,8 @@ module rob_wbuf #(
       assign other_reversed[ENTRIES-1-entry] = other_free[entry];
       assign high_free[entry]                = high_reversed[ENTRIES-1-entry];
 
-      always @(posedge clk) begin
+      // Match check, on the falling edge as in CHECKS
+      always @(negedge clk) begin
         if (!rst) begin
           assert (hit0[entry] == (part_valid[0] & valid[entry] & (address == part_address[11:0])));
           assert (hit1[entry] == (part_valid[1] & valid[entry] & (address == part_address[23:12])));
@@ -168,11 +172,20 @@ module rob_wbuf #(
 
   // DRAINS
   // Each port chooses an entry of its banks in one cycle and takes it into
-  // its write register in the next, provided no full-quarter arrival claims
-  // the RAM in the cycle of the write. A read-modify-write also reads its
-  // RAM in the cycle of the take, so it is chosen only if neither the
-  // arrival nor the write of the entry chosen before holds that RAM then.
-  // An entry that is not taken stays for a later choice.
+  // the write register of the entry's bank in the next, provided no
+  // full-quarter arrival claims the RAM in the cycle of the write. A
+  // read-modify-write also reads its RAM in the cycle of the take, so it is
+  // chosen only if neither the arrival nor the write of the entry chosen
+  // before holds that RAM then. An entry that is not taken stays for a later
+  // choice.
+  //
+  // The entry checks take their own copies of the choice and its target,
+  // one for each half of the entries, which keeps the fanout of every copy
+  // low. An entry can only meet the target of its own port's choice, since
+  // the ports serve different banks, so it is compared with that one alone.
+  localparam FIELDS = 17;     // {drain read per bank, read-modify-write, bank, RAM, row}
+  localparam LEAVES = (ENTRIES < 16) ? 16 : ((ENTRIES < 32) ? 32 : 64);
+
   wire [ENTRIES-1:0] complete;
   wire [ENTRIES-1:0] eligible;
   wire [ENTRIES-1:0] blind;
@@ -181,116 +194,139 @@ module rob_wbuf #(
 
   assign next_bank_hi = next_bank_lo + 2'd1;
 
-  wire [PORTS-1:0]         choice_valid;
-  wire [PORTS-1:0]         read_valid;
   wire [PORTS*ENTRIES-1:0] choice_sel;
   wire [2*PORTS-1:0]       choice_bank;
   wire [2*PORTS-1:0]       choice_ram;
   wire [8*PORTS-1:0]       choice_row;
+  wire [PORTS-1:0]         choice_merge;
+  wire [2*PORTS-1:0]       check_valid;     // per port, a copy for each half of the entries
+  wire [8*PORTS-1:0]       check_target;
+  wire [8*PORTS-1:0]       gather_hmask;
+  wire [128*PORTS-1:0]     gather_data;
+  wire [ENTRIES-1:0]       chosen_now;
+  wire [FIELDS*ENTRIES-1:0] fields_flat;
+  wire [4*PORTS-1:0]       read_next;       // per port, a drain read of each bank next cycle
   wire [PORTS-1:0]         take;
-  reg  [ENTRIES-1:0]       chosen_now;
   reg  [ENTRIES-1:0]       taken;
   integer                  port_index;
 
   always @(*) begin
-    chosen_now = {ENTRIES{1'b0}};
-    taken      = {ENTRIES{1'b0}};
-    for (port_index = 0; port_index < PORTS; port_index = port_index + 1) begin
-      chosen_now = chosen_now | ({ENTRIES{choice_valid[port_index]}} & choice_sel[ENTRIES*port_index +: ENTRIES]);
-      taken      = taken | ({ENTRIES{take[port_index]}} & choice_sel[ENTRIES*port_index +: ENTRIES]);
-    end
+    taken = {ENTRIES{1'b0}};
+    for (port_index = 0; port_index < PORTS; port_index = port_index + 1)
+      taken = taken | ({ENTRIES{take[port_index]}} & choice_sel[ENTRIES*port_index +: ENTRIES]);
   end
 
   generate
     for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : g_eligible
-      wire [3:0]       target;
-      wire [PORTS-1:0] chosen_target;
+      localparam COPY = (2 * entry) / ENTRIES;
 
-      assign target          = {bank_flat[2*entry +: 2], ram_flat[2*entry +: 2]};
+      wire [3:0]       target;
+      wire [1:0]       own_port;
+      wire             chosen_target;
+      wire [PORTS-1:0] chosen_here;
+
+      assign target          = target_flat[4*entry +: 4];
+      assign own_port        = target[3:2] % PORTS;
+      assign chosen_target   = check_valid[2*own_port + COPY] & (target == check_target[8*own_port + 4*COPY +: 4]);
       assign complete[entry] = &hmask_flat[8*entry +: 8];
       assign blind[entry]    = complete[entry] | base[entry];
       assign eligible[entry] = valid[entry] & ~chosen_now[entry] & (complete[entry] | ~young[entry]);
       assign read_ok[entry]  = ~(next_line_valid[0] & (next_bank_lo == target[3:2]) & next_full[{1'b0, target[1:0]}])
                              & ~(next_line_valid[1] & (next_bank_hi == target[3:2]) & next_full[{1'b1, target[1:0]}])
-                             & ~(|chosen_target);
+                             & ~chosen_target;
 
       for (port = 0; port < PORTS; port = port + 1) begin : g_chosen
-        assign chosen_target[port] = choice_valid[port] & (target == {choice_bank[2*port +: 2], choice_ram[2*port +: 2]});
+        assign chosen_here[port] = check_valid[2*port + COPY] & choice_sel[ENTRIES*port + entry];
       end
+
+      assign chosen_now[entry] = |chosen_here;
+
+      assign fields_flat[FIELDS*entry +: FIELDS] = {{4{~blind[entry]}} & (4'd1 << bank_flat[2*entry +: 2]), ~blind[entry],
+                                                    bank_flat[2*entry +: 2], ram_flat[2*entry +: 2], row_flat[8*entry +: 8]};
     end
   endgenerate
 
   // DRAIN PORTS
   // Bank b drains through port b mod PORTS, which chooses the lowest entry
-  // that is ready.
-  wire [PORTS-1:0]   write_valid;
-  wire [2*PORTS-1:0] write_bank;
-
+  // that is ready. The fields of that entry come from a tree in which each
+  // node takes its lower half when that has a ready entry, so the late ready
+  // bits pass one choice a level. The last leaf is always empty, which makes
+  // the fields zero when no entry is ready.
   generate
     for (port = 0; port < PORTS; port = port + 1) begin : g_port
-      wire [ENTRIES-1:0] mine;
-      wire [ENTRIES-1:0] ready;
-      wire [ENTRIES-1:0] pick;
-      wire [ENTRIES-1:0] sel;
-      wire               choice_clk;
-      wire               port_clk;
-      reg  [1:0]         pick_bank;
-      reg  [1:0]         pick_ram;
-      reg  [7:0]         pick_row;
-      reg                pick_merge;
-      reg  [7:0]         gather_hmask;
-      reg  [127:0]       gather_data;
-      reg                choice_q;
-      reg  [ENTRIES-1:0] choice_sel_q;
-      reg  [1:0]         choice_bank_q;
-      reg  [1:0]         choice_ram_q;
-      reg  [7:0]         choice_row_q;
-      reg                choice_merge_q;
-      reg                write_q;
-      reg  [1:0]         bank_q;
-      reg  [1:0]         ram_q;
-      reg  [7:0]         row_q;
-      reg                merge_q;
-      reg  [7:0]         hmask_q;
-      reg  [127:0]       data_n;
-      integer            index;
+      wire [ENTRIES-1:0]              mine;
+      wire [ENTRIES-1:0]              ready;
+      wire [ENTRIES-1:0]              pick;
+      wire [2*LEAVES-1:1]             node_any;
+      wire [2*FIELDS*LEAVES-1:FIELDS] node_fields;
+      wire                            choice_clk;
+      wire [1:0]                      pick_bank;
+      wire [1:0]                      pick_ram;
+      wire [7:0]                      pick_row;
+      wire                            pick_merge;
+      reg  [7:0]                      hmask;
+      reg  [127:0]                    data;
+      reg                             choice_q;
+      reg  [ENTRIES-1:0]              choice_sel_q;
+      reg  [1:0]                      choice_bank_q;
+      reg  [1:0]                      choice_ram_q;
+      reg  [7:0]                      choice_row_q;
+      reg                             choice_merge_q;
+      reg  [1:0]                      check_valid_q;
+      reg  [7:0]                      check_target_q;
+      reg  [ENTRIES-1:0]              gather_low_q;    // choice_sel_q again, for the low half of the data and the mask
+      reg  [ENTRIES-1:0]              gather_high_q;   // and for the high half of the data
+      integer                         index;
 
       for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : g_mine
-        assign mine[entry] = (bank_flat[2*entry +: 2] % PORTS) == port;
+        assign mine[entry] = (target_flat[4*entry + 2 +: 2] % PORTS) == port;
       end
 
       assign ready  = eligible & (blind | read_ok) & mine;
       assign pick   = ready & (~ready + 1'b1);
-      assign sel    = choice_sel_q;
+
+      for (node = 1; node < LEAVES; node = node + 1) begin : g_node
+        assign node_any[node]                    = node_any[2*node] | node_any[2*node + 1];
+        assign node_fields[FIELDS*node +: FIELDS] = node_any[2*node] ? node_fields[FIELDS*2*node +: FIELDS]
+                                                                     : node_fields[FIELDS*(2*node + 1) +: FIELDS];
+      end
+
+      for (entry = 0; entry < LEAVES; entry = entry + 1) begin : g_leaf
+        if (entry < ENTRIES) begin : g_full
+          assign node_any[LEAVES + entry]                    = ready[entry];
+          assign node_fields[FIELDS*(LEAVES + entry) +: FIELDS] = fields_flat[FIELDS*entry +: FIELDS];
+        end else begin : g_empty
+          assign node_any[LEAVES + entry]                    = 1'b0;
+          assign node_fields[FIELDS*(LEAVES + entry) +: FIELDS] = {FIELDS{1'b0}};
+        end
+      end
+
+      assign {read_next[4*port +: 4], pick_merge, pick_bank, pick_ram, pick_row} = node_fields[FIELDS +: FIELDS];
 
       always @(*) begin
-        pick_bank    = 2'd0;
-        pick_ram     = 2'd0;
-        pick_row     = 8'd0;
-        pick_merge   = 1'b0;
-        gather_hmask = 8'd0;
-        gather_data  = 128'd0;
+        hmask = 8'd0;
+        data  = 128'd0;
         for (index = 0; index < ENTRIES; index = index + 1) begin
-          pick_bank    = pick_bank | ({2{pick[index]}} & bank_flat[2*index +: 2]);
-          pick_ram     = pick_ram | ({2{pick[index]}} & ram_flat[2*index +: 2]);
-          pick_row     = pick_row | ({8{pick[index]}} & row_flat[8*index +: 8]);
-          pick_merge   = pick_merge | (pick[index] & ~blind[index]);
-          gather_hmask = gather_hmask | ({8{sel[index]}} & hmask_flat[8*index +: 8]);
-          gather_data  = gather_data | ({128{sel[index]}} & data_flat[128*index +: 128]);
+          hmask = hmask | ({8{gather_low_q[index]}} & hmask_flat[8*index +: 8]);
+          data  = data | {{64{gather_high_q[index]}} & data_flat[128*index + 64 +: 64],
+                          {64{gather_low_q[index]}} & data_flat[128*index +: 64]};
         end
       end
 
       // Choice register
       always @(posedge clk) begin
-        if (rst)
-          choice_q <= 1'b0;
-        else
-          choice_q <= |ready;
+        if (rst) begin
+          choice_q      <= 1'b0;
+          check_valid_q <= 2'b00;
+        end else begin
+          choice_q      <= node_any[1];
+          check_valid_q <= {2{node_any[1]}};
+        end
       end
 
       clock_gate u_choice_gate (
         .clk         (clk),
-        .enable      (|ready),
+        .enable      (node_any[1]),
         .test_enable (scan_en),
         .gated_clk   (choice_clk)
       );
@@ -301,58 +337,79 @@ module rob_wbuf #(
         choice_ram_q   <= pick_ram;
         choice_row_q   <= pick_row;
         choice_merge_q <= pick_merge;
+        check_target_q <= {2{pick_bank, pick_ram}};
+        gather_low_q   <= pick;
+        gather_high_q  <= pick;
       end
 
-      // Write register, data held inverted
       assign take[port] = choice_q
                         & ~(next_line_valid[0] & (next_bank_lo == choice_bank_q) & next_full[{1'b0, choice_ram_q}])
                         & ~(next_line_valid[1] & (next_bank_hi == choice_bank_q) & next_full[{1'b1, choice_ram_q}]);
 
-      always @(posedge clk) begin
-        if (rst)
-          write_q <= 1'b0;
-        else
-          write_q <= take[port];
-      end
-
-      clock_gate u_port_gate (
-        .clk         (clk),
-        .enable      (take[port]),
-        .test_enable (scan_en),
-        .gated_clk   (port_clk)
-      );
-
-      always @(posedge port_clk) begin
-        bank_q  <= choice_bank_q;
-        ram_q   <= choice_ram_q;
-        row_q   <= choice_row_q;
-        merge_q <= choice_merge_q;
-        hmask_q <= gather_hmask;
-        data_n  <= ~gather_data;
-      end
-
-      assign choice_valid[port]                  = choice_q;
-      assign read_valid[port]                    = choice_q & choice_merge_q;
-      assign choice_sel[ENTRIES*port +: ENTRIES] = choice_sel_q;
-      assign choice_bank[2*port +: 2]            = choice_bank_q;
-      assign choice_ram[2*port +: 2]             = choice_ram_q;
-      assign choice_row[8*port +: 8]             = choice_row_q;
-
-      assign write_valid[port]           = write_q;
-      assign write_bank[2*port +: 2]     = bank_q;
-      assign write_ram[2*port +: 2]      = ram_q;
-      assign write_row[8*port +: 8]      = row_q;
-      assign write_merge[port]           = merge_q;
-      assign write_hmask[8*port +: 8]    = hmask_q;
-      assign write_data[128*port +: 128] = ~data_n;
+      assign choice_sel[ENTRIES*port +: ENTRIES]  = choice_sel_q;
+      assign choice_bank[2*port +: 2]             = choice_bank_q;
+      assign choice_ram[2*port +: 2]              = choice_ram_q;
+      assign choice_row[8*port +: 8]              = choice_row_q;
+      assign choice_merge[port]                   = choice_merge_q;
+      assign check_valid[2*port +: 2]             = check_valid_q;
+      assign check_target[8*port +: 8]            = check_target_q;
+      assign gather_hmask[8*port +: 8]            = hmask;
+      assign gather_data[128*port +: 128]         = data;
     end
 
+    // BANK WRITE REGISTERS
+    // Each bank has a write register of its own, placed near its RAMs,
+    // because the two banks of a port lie on opposite sides of the RAM rows.
+    // The drain read and the write of a bank are decoded a cycle ahead, and
+    // the data is held inverted.
     for (bank = 0; bank < 4; bank = bank + 1) begin : g_bank_port
       localparam [1:0] BANK_INDEX = bank;
       localparam       PORT       = bank % PORTS;
 
-      assign drain_read[bank]  = read_valid[PORT] & (choice_bank[2*PORT +: 2] == BANK_INDEX);
-      assign drain_write[bank] = write_valid[PORT] & (write_bank[2*PORT +: 2] == BANK_INDEX);
+      wire               load;
+      wire               write_clk;
+      reg                read_q;
+      reg                write_q;
+      reg  [1:0]         ram_q;
+      reg  [7:0]         row_q;
+      reg                merge_q;
+      reg  [7:0]         hmask_q;
+      reg  [127:0]       data_n;
+
+      assign load = take[PORT] & (choice_bank[2*PORT +: 2] == BANK_INDEX);
+
+      always @(posedge clk) begin
+        if (rst) begin
+          read_q  <= 1'b0;
+          write_q <= 1'b0;
+        end else begin
+          read_q  <= read_next[4*PORT + bank];
+          write_q <= load;
+        end
+      end
+
+      clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+      );
+
+      always @(posedge write_clk) begin
+        ram_q   <= choice_ram[2*PORT +: 2];
+        row_q   <= choice_row[8*PORT +: 8];
+        merge_q <= choice_merge[PORT];
+        hmask_q <= gather_hmask[8*PORT +: 8];
+        data_n  <= ~gather_data[128*PORT +: 128];
+      end
+
+      assign drain_read[bank]            = read_q;
+      assign drain_write[bank]           = write_q;
+      assign write_ram[2*bank +: 2]      = ram_q;
+      assign write_row[8*bank +: 8]      = row_q;
+      assign write_merge[bank]           = merge_q;
+      assign write_hmask[8*bank +: 8]    = hmask_q;
+      assign write_data[128*bank +: 128] = ~data_n;
     end
   endgenerate
 
@@ -378,6 +435,7 @@ module rob_wbuf #(
       reg  [1:0] bank_index;
       reg  [7:0] row;
       reg  [1:0] ram_index;
+      reg  [3:0] target;
 
       assign write0        = valid[entry] ? hit0[entry] : (part_valid[0] & low_free[entry]);
       assign write1        = valid[entry] ? hit1[entry] : (part_valid[1] & high_free[entry]);
@@ -424,6 +482,7 @@ module rob_wbuf #(
         bank_index <= high_free[entry] ? part_bank[3:2] : part_bank[1:0];
         row        <= high_free[entry] ? part_row[15:8] : part_row[7:0];
         ram_index  <= high_free[entry] ? part_ram[3:2] : part_ram[1:0];
+        target     <= high_free[entry] ? {part_bank[3:2], part_ram[3:2]} : {part_bank[1:0], part_ram[1:0]};
       end
 
       assign valid[entry]                = valid_bit;
@@ -432,6 +491,7 @@ module rob_wbuf #(
       assign bank_flat[2*entry +: 2]     = bank_index;
       assign row_flat[8*entry +: 8]      = row;
       assign ram_flat[2*entry +: 2]      = ram_index;
+      assign target_flat[4*entry +: 4]   = target;
       assign hmask_flat[8*entry +: 8]    = halves;
 
       // The data is held inverted, which leaves its flops without inverters
@@ -481,20 +541,29 @@ module rob_wbuf #(
       released_count = released_count + {5'd0, released[slot]};
   end
 
-  // The sums are formed ahead of the misses, which come last
-  wire [5:0] free_less_none;
-  wire [5:0] free_less_one;
-  wire [5:0] free_less_two;
+  // The sums are formed for every change of the count, from two misses to
+  // PORTS entries that leave, and the change itself, from the late terms,
+  // chooses last. The room of the read credit below takes the same choice.
+  localparam CHANGES = PORTS + 3;
 
-  assign free_less_none = free_count + released_count;
-  assign free_less_one  = free_less_none - 6'd1;
-  assign free_less_two  = free_less_none - 6'd2;
+  wire [6*CHANGES-1:0] free_sum;
+  wire [2:0]           count_change;   // entries that leave, less the misses, plus 2
+
+  generate
+    for (change = 0; change < CHANGES; change = change + 1) begin : g_free_sum
+      localparam [5:0] CHANGE = change;
+
+      assign free_sum[6*change +: 6] = free_count + CHANGE - 6'd2;
+    end
+  endgenerate
+
+  assign count_change = released_count[2:0] + 3'd2 - {2'd0, miss0} - {2'd0, miss1};
 
   always @(posedge clk) begin
     if (rst)
       free_count <= ENTRIES;
     else
-      free_count <= (miss0 & miss1) ? free_less_two : ((miss0 | miss1) ? free_less_one : free_less_none);
+      free_count <= free_sum[6*count_change +: 6];
   end
 
   // READ CREDIT
@@ -515,20 +584,19 @@ module rob_wbuf #(
   // The step's registered terms choose among the compares, and the late
   // terms, from the next cycle's parts and the entries that leave, choose
   // last.
-  reg        credit;
-  reg  [1:0] in_flight;      // the credit before and the beats in stages 1 and 2
-  wire [1:0] next_new;
-  reg  [1:0] part_new;
-  reg  [6:0] room;           // free_count - 2 * in_flight, signed
-  wire [1:0] in_flight_next;
-  wire [6:0] room_less_none;
-  wire [6:0] room_less_one;
-  wire [6:0] room_less_two;
-  wire [10:0] room_by_step;
-  reg  [4:0] room_by_late;
-  wire [2:0] step_early;
-  wire [2:0] step_late;
-  integer    late;
+  reg                  credit;
+  reg  [1:0]           in_flight;      // the credit before and the beats in stages 1 and 2
+  wire [1:0]           next_new;
+  reg  [1:0]           part_new;
+  reg  [6:0]           room;           // free_count - 2 * in_flight, signed
+  wire [1:0]           in_flight_next;
+  wire [6:0]           room_base;
+  wire [7*CHANGES-1:0] room_sum;
+  wire [10:0]          room_by_step;
+  reg  [4:0]           room_by_late;
+  wire [2:0]           step_early;
+  wire [2:0]           step_late;
+  integer              late;
 
   generate
     for (part = 0; part < 2; part = part + 1) begin : g_next
@@ -556,9 +624,15 @@ module rob_wbuf #(
   end
 
   assign in_flight_next = {1'b0, credit} + {1'b0, rbeat_valid} + {1'b0, stage1_valid};
-  assign room_less_none = {1'b0, free_count} - {4'd0, in_flight_next, 1'b0} + {1'b0, released_count};
-  assign room_less_one  = room_less_none - 7'd1;
-  assign room_less_two  = room_less_none - 7'd2;
+  assign room_base      = {1'b0, free_count} - {4'd0, in_flight_next, 1'b0};
+
+  generate
+    for (change = 0; change < CHANGES; change = change + 1) begin : g_room_sum
+      localparam [6:0] CHANGE = change;
+
+      assign room_sum[7*change +: 7] = room_base + CHANGE - 7'd2;
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (rst) begin
@@ -570,7 +644,7 @@ module rob_wbuf #(
       part_new  <= next_new;
       credit    <= room_by_late[step_late];
       in_flight <= in_flight_next;
-      room      <= (miss0 & miss1) ? room_less_two : ((miss0 | miss1) ? room_less_one : room_less_none);
+      room      <= room_sum[7*count_change +: 7];
     end
   end
 
@@ -640,18 +714,15 @@ module rob_wbuf #(
       free_check = free_check + {5'd0, free[check_entry]};
   end
 
-  // Checks start once a reset has been seen, because the state before it is arbitrary.
-  reg reset_seen;
-
-  always @(posedge clk) begin
-    if (rst)
-      reset_seen <= 1'b1;
-  end
-
+  // Checked on the falling edge, as are the match checks. No flop is known at
+  // the first rising edge, rst included, but the reset pins are low before
+  // it, so rst loads the asserted synchronizer output there and stays high
+  // from the first falling edge until the unit has been reset.
+  //
   // Every partial quarter finds its entry in its arrival cycle, so its
   // capture age then is its merge age.
-  always @(posedge clk) begin
-    if (!rst && reset_seen) begin
+  always @(negedge clk) begin
+    if (!rst) begin
       assert (!(part_valid[0] & (part_age[3:0] > 4'd8)));
       assert (!(part_valid[1] & (part_age[7:4] > 4'd8)));
       assert (!(miss0 & ~part_new[0]));

@@ -33,6 +33,7 @@ module stream_ctx #(
   output reg  [41:0]  src_addr,
   output reg  [34:0]  src_tag,     // read tag bits 38:4
   output wire [10:0]  attr,
+  output wire         walk_done,   // both walkers have finished the piece
 
   // Lines to the allocator, two deep, popped by line_ready (a flop)
   output wire         line_valid,
@@ -57,10 +58,11 @@ module stream_ctx #(
   output wire [2:0]   rw_data_left,
   output reg          rw_first,
   output reg  [1:0]   rw_pos,
-  output wire [4:0]   rw_start_hw,
-  output wire [4:0]   rw_end_hw,
-  output wire [5:0]   rw_pad_hw,
-  output wire [5:0]   rw_slot
+  output reg  [4:0]   rw_start_hw,
+  output reg  [4:0]   rw_end_hw,
+  output reg  [5:0]   rw_pad_hw,
+  output reg  [5:0]   rw_slot,
+  output reg  [10:0]  rw_attr
 );
 
   localparam [3:0] ID = CTX_ID;
@@ -124,11 +126,7 @@ module stream_ctx #(
     has_data    <= (piece_data_lines != 42'd0);
   end
 
-  assign attr        = attr_reg;
-  assign rw_slot     = slot;
-  assign rw_start_hw = dst_lo[5:1];
-  assign rw_end_hw   = end_hw;
-  assign rw_pad_hw   = pad_hw;
+  assign attr = attr_reg;
 
   // GROUP WINDOW
   // The source walker sees the context's groups from the one holding its
@@ -199,11 +197,13 @@ module stream_ctx #(
   reg  [41:0] burst_addr;     // source line of the next burst
   reg  [41:0] burst_remain;   // source lines of the row after burst_addr
   reg         burst_first;
-  reg  [5:0]  burst_src_lo;   // first byte of the row in its source line
-  reg  [5:0]  burst_end_lo;   // last byte of the row in its source line
+  reg  [4:0]  burst_src_hw;   // first halfword of the row in its source line
+  reg  [4:0]  burst_end_hw;   // last halfword of the row in its source line
   reg  [4:0]  burst_shift;
-  reg  [5:0]  burst_dst_lo;   // first byte of the row in its destination line
-  reg  [5:0]  next_dst_lo;    // same for the row after it
+  reg  [2:0]  first_tail;     // line step past the row when its first burst ends it
+  reg  [2:0]  later_tail;     // same for a later burst
+  reg         first_borrow;   // the row starts earlier in its destination line than in its source line
+  reg  [5:0]  next_dst_lo;    // first byte of the next row in its destination line
 
   wire       remain_big = |burst_remain[41:2];
   wire [1:0] remain_cap = (remain_big | (&burst_remain[1:0])) ? 2'd3 : burst_remain[1:0];
@@ -211,18 +211,17 @@ module stream_ctx #(
   wire [1:0] beats_m1   = (remain_cap < page_cap) ? remain_cap : page_cap;
   wire       row_end    = ~remain_big & (burst_remain[1:0] == beats_m1);
 
-  wire [4:0] first_hw = burst_first ? burst_src_lo[5:1] : 5'd0;
-  wire [4:0] last_hw  = row_end ? burst_end_lo[5:1] : 5'd31;
+  wire [4:0] first_hw = burst_first ? burst_src_hw : 5'd0;
+  wire [4:0] last_hw  = row_end ? burst_end_hw : 5'd31;
 
   // Line step to the next burst. At the end of a row it is the line of the
-  // next row's first byte, which can repeat the current line.
-  wire [5:0] first_dst = burst_first ? burst_dst_lo : {burst_shift, 1'b0};
-  wire [5:0] first_src = burst_first ? burst_src_lo : 6'd0;
-  wire [8:0] row_tail  = {3'd0, first_dst} + {3'd0, burst_end_lo} - {3'd0, first_src} + 9'd1;
-  wire [2:0] end_step  = {1'b0, beats_m1} + row_tail[8:6];
-  wire       borrow    = burst_first & (burst_dst_lo < burst_src_lo);
-  wire [2:0] mid_step  = {1'b0, beats_m1} + {2'd0, ~borrow};
-  wire [2:0] line_step = row_end ? end_step : mid_step;
+  // next row's first byte, which can repeat the current line. The part past
+  // the burst's own lines is worked out when the row loads, since this step
+  // feeds burst_line in the same cycle as the burst's length.
+  wire [2:0] tail_step = burst_first ? first_tail : later_tail;
+  wire       borrow    = burst_first & first_borrow;
+  wire [2:0] step_add  = row_end ? tail_step : {2'd0, ~borrow};
+  wire [2:0] line_step = {1'b0, beats_m1} + step_add;
 
   wire [3:0] lines_needed = {2'd0, beats_m1} + {1'b0, burst_line} + 4'd1;
   wire       lines_ready  = alloc_finished | ({1'b0, accepted} > {2'd0, lines_needed});
@@ -237,6 +236,15 @@ module stream_ctx #(
   wire [5:0] row_src_lo = src_row_addr[5:0];
   wire [6:0] row_sum    = {1'b0, row_src_lo} + {1'b0, rm1_lo};
   wire [5:0] row_shift  = next_dst_lo - row_src_lo;
+  wire       row_borrow = (next_dst_lo < row_src_lo);
+
+  // The step past a row's end is the carry of its end in the destination
+  // less its carry in the source, plus the borrow of the shift when a later
+  // burst ends the row. Offsets are even, since bases and strides are whole
+  // elements.
+  wire [6:0] dst_sum    = {1'b0, next_dst_lo} + {1'b0, rm1_lo} + 7'd1;
+  wire [2:0] first_end  = {2'd0, dst_sum[6]} - {2'd0, row_sum[6]};
+  wire [2:0] later_end  = first_end + {2'd0, row_borrow};
 
   wire [9:0]  line0      = {window[0], burst_line[1:0] + ID[1:0]};
   wire [2:0]  beats      = {1'b0, beats_m1} + 3'd1;
@@ -266,11 +274,13 @@ module stream_ctx #(
       burst_addr   <= src_row_addr[47:6];
       burst_remain <= row_sum[6] ? rm1_hi_next : rm1_hi;
       burst_first  <= 1'b1;
-      burst_src_lo <= row_src_lo;
-      burst_end_lo <= row_sum[5:0];
+      burst_src_hw <= row_src_lo[5:1];
+      burst_end_hw <= row_sum[5:1];
       burst_shift  <= row_shift[5:1];
-      burst_dst_lo <= next_dst_lo;
-      next_dst_lo  <= next_dst_lo + rm1_lo + 6'd1;
+      first_tail   <= first_end;
+      later_tail   <= later_end;
+      first_borrow <= row_borrow;
+      next_dst_lo  <= dst_sum[5:0];
     end else begin
       burst_addr   <= burst_addr + {39'd0, beats};
       burst_remain <= burst_remain - {39'd0, beats};
@@ -512,6 +522,8 @@ module stream_ctx #(
   // WINDOW COUNTS
   assign alloc_finished = alloc_done & (line_fill == 2'd0) & (accepted == emitted);
 
+  // A pop needs burst_line[2], which holds the next burst back, so a pop and
+  // a burst step never meet and the pop only clears that bit.
   wire burst_step     = out_load;
 
   always @(posedge clk) begin
@@ -522,10 +534,79 @@ module stream_ctx #(
       emitted      <= 5'd0;
     end else begin
       window_count <= window_count + {2'd0, group_push} - {2'd0, window_pop};
-      burst_line   <= burst_line + (burst_step ? line_step : 3'd0) - (window_pop ? 3'd4 : 3'd0);
+      burst_line   <= window_pop ? {1'b0, burst_line[1:0]} : burst_line + (burst_step ? line_step : 3'd0);
       accepted     <= accepted + {4'd0, line_accept} - (window_pop ? 5'd4 : 5'd0);
       emitted      <= emitted + {4'd0, emit} - (window_pop ? 5'd4 : 5'd0);
     end
+  end
+
+  // WALK END
+  // The context can take its next piece once both walkers are through,
+  // while the retire walker still works on this one. walk_done is formed
+  // from flops in a few gates, and the descriptor engine answers it with
+  // piece_valid in the next cycle.
+  wire src_finished = ~src_row_valid & ~burst_active & (src_fill == 2'd0);
+  wire walk_over    = ~has_data | (alloc_finished & src_finished);
+
+  reg walking;
+
+  always @(posedge clk) begin
+    if (rst)
+      walking <= 1'b0;
+    else
+      walking <= start | (walking & ~walk_over);
+  end
+
+  assign walk_done = walking & walk_over;
+
+  // PENDING PIECE
+  // The retire walker takes a piece once every line of the piece before it
+  // is released. Until then the new piece's retire values wait here, and
+  // the piece constants above hold the rest.
+  reg [41:0] pend_addr;
+  reg [41:0] pend_lines;
+  reg [41:0] pend_data;
+  reg        pend_valid;
+
+  wire rw_load = pend_valid & (rw_left == 3'd0);
+
+  always @(posedge clk) begin
+    if (rst)
+      pend_valid <= 1'b0;
+    else
+      pend_valid <= start | (pend_valid & ~rw_load);
+  end
+
+  wire pend_clk;
+
+  clock_gate u_pend_gate (
+    .clk         (clk),
+    .enable      (start | rst),
+    .test_enable (scan_en),
+    .gated_clk   (pend_clk)
+  );
+
+  always @(posedge pend_clk) begin
+    pend_addr  <= piece_dst[47:6];
+    pend_lines <= piece_lines;
+    pend_data  <= piece_data_lines;
+  end
+
+  wire rw_const_clk;
+
+  clock_gate u_rw_const_gate (
+    .clk         (clk),
+    .enable      (rw_load | rst),
+    .test_enable (scan_en),
+    .gated_clk   (rw_const_clk)
+  );
+
+  always @(posedge rw_const_clk) begin
+    rw_slot     <= slot;
+    rw_attr     <= attr_reg;
+    rw_start_hw <= dst_lo[5:1];
+    rw_end_hw   <= end_hw;
+    rw_pad_hw   <= pad_hw;
   end
 
   // RETIRE WALKER
@@ -550,7 +631,7 @@ module stream_ctx #(
 
   clock_gate u_rw_gate (
     .clk         (clk),
-    .enable      (start | rw_advance | rst),
+    .enable      (rw_load | rw_advance | rst),
     .test_enable (scan_en),
     .gated_clk   (rw_clk)
   );
@@ -559,10 +640,10 @@ module stream_ctx #(
     if (rst) begin
       rw_lines <= 42'd0;
       rw_data  <= 42'd0;
-    end else if (start) begin
-      rw_addr  <= piece_dst[47:6];
-      rw_lines <= piece_lines;
-      rw_data  <= piece_data_lines;
+    end else if (rw_load) begin
+      rw_addr  <= pend_addr;
+      rw_lines <= pend_lines;
+      rw_data  <= pend_data;
       rw_first <= 1'b1;
       rw_pos   <= 2'd0;
     end else begin
@@ -579,5 +660,13 @@ module stream_ctx #(
 
   assign rw_left      = (|rw_lines[41:3]) ? 3'd7 : rw_lines[2:0];
   assign rw_data_left = (|rw_data[41:3]) ? 3'd7 : rw_data[2:0];
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      assert (!(start & (walking | pend_valid)));
+      assert (!(rw_load & rw_advance));
+      assert (!(window_pop & burst_step));
+    end
+  end
 
 endmodule

@@ -20,11 +20,9 @@ module wr_master #(
   input  wire [4:0]    wb_lo_hw,      // first halfword of the first line
   input  wire [4:0]    wb_hi_hw,      // last halfword of the last line, with wb_ctx_last
   input  wire [5:0]    wb_pad_hw,     // first padding halfword of the last data line, 32 for none
+  input  wire [10:0]   wb_attr,       // AXI attributes of the burst's piece
   output reg           wb_credit,
   output reg  [3:0]    line_credit,
-
-  // AXI attributes of each context's piece, which holds until its last AW
-  input  wire [NUM_STREAMS*11-1:0] ctx_attr,
 
   // Retired lines from the ROB, in grant order per bank
   input  wire [3:0]    ret_data_valid,
@@ -56,7 +54,7 @@ module wr_master #(
 
   localparam NS    = NUM_STREAMS;
   localparam CB    = (NS > 8) ? 4 : (NS > 4) ? 3 : (NS > 2) ? 2 : 1;
-  localparam ENTRY = 42 + 2 + 6 + CB + 1 + 3 + 2 + 5 + 5 + 6;
+  localparam ENTRY = 42 + 2 + 6 + CB + 1 + 3 + 2 + 5 + 5 + 6 + 11;
   localparam BITS  = $clog2(BURST_DEPTH);
   localparam LINES = 4 * LINE_DEPTH;
   localparam EBITS = (LINE_DEPTH > 2) ? 2 : 1;
@@ -73,8 +71,8 @@ module wr_master #(
   reg [BITS:0]    aw_ptr;
   reg [BITS:0]    w_ptr;
 
-  wire [ENTRY-1:0] wb_entry = {wb_pad_hw, wb_hi_hw, wb_lo_hw, wb_bank0, wb_rob_lines, wb_ctx_last,
-                               wb_ctx[CB-1:0], wb_slot, wb_len, wb_addr};
+  wire [ENTRY-1:0] wb_entry = {wb_attr, wb_pad_hw, wb_hi_hw, wb_lo_hw, wb_bank0, wb_rob_lines,
+                               wb_ctx_last, wb_ctx[CB-1:0], wb_slot, wb_len, wb_addr};
 
   wire burst_clk;
 
@@ -100,6 +98,7 @@ module wr_master #(
   wire             aw_e_last  = aw_entry[LAST];
   wire [2:0]       aw_e_rob   = aw_entry[LAST+3:LAST+1];
   wire [1:0]       aw_e_bank0 = aw_entry[LAST+5:LAST+4];
+  wire [10:0]      aw_e_attr  = aw_entry[LAST+32:LAST+22];
 
   wire [ENTRY-1:0] w_entry   = bursts[w_ptr[BITS-1:0]];
   wire [1:0]       w_e_len   = w_entry[43:42];
@@ -110,6 +109,51 @@ module wr_master #(
   wire [4:0]       w_e_lo    = w_entry[LAST+10:LAST+6];
   wire [4:0]       w_e_hi    = w_entry[LAST+15:LAST+11];
   wire [5:0]       w_e_pad   = w_entry[LAST+21:LAST+16];
+
+  // RETURN STAGE
+  // Retired lines take one register stage on their way to the line buffers,
+  // since the banks sit in the middle of the die and the write port on its
+  // east edge. Retire counts a line buffer entry as taken from the read on,
+  // so a line in the stage already has its entry.
+  reg  [3:0]    ret_valid_q;
+  reg  [3:0]    ret_fail_q;
+  wire [2047:0] ret_data_q;
+  wire [127:0]  ret_mask_q;
+
+  always @(posedge clk) begin
+    if (rst)
+      ret_valid_q <= 4'd0;
+    else
+      ret_valid_q <= ret_data_valid;
+    ret_fail_q <= ret_fail;
+  end
+
+  generate
+    for (g = 0; g < 16; g = g + 1) begin : g_ret_stage
+      localparam BANK    = g / 4;
+      localparam QUARTER = g % 4;
+
+      reg  [127:0] data_r;
+      reg  [7:0]   mask_r;
+      wire         stage_clk;
+
+      // A gate a quarter line, as on the bank outputs, to keep the clock's insertion short
+      clock_gate u_stage_gate (
+        .clk         (clk),
+        .enable      (ret_data_valid[BANK] | rst),
+        .test_enable (scan_en),
+        .gated_clk   (stage_clk)
+      );
+
+      always @(posedge stage_clk) begin
+        data_r <= ret_data[512*BANK + 128*QUARTER +: 128];
+        mask_r <= ret_mask[32*BANK + 8*QUARTER +: 8];
+      end
+
+      assign ret_data_q[512*BANK + 128*QUARTER +: 128] = data_r;
+      assign ret_mask_q[32*BANK + 8*QUARTER +: 8]      = mask_r;
+    end
+  endgenerate
 
   // LINE BUFFERS
   // A ring per bank, filled in grant order. Retire reads a line only while
@@ -129,13 +173,13 @@ module wr_master #(
 
       clock_gate u_entry_gate (
         .clk         (clk),
-        .enable      (ret_data_valid[BANK] & (put[BANK] == SLOT[EBITS-1:0])),
+        .enable      (ret_valid_q[BANK] & (put[BANK] == SLOT[EBITS-1:0])),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
 
       always @(posedge entry_clk) begin
-        line_r <= {ret_fail[BANK], ret_mask[32*BANK +: 32], ret_data[512*BANK +: 512]};
+        line_r <= {ret_fail_q[BANK], ret_mask_q[32*BANK +: 32], ret_data_q[512*BANK +: 512]};
       end
 
       assign entries[545*g +: 545] = line_r;
@@ -158,7 +202,7 @@ module wr_master #(
     end
     lines_soon = 1'b1;
     for (i = 0; i < 4; i = i + 1) begin
-      if (aw_need[i] & ~ret_data_valid[i] & (avail[i] == 2'd0))
+      if (aw_need[i] & ~ret_valid_q[i] & (avail[i] == 2'd0))
         lines_soon = 1'b0;
     end
   end
@@ -170,7 +214,7 @@ module wr_master #(
   assign aw_addr  = {aw_e_addr, 6'd0};
   assign aw_id    = {2'd0, aw_e_slot};
   assign aw_len   = {6'd0, aw_e_len};
-  assign aw_attr  = ctx_attr[11*aw_e_ctx +: 11];
+  assign aw_attr  = aw_e_attr;
 
   // BEAT QUEUE
   // One entry a beat, made once the burst's AW has gone. Two entries let
@@ -345,11 +389,11 @@ module wr_master #(
         gen_beat <= gen_end ? 2'd0 : gen_beat + 2'd1;
       wb_credit <= gen & gen_end;
       for (i = 0; i < 4; i = i + 1) begin
-        if (ret_data_valid[i])
+        if (ret_valid_q[i])
           put[i] <= (put[i] == LAST_ENTRY) ? {EBITS{1'b0}} : put[i] + 1'b1;
         if (gen & gen_rob & (gen_bank == i[1:0]))
           take[i] <= (take[i] == LAST_ENTRY) ? {EBITS{1'b0}} : take[i] + 1'b1;
-        avail[i] <= avail[i] + {1'b0, ret_data_valid[i]} - {1'b0, aw_load & aw_need[i]};
+        avail[i] <= avail[i] + {1'b0, ret_valid_q[i]} - {1'b0, aw_load & aw_need[i]};
       end
     end
   end
