@@ -273,6 +273,8 @@ model:
 	@echo "model/model.mk is missing: no protocol model can run" >&2; exit 1
 endif
 
+include formal/formal.mk
+
 ifneq ($(wildcard tb/bench.mk),)
 include tb/bench.mk
 else

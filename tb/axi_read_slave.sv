@@ -73,6 +73,16 @@ module axi_read_slave (
       check_owner(desc, 1, address, arid);
       desc.ar_count++;
       desc.ar_beats_owed += beats;
+      if (desc.ar_count > 1 && address < desc.ar_last)
+        desc.ar_backward++;
+      desc.ar_last = address;
+      if (desc.block_bytes > 0) begin
+        longint unsigned block;
+        block = (address - desc.src_base) / desc.block_bytes;
+        if (!desc.block_beats.exists(block))
+          desc.block_beats[block] = 0;
+        desc.block_beats[block] += beats;
+      end
     end
     if (ar_offered && ar_offered_address == address && ar_offered_id == arid)
       ar_offered = 0;
@@ -84,6 +94,10 @@ module axi_read_slave (
     burst.sent = 0;
     burst.due = core_cycle + random_range(read_latency_min, read_latency_max);
     burst.desc = desc;
+    if (hold_reads && burst.address == hold_address) begin
+      burst.due = '1;
+      held_bursts.push_back(burst);
+    end
     bursts.push_back(burst);
     id_busy[arid] = 1;
     read_bursts_open = bursts.size();

@@ -31,6 +31,7 @@ module axi_write_slave (
   logic [82:0] aw_held = '0;
   bit w_waiting = 0;
   logic [576:0] w_held = '0;
+  write_burst w_continued = null;  // burst whose next beat is due in this cycle
 
   initial begin
     awready = 0;
@@ -132,6 +133,8 @@ module axi_write_slave (
     if (!burst.dropped)
       write_line(line_address, wdata, wstrb);
     burst.received++;
+    if (burst.received < burst.beats)
+      w_continued = burst;
     if (burst.received == burst.beats) begin
       void'(open_bursts.pop_front());
       burst.due = core_cycle + random_range(write_latency_min, write_latency_max);
@@ -184,6 +187,7 @@ module axi_write_slave (
       write_bursts_open = 0;
       aw_waiting = 0;
       w_waiting = 0;
+      w_continued = null;
       awready <= 0;
       wready <= 0;
       bvalid <= 0;
@@ -192,6 +196,14 @@ module axi_write_slave (
         fail("AW changed or dropped before awready");
       if (w_waiting && !(wvalid && {wdata, wstrb, wlast} == w_held))
         fail("W beat changed or dropped before wready");
+
+      // The burst buffer holds a burst's lines before its AW goes out, so once a burst has
+      // started its beats follow one a cycle. Bursts finished in the drain after a core reset
+      // are exempt.
+      if (w_continued != null && !wvalid && w_continued.desc != null && w_continued.desc.state != ABANDONED)
+        fail($sformatf("W beat %0d of %0d of the burst at 0x%012h is not offered in the cycle after beat %0d",
+                       w_continued.received + 1, w_continued.beats, w_continued.address, w_continued.received));
+      w_continued = null;
       if (aw_snapshot_pending) begin
         aw_offered = awvalid;
         aw_offered_address = awaddr;
@@ -224,7 +236,7 @@ module axi_write_slave (
         end
       end
 
-      awready <= !chance(aw_stall_percent);
+      awready <= aw_after_w ? open_bursts.size() == 0 : !chance(aw_stall_percent);
       wready <= !chance(w_stall_percent);
     end
   end

@@ -177,6 +177,10 @@ package bench_pkg;
     int ar_beats_owed;
     int w_beats_owed;
     int b_owed;
+    longint unsigned ar_last;       // address of the latest AR
+    int ar_backward;                // ARs below the one before
+    longint unsigned block_bytes;   // source block size for block_beats, 0 for none
+    int block_beats [longint unsigned];
     int awid;
     longint unsigned written_bytes;
     bit [63:0] written [longint unsigned];
@@ -203,6 +207,9 @@ package bench_pkg;
       ar_beats_owed = 0;
       w_beats_owed = 0;
       b_owed = 0;
+      ar_last = 0;
+      ar_backward = 0;
+      block_bytes = 0;
       awid = -1;
       written_bytes = 0;
       error_groups = 0;
@@ -555,6 +562,9 @@ package bench_pkg;
   int aw_stall_percent = 0;
   int w_stall_percent = 0;
   int b_gap_percent = 0;
+  bit aw_after_w = 0;                   // AW taken only while no W beat is owed
+  bit hold_reads = 0;                   // AR bursts of hold_address wait for release_reads()
+  longint unsigned hold_address = 0;
 
   function automatic void fabric_fixed(int read_latency, int write_latency);
     read_order = ORDER_FIFO;
@@ -567,6 +577,8 @@ package bench_pkg;
     aw_stall_percent = 0;
     w_stall_percent = 0;
     b_gap_percent = 0;
+    aw_after_w = 0;
+    hold_reads = 0;
   endfunction
 
   function automatic void fabric_random(int order, int latency_min, int latency_max, int stall_percent);
@@ -580,6 +592,8 @@ package bench_pkg;
     aw_stall_percent = stall_percent;
     w_stall_percent = stall_percent;
     b_gap_percent = stall_percent;
+    aw_after_w = 0;
+    hold_reads = 0;
   endfunction
 
   class read_burst;
@@ -601,6 +615,15 @@ package bench_pkg;
     bit dropped;
     dma_desc desc;
   endclass
+
+  read_burst held_bursts [$];
+
+  function automatic void release_reads();
+    foreach (held_bursts[i])
+      held_bursts[i].due = core_cycle + read_latency_min;
+    held_bursts.delete();
+    hold_reads = 0;
+  endfunction
 
   bit trace_axi = 0;
   bit trace_reg = 0;

@@ -1047,6 +1047,18 @@ module bowdene_dma_tb;
     for (int i = 0; i < 2; i++)
       list.push_back(make_convert($sformatf("short rows, in order %0d", i), OP_CONVERT, 0, 1, 0, 2, 16, 16, 8, 0, 8));
     run_descs(list, 4, 60000);
+
+    // One write burst at a time
+    // The write fabric takes an AW only once every W beat before it is in, and never stalls W,
+    // so the later beats of each burst are offered while awready is low.
+    list.delete();
+    fabric_random(ORDER_RANDOM, 1, 60, 0);
+    aw_after_w = 1;
+    list.push_back(make_convert("one burst at a time, rows of 4 lines", OP_CONVERT, 0, 1, 0, 2, 4, 4, 128, 0, 0));
+    list.push_back(make_convert("one burst at a time, rows of 2 lines", OP_CONVERT, 1, 0, 2, 2, 3, 2, 32, 0, 0));
+    for (int i = 0; i < 4; i++)
+      list.push_back(random_desc($sformatf("one burst at a time %0d", i), 3000));
+    run_descs(list, 8, 60000);
   endtask
 
   task automatic test_lockstep();
@@ -1332,6 +1344,98 @@ module bowdene_dma_tb;
     run_descs(list, 4, 30000);
     $display("limits: peak of %0d read bursts and %0d beats outstanding with four-line rows", ar_outstanding_peak,
              r_beats_peak);
+    test_deep_rob();
+    test_held_lines();
+  endtask
+
+  // One context past the old cap of 64 groups
+  // A walk is split over every free context, so one context runs alone only if the other is
+  // busy when the descriptor is set up. The blocker has three outer rows of 512 lines, cut into
+  // pieces of two rows and one, so once the ARs of two rows are out one context is free and
+  // the other still has a row to read. The deep copy pushed then is a single piece, and its
+  // rows merge into one contiguous run, so its ARs must rise. Every outstanding R beat of these
+  // aligned four-beat bursts holds a ROB line of its own. The latency is inside what one
+  // context covers at its cap of 128 groups (L + 25 lines, L up to 487), and beyond the 231 of
+  // a cap of 64.
+  task automatic test_deep_rob();
+    dma_desc blocker;
+    dma_desc deep;
+    dma_desc none [$];
+    real read_rate;
+    real write_rate;
+    int answer;
+    int rows_out;
+    fabric_fixed(450, 10);
+    blocker = make_convert("blocker, three outer rows", OP_CONVERT, 0, 1, 0, 3, 2, 64, 128, 0, 0);
+    blocker.block_bytes = blocker.dst_size / 3;
+    deep = make_convert("one context, contiguous 512 KB", OP_CONVERT, 0, 0, 0, 1, 64, 32, 128, 0, 0);
+    push(blocker, answer);
+    if (answer != ANSWER_ACK)
+      fail($sformatf("PUSH of %s answered %0d", blocker.describe(), answer));
+    stage(deep);
+    do begin
+      wait_core(4);
+      rows_out = 0;
+      foreach (blocker.block_beats[row])
+        if (blocker.block_beats[row] == blocker.block_bytes / 64)
+          rows_out++;
+    end while (rows_out < 2);
+    push(deep, answer);
+    if (answer != ANSWER_ACK)
+      fail($sformatf("PUSH of %s answered %0d", deep.describe(), answer));
+
+    // Steady window once the blocker's reads are all back
+    while (blocker.ar_count * 4 < blocker.dst_size / 64 || blocker.ar_beats_owed > 0)
+      wait_core(4);
+    start_recording();
+    r_beats_peak = r_beats_outstanding;
+    run_descs(none, 1, 60000);
+    record_times = 0;
+    measure(read_rate, write_rate);
+    for (longint unsigned first = r_times[0]; first < r_times[r_times.size() - 1]; first += 1000)
+      $display("deep ROB: cycles %0d to %0d: %0.3f R beats and %0.3f W lines a cycle", first, first + 1000,
+               window_rate(r_times, first, first + 1000), window_rate(w_times, first, first + 1000));
+    $display("deep ROB: %0.3f R beats and %0.3f W lines a cycle with one context, peak of %0d R beats outstanding",
+             read_rate, write_rate, r_beats_peak);
+    if (deep.ar_backward > 0)
+      fail($sformatf("deep ROB: %0d ARs of %s went below an earlier one, so it was split over contexts",
+                     deep.ar_backward, deep.describe()));
+    if (read_rate < 0.95)
+      fail($sformatf("deep ROB: R rate %0.3f with one context at a 450-cycle latency, full rate expected", read_rate));
+    if (r_beats_peak <= 256)
+      fail($sformatf("deep ROB: at most %0d R beats outstanding, so the context held no more than 64 groups",
+                     r_beats_peak));
+  endtask
+
+  // Lines held past 128 groups
+  // Rows of one BF16 element give every destination line 32 contributions, one a beat. The
+  // fabric holds back every read of the first source line, which feeds the first line of both
+  // pieces, so neither context can retire a line until they return. The lines that the ARs
+  // reach, less those written and the two bursts that the burst buffer may have read, are
+  // then all held at once.
+  task automatic test_held_lines();
+    dma_desc desc;
+    int answer;
+    int seen;
+    int held;
+    fabric_random(ORDER_RANDOM, 100, 100, 0);
+    desc = make_convert("short rows behind a held read", OP_CONVERT, 0, 5, 0, 2, 80, 128, 1, 0, 0);
+    hold_address = desc.src_base;
+    hold_reads = 1;
+    push(desc, answer);
+    if (answer != ANSWER_ACK)
+      fail($sformatf("PUSH of %s answered %0d", desc.describe(), answer));
+    do begin
+      seen = desc.ar_count;
+      wait_core(300);
+    end while (desc.ar_count == 0 || desc.ar_count != seen);
+    held = desc.ar_count / 32 - 4 * desc.aw_count - 8;
+    $display("held lines: %0d ARs and %0d AWs before the held reads returned, so at least %0d lines held",
+             desc.ar_count, desc.aw_count, held);
+    release_reads();
+    drain_records(60000);
+    if (held <= 512)
+      fail($sformatf("held lines: at least %0d lines held at once, more than 512 expected", held));
   endtask
 
   // Keeps the register port busy with pushes and record service until stop is set.
@@ -1737,6 +1841,8 @@ module bowdene_dma_tb;
       "errors": test_errors();
       "queue": test_queue();
       "limits": test_limits();
+      "deep_rob": test_deep_rob();
+      "held_lines": test_held_lines();
       "core_reset": test_core_reset();
       "reg_reset": test_reg_reset();
       "reset_sweep": test_reset_sweep();
