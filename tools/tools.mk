@@ -11,7 +11,10 @@ PNR_HOOKS = tools/pnr_hooks.tcl
 
 # SIMULATION
 SIM_TOOL = poppy
-SIM = $(SIM_TOOL) sim
+# The build is capped as well, since compiling takes most of a bench run and otherwise
+# starts a thread for every core.
+SIM_THREADS ?= 4
+SIM = $(SIM_TOOL) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 
 # EQUIVALENCE
 EQUIV_TOOL = eqcheck
