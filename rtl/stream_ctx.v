@@ -661,7 +661,9 @@ module stream_ctx #(
   assign rw_left      = (|rw_lines[41:3]) ? 3'd7 : rw_lines[2:0];
   assign rw_data_left = (|rw_data[41:3]) ? 3'd7 : rw_data[2:0];
 
-  always @(posedge clk) begin
+  // CHECKS
+  // Checked on the falling edge, so that they start with the reset as in the other units.
+  always @(negedge clk) begin
     if (!rst) begin
       assert (!(start & (walking | pend_valid)));
       assert (!(rw_load & rw_advance));
