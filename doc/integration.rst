@@ -10,22 +10,26 @@ cross the block on every fourth M6 and M7 track, and the chip feeds its
 supplies from bumps onto the block's M9 straps.
 
 These notes give what the chip needs to place, route, power, clock, time
-and test the block. The figures are from the layout of commit ``7bfe7eb``
-and will be refreshed on the release layout. Each figure names its source:
+and test the block. The figures are from the layout of commit ``4383f50``,
+built with the flow of that commit on the frozen outline. The whole
+sign-off run on that layout has not ended yet, so the few figures that
+only it gives are still those of the layout of ``7bfe7eb``, and each of
+them says so. Each figure names its source:
 
-- *sign-off*: the whole ``signoff`` run on that layout, recorded in
-  ``runs/second_full_pass.rst``;
-- *check-clock*: ``make check-clock`` on that layout;
-- *hand-off*: ``make handoff`` on that layout (reports in
-  ``build/bowdene_dma/handoff/reports/``).
+- *sign-off*: the whole ``signoff`` run on the layout of ``7bfe7eb``,
+  recorded in ``runs/second_full_pass.rst``;
+- *check-clock*: ``make check-clock`` on the layout of ``4383f50``;
+- *hand-off*: ``make handoff`` and ``make check-handoff`` on the layout of
+  ``4383f50`` (reports in ``build/bowdene_dma/handoff/reports/``).
 
 Views
 -----
 
 ``make handoff`` builds every view from the final database into
 ``build/bowdene_dma/handoff/``, and ``make check-handoff`` checks them.
-``make signoff`` runs both. On the layout of ``7bfe7eb`` the views take
-about 1.5 minutes and the checks about 20 s.
+``make signoff`` runs both. On the layout of ``7bfe7eb`` the views took
+about 1.5 minutes and the checks about 20 s. The build on the layout of
+``4383f50`` did not log its times.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +60,9 @@ written by ``flow/handoff_sdc.tcl``, which evaluates the helper on the
 final layout with SS, TT and FF loaded and writes the register clock pin
 that it picks, with the mean arrivals as a comment. The script then reads
 the written SDC alone and requires the same worst setup and hold slack as
-the project's SDC (func: +6.338 and +8.630 ps over the three corners).
+the project's SDC. On the layout of ``4383f50`` both give +9.206 and
++8.407 ps in functional mode over the three corners (hand-off,
+``reports/sdc_func.txt``).
 
 Each timing model is written in a session with only its own corner loaded,
 from the hand-off SDC without ``set_driving_cell``, so that no arc counts
@@ -71,9 +77,9 @@ Outline
    * - Item
      - Value
    * - size (LEF ``SIZE``)
-     - 356.864 x 222.976 um, origin at the lower-left corner
+     - 355.840 x 222.464 um, origin at the lower-left corner
    * - grid
-     - both sides are whole multiples of 0.256 um (1,394 x 871)
+     - both sides are whole multiples of 0.256 um (1,390 x 869)
    * - orientation
      - R0; the abstract declares no symmetry
 
@@ -85,15 +91,14 @@ about the x axis. We have not checked the other layers' tracks for that
 case, so we advise R0 placement.
 
 The specification freezes the outline at 355.840 x 222.464 um (plan,
-RTL freeze). The layout of ``7bfe7eb`` is one grid step of 1.024 um wider
-and 0.512 um taller than that, and the release layout is to come back to
-the frozen outline. Pin positions below will move with it.
+RTL freeze). The flow fixes the die at that outline, and the layout of
+``4383f50`` has exactly that size in its final DEF and in the abstract.
 
 Pins
 ----
 
 The table counts the signal pins by edge, interface and layer. It is
-printed by ``scripts/pin_table.py`` from the final DEF of ``7bfe7eb``
+printed by ``scripts/pin_table.py`` from the final DEF of ``4383f50``
 (``--buses`` gives a row for each bus). Positions run from the die origin
 along the edge.
 
@@ -109,46 +114,46 @@ along the edge.
      - Along the edge (um)
    * - west
      - AXI read
-     - 446
+     - 450
      - 0
-     - 161
+     - 157
      - 0
-     - 50.988 to 211.500
+     - 56.208 to 148.236
    * - south
      - register port
      - 0
-     - 64
+     - 62
      - 0
-     - 13
-     - 42.924 to 60.560
+     - 15
+     - 47.340 to 64.044
    * - south
      - scan
      - 0
-     - 63
+     - 64
      - 0
-     - 2
-     - 36.492 to 351.228
+     - 1
+     - 36.492 to 350.220
    * - south
      - clocks, resets, test
      - 0
      - 5
      - 0
      - 0
-     - 58.284 to 172.572
+     - 65.388 to 171.996
    * - east
      - AXI write
-     - 519
+     - 534
      - 0
-     - 154
+     - 139
      - 0
-     - 0.780 to 219.660
+     - 0.780 to 221.580
 
 Pin shapes reach from the die edge into the block: 0.084 x 0.024 um on M4,
 0.069 x 0.032 um on M6, 0.024 um wide and 0.084 or 0.096 um deep on M5,
-and 0.032 x 0.069 um on M7. ``clk_core`` enters on M5 at x = 171.084 um
-and ``clk_reg`` at x = 58.284 um. Both are ``USE SIGNAL`` in the abstract,
-as in the DEF. ``scan_en`` (x = 172.092 um) and ``test_mode``
-(x = 172.572 um) sit beside ``clk_core``.
+and 0.032 x 0.069 um on M7. ``clk_core`` enters on M5 at x = 170.460 um
+and ``clk_reg`` at x = 65.388 um. Both are ``USE SIGNAL`` in the abstract,
+as in the DEF. ``scan_en`` (x = 171.468 um) and ``test_mode``
+(x = 171.996 um) sit beside ``clk_core``.
 
 Reserved tracks
 ---------------
@@ -177,16 +182,16 @@ the outline is not cleared against the block's own V6 cuts.
 size, every signal pin's name, direction, layer and shapes, the supply
 pins on M8 and M9, no obstruction or pin shape within a reserved track's
 keep-out, and obstructions that cover M1 to M7 elsewhere. On the layout of
-``7bfe7eb`` it passes, with 1,427 signal pins and 3,019 obstruction
-rectangles.
+``4383f50`` it passes, with 1,427 signal pins and 3,092 obstruction
+rectangles (hand-off).
 
 Power
 -----
 
 The block's supply pins are its M8 and M9 straps, 1.6 um wide, ``VDD`` and
 ``VSS`` alternating at 2.8 um, so 5.6 um for each rail. M8 runs east-west
-(39 straps a rail) and M9 north-south (63 straps a rail). Both are ``VDD``
-and ``VSS`` pins in the abstract.
+(39 straps a rail) and M9 north-south (63 straps a rail) on the layout of
+``4383f50``. Both are ``VDD`` and ``VSS`` pins in the abstract.
 
 Sign-off assumes the chip's bumps on a 40 um grid over the block, ``VDD``
 and ``VSS`` in a checkerboard, at ``x = 20 + 40 i``, ``y = 20 + 40 j`` um
@@ -198,13 +203,15 @@ written by the power grid stage and copied into
 the outline.
 
 The static drop may be 3% of 0.63 V (18.9 mV) on each rail, shared between
-the block and the chip grid, since their drops add.
+the block and the chip grid, since their drops add. The block's own drop
+below is from the whole sign-off run on the layout of ``7bfe7eb``
+(``runs/second_full_pass.rst``), and so is the split that follows from it.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block's own drop (sign-off)
+     - Block's own drop (sign-off, layout of ``7bfe7eb``)
      - Left for the chip grid
    * - ``VDD``
      - 1.10% (6.9 mV)
@@ -213,9 +220,10 @@ the block and the chip grid, since their drops add.
      - 1.21% (7.6 mV)
      - 1.79% (11.3 mV)
 
-The block draws 164 mW on the sign-off workload at SS (sign-off). The
-drop holds only with the bumps as assumed: with fewer bumps over the block,
-or bumps off the straps, the block's share grows.
+The block draws 164 mW on the sign-off workload at SS, from the whole
+sign-off run on the layout of ``7bfe7eb`` (``runs/second_full_pass.rst``).
+The drop holds only with the bumps as assumed: with fewer bumps over the
+block, or bumps off the straps, the block's share grows.
 
 Clocks
 ------
@@ -223,9 +231,9 @@ Clocks
 The neighbours' port flops are balanced against the mean clock arrival at
 the block's port registers, which is also where the port budgets count
 from. The table gives the arrival at the register clock pins behind each
-clock pin, midway between early and late, in functional mode
-(hand-off, ``reports/clock_CORNER.txt``). It leaves out the SDC's port
-driver, which the chip's own clock driver replaces.
+clock pin, midway between early and late, in functional mode, on the
+layout of ``4383f50`` (hand-off, ``reports/clock_CORNER.txt``). It leaves
+out the SDC's port driver, which the chip's own clock driver replaces.
 
 .. list-table::
    :header-rows: 1
@@ -237,45 +245,48 @@ driver, which the chip's own clock driver replaces.
      - Port skew (largest offset from the mean)
    * - ``clk_core``
      - SS
-     - 291.4 ps
-     - 1,340, 281.9 to 313.7 ps
-     - 22.3 ps
+     - 290.9 ps
+     - 1,341, 279.8 to 306.1 ps
+     - 15.2 ps
    * - ``clk_core``
      - TT
-     - 233.4 ps
-     - 225.0 to 255.1 ps
-     - 21.7 ps
+     - 231.1 ps
+     - 221.5 to 242.0 ps
+     - 10.9 ps
    * - ``clk_core``
      - FF
-     - 203.3 ps
-     - 194.5 to 224.2 ps
-     - 20.9 ps
+     - 199.8 ps
+     - 190.1 to 209.2 ps
+     - 9.7 ps
    * - ``clk_reg``
      - SS
-     - 158.9 ps
-     - 85, 156.6 to 159.9 ps
-     - 2.2 ps
+     - 116.7 ps
+     - 84, 115.3 to 117.8 ps
+     - 1.3 ps
    * - ``clk_reg``
      - TT
-     - 123.2 ps
-     - 121.4 to 124.1 ps
-     - 1.8 ps
+     - 90.5 ps
+     - 88.9 to 91.7 ps
+     - 1.6 ps
    * - ``clk_reg``
      - FF
-     - 104.2 ps
-     - 102.7 to 105.0 ps
-     - 1.5 ps
+     - 76.9 ps
+     - 74.8 to 78.0 ps
+     - 2.2 ps
 
-Sign-off measures the same port skew at SS in functional mode, 22.3 ps
-against a limit of 35.7 ps, with a mean of 304.7 ps that includes the
-SDC's port driver (about 14 ps on ``clk_core`` at SS). The timing models
-carry the tree as clock-tree-path arcs, earliest and latest at zero input
-slew: ``clk_core`` 274.6 to 322.2 ps at SS, 218.2 to 259.4 ps at TT and
-187.9 to 227.8 ps at FF; ``clk_reg`` 152.2 to 164.6, 118.4 to 127.3 and
-100.2 to 107.7 ps.
+Sign-off measures the same port skew at SS in functional mode. The whole
+sign-off run on the layout of ``7bfe7eb`` (``runs/second_full_pass.rst``)
+read 22.3 ps against a limit of 35.7 ps, with a mean of 304.7 ps that
+includes the SDC's port driver (about 14 ps on ``clk_core`` at SS on that
+layout). The timing models of ``4383f50`` carry the tree as
+clock-tree-path arcs, earliest and latest at zero input slew: ``clk_core``
+267.5 to 321.6 ps at SS, 213.5 to 252.6 ps at TT and 185.5 to 219.8 ps at
+FF; ``clk_reg`` 110.5 to 124.4, 85.8 to 95.9 and 72.6 to 81.5 ps
+(hand-off).
 
 The latest sink and the skew over every sink, SRAM clock pins included,
-with the late derate in (check-clock; limits 380 and 60 ps):
+with the late derate in, on the layout of ``4383f50`` (check-clock; limits
+380 and 60 ps):
 
 .. list-table::
    :header-rows: 1
@@ -287,29 +298,30 @@ with the late derate in (check-clock; limits 380 and 60 ps):
      - FF
    * - func
      - ``clk_core``
-     - 354.0 ps, skew 35.7 ps
-     - 281.8 ps, 31.1 ps
-     - 245.4 ps, 33.9 ps
+     - 354.6 ps, skew 41.7 ps
+     - 276.3 ps, 30.2 ps
+     - 238.5 ps, 29.3 ps
    * - func
      - ``clk_reg``
-     - 202.2 ps, 4.8 ps
-     - 152.1 ps, 4.1 ps
-     - 125.5 ps, 3.8 ps
+     - 159.1 ps, 7.0 ps
+     - 118.5 ps, 5.2 ps
+     - 97.5 ps, 5.0 ps
    * - shift
      - ``clk_core``
-     - 341.4 ps, 23.1 ps
-     - 269.6 ps, 16.9 ps
-     - 233.4 ps, 16.1 ps
+     - 345.7 ps, 25.6 ps
+     - 272.0 ps, 21.0 ps
+     - 234.0 ps, 20.1 ps
    * - shift
      - ``clk_reg``
-     - 199.6 ps, 1.6 ps
-     - 150.2 ps, 1.1 ps
-     - 123.4 ps, 1.0 ps
+     - 153.8 ps, 1.7 ps
+     - 114.7 ps, 1.2 ps
+     - 93.9 ps, 1.0 ps
 
 In shift mode the timer passes no edge through a clock gate whose test
 enable is held at 1, so the shift figures cover only the registers with no
-gate above them (483 on ``clk_core``, 22 on ``clk_reg``). ``clk_core`` and ``clk_reg`` are asynchronous,
-and every path between them is held inside the block.
+gate above them (527 on ``clk_core``, 22 on ``clk_reg``). ``clk_core``
+and ``clk_reg`` are asynchronous, and every path between them is held
+inside the block.
 
 Port budgets
 ------------
@@ -331,28 +343,29 @@ of 0 on both sides.
    * - AXI read (``axr_``)
      - ``clk_core``
      - 300 ps
-     - +37.8, +8.6 ps
-     - +126.1, +28.6 ps
+     - +23.4, +8.4 ps
+     - +99.1, +34.4 ps
    * - AXI write (``axw_``)
      - ``clk_core``
      - 370 ps
-     - +6.3, +15.6 ps
-     - +59.6, +27.5 ps
+     - +22.1, +21.9 ps
+     - +23.9, +22.7 ps
    * - register port (``reg_``)
      - ``clk_reg``
      - 1.8 ns
-     - +1,867.7, +16.5 ps
-     - +1,864.5, +42.5 ps
+     - +1,885.1, +14.2 ps
+     - +1,879.7, +41.6 ps
    * - scan, in functional mode
      - its chain's clock
      - 300 ps (1.8 ns on chains 30 and 31)
-     - +94.2, +17.0 ps
-     - +40.5, +29.2 ps
+     - +86.9, +14.9 ps
+     - +23.3, +27.6 ps
 
-The slack is the worst over SS, TT and FF with the hand-off SDC
-(hand-off, ``reports/ports_func.txt``). Sign-off reads +5.5 ps of setup at
-SS on the tightest port path, from ``axw_bid[4]``. In shift mode every port
-has 3.0 ns of the 10 ns period.
+The slack is the worst over SS, TT and FF with the hand-off SDC on the
+layout of ``4383f50`` (hand-off, ``reports/ports_func.txt``). The whole
+sign-off run on the layout of ``7bfe7eb`` (``runs/second_full_pass.rst``)
+read +5.5 ps of setup at SS on the tightest port path, from
+``axw_bid[4]``. In shift mode every port has 3.0 ns of the 10 ns period.
 
 The timing models give each port's arcs at each corner: setup and hold
 from the capturing clock at every input, and clock-to-output at every
@@ -369,9 +382,10 @@ are constant (listed in the sign-off configuration) have no arcs.
 with that corner's SPEF and compares every setup, hold and clock-to-output
 arc of the model with it. It fails on a difference over 1% or 0.5 ps,
 whichever is larger, and on an arc that either side lacks. On the layout of
-``7bfe7eb`` all 5,536 arcs of each corner agree, the largest difference
-0.64 ps (SS), 0.47 ps (TT) and 0.37 ps (FF), all on clock-to-output. Set
-against the FF timing, the SS model misses on 5,437 of them.
+``4383f50`` all 5,536 arcs of each corner agree, the largest difference
+0.61 ps (SS), 0.45 ps (TT) and 0.36 ps (FF), all on clock-to-output
+(hand-off). On the layout of ``7bfe7eb``, set against the FF timing, the
+SS model missed on 5,437 of them.
 
 Resets
 ------
@@ -411,7 +425,7 @@ Scan
 
 The block has full scan with mux-D flops, 32 chains that never mix clocks.
 The lengths are those that the scan stitch step printed for the layout of
-``7bfe7eb``.
+``4383f50``.
 
 .. list-table::
    :header-rows: 1
@@ -423,7 +437,7 @@ The lengths are those that the scan stitch step printed for the layout of
    * - 0 to 29
      - ``scan_in[29:0]``, ``scan_out[29:0]``
      - ``clk_core``
-     - 1,089 or 1,090 (32,672 in all)
+     - 1,232 or 1,233 (36,981 in all)
    * - 30, 31
      - ``scan_in[31:30]``, ``scan_out[31:30]``
      - ``clk_reg``
@@ -445,7 +459,7 @@ The lengths are those that the scan stitch step printed for the layout of
      - 1
      - both 10 ns (100 MHz)
 
-A load of the longest chain takes 10.9 us at 100 MHz. The scan flops have
+A load of the longest chain takes 12.3 us at 100 MHz. The scan flops have
 only an inverted output, so a chain may invert; ``make scan-sim`` traces
 each chain's length and polarity from the netlist and shifts through all
 32. The reset synchronizer flops are outside the chains. ``scan_en`` and
@@ -468,12 +482,16 @@ in place of 5%. The following figures rest on them and are estimates:
   64x256 macro and 2.5 mW for each 256x32 or 128x64 macro, as the
   requirements assume.
 
-No port path reaches an SRAM (hand-off session at SS), so the models' port
-arcs rest on the SRAM views only through the clock tree's load.
+No port path reached an SRAM in a hand-off session at SS on the layout of
+``7bfe7eb``, so the models' port arcs rest on the SRAM views only through
+the clock tree's load. The hand-off logs of ``4383f50`` do not report this
+check.
 
 Open items
 ----------
 
-- The layout is larger than the frozen outline (see Outline).
+- The drop, the power, and sign-off's port skew and port setup are from
+  the whole sign-off run on the layout of ``7bfe7eb``, until the run on
+  the layout of ``4383f50`` ends.
 - The abstract carries no antenna data for the pins.
 - Capture mode is not timed.
