@@ -32,6 +32,8 @@ expect floorplan_moved_pin 1 '^FAIL pins: axr_araddr\[0\] is not on the west edg
 expect floorplan_pin_on_reserved_track 1 '^FAIL keepout: M7: 1 shapes too near' --rules $rules $cases/floorplan_pin_on_reserved_track.def
 expect floorplan_wide_strap 1 '^FAIL keepout: M6: .*wider than minimum' --rules $rules $cases/floorplan_wide_strap.def
 expect floorplan_missing 2 'No such file' --rules $rules $cases/no_such_floorplan.def
+expect floorplan_moved_outline 1 '^FAIL utilization: die 356.864 x 222.976 um, frozen outline' --rules utilization \
+  $cases/floorplan_moved_outline.def
 
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
