@@ -236,7 +236,10 @@ module axi_write_slave (
         end
       end
 
-      awready <= aw_after_w ? open_bursts.size() == 0 : !chance(aw_stall_percent);
+      if (aw_closed)
+        awready <= 0;
+      else
+        awready <= aw_after_w ? open_bursts.size() == 0 : !chance(aw_stall_percent);
       wready <= !chance(w_stall_percent);
     end
   end

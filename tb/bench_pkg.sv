@@ -563,6 +563,7 @@ package bench_pkg;
   int w_stall_percent = 0;
   int b_gap_percent = 0;
   bit aw_after_w = 0;                   // AW taken only while no W beat is owed
+  bit aw_closed = 0;                    // no AW taken while set
   bit hold_reads = 0;                   // AR bursts of hold_address wait for release_reads()
   longint unsigned hold_address = 0;
 
@@ -578,6 +579,7 @@ package bench_pkg;
     w_stall_percent = 0;
     b_gap_percent = 0;
     aw_after_w = 0;
+    aw_closed = 0;
     hold_reads = 0;
   endfunction
 
@@ -593,6 +595,7 @@ package bench_pkg;
     w_stall_percent = stall_percent;
     b_gap_percent = stall_percent;
     aw_after_w = 0;
+    aw_closed = 0;
     hold_reads = 0;
   endfunction
 

@@ -1346,6 +1346,7 @@ module bowdene_dma_tb;
              r_beats_peak);
     test_deep_rob();
     test_held_lines();
+    test_piece_at_last_aw();
   endtask
 
   // One context past the old cap of 64 groups
@@ -1436,6 +1437,60 @@ module bowdene_dma_tb;
     drain_records(60000);
     if (held <= 512)
       fail($sformatf("held lines: at least %0d lines held at once, more than 512 expected", held));
+  endtask
+
+  // A new piece in the cycle of the last AW
+  // One context owes only the piece of the first descriptor: its walkers are through, and the
+  // fabric holds its AWs, so the last of them waits in the block behind the two that the AW
+  // port holds. The second descriptor is a single piece, and the lowest free context takes it,
+  // the same one. The fabric opens AW a number of core cycles after the register edge that
+  // takes the second PUSH, one more in each step, so that the first descriptor's last AW
+  // slides across the cycle in which the second one's piece goes out. Each size of the first
+  // descriptor moves that cycle, and its steps lie around it.
+  // The second descriptor's read is held until the first one has all its B responses, and B
+  // is slow, so a second record that does not wait for its own AW and B is seen.
+  task automatic test_piece_at_last_aw();
+    dma_desc first;
+    dma_desc second;
+    int answer;
+    int sizes [3] = '{256, 512, 1024};
+    int centres [3] = '{98, 92, 76};
+    fabric_fixed(20, 400);
+    foreach (sizes[size])
+      for (int step = centres[size] - 2; step <= centres[size] + 2; step++) begin
+        first = make_convert($sformatf("owed piece of %0d lines, AW after %0d cycles", sizes[size] / 32, step),
+                             OP_CONVERT, 0, 0, 0, 1, 1, 1, sizes[size], 0, 0);
+        second = make_convert($sformatf("next piece, AW after %0d cycles", step), OP_CONVERT, 0, 0, 0, 1, 1, 1, 128,
+                              0, 0);
+        aw_closed = 1;
+        push(first, answer);
+        if (answer != ANSWER_ACK)
+          fail($sformatf("PUSH of %s answered %0d", first.describe(), answer));
+        while (first.ar_count == 0 || first.ar_beats_owed > 0)
+          wait_core(1);
+        wait_core(40);
+        stage(second);
+        hold_address = second.src_base;
+        hold_reads = 1;
+        @(posedge clk_reg);
+        #(drive_delay);
+        fork
+          push(second, answer, 1);
+          begin
+            @(posedge clk_reg);
+            wait_core(step);
+            aw_closed = 0;
+          end
+        join
+        if (answer != ANSWER_ACK)
+          fail($sformatf("PUSH of %s answered %0d", second.describe(), answer));
+        while (first.aw_count == 0 || first.b_owed > 0)
+          wait_core(1);
+        release_reads();
+        drain_records(20000);
+      end
+    $display("piece at last AW: %0d pairs, AW opened %0d to %0d cycles after the second push", 5 * $size(sizes),
+             centres[2] - 2, centres[0] + 2);
   endtask
 
   // Keeps the register port busy with pushes and record service until stop is set.
@@ -1843,6 +1898,7 @@ module bowdene_dma_tb;
       "limits": test_limits();
       "deep_rob": test_deep_rob();
       "held_lines": test_held_lines();
+      "piece_at_last_aw": test_piece_at_last_aw();
       "core_reset": test_core_reset();
       "reg_reset": test_reg_reset();
       "reset_sweep": test_reset_sweep();
