@@ -351,9 +351,10 @@ there.
        clear, and D2's tracker goes into the first place. The descriptor
        engine asserts that a context that owes a piece holds a valid
        tracker, in both places.
-     - The assertion runs in every bench run. A probe counted no such
-       cycle in any of the 12 runs, so a directed run that makes the two
-       meet is pending.
+     - ``limits``, its piece at the last AW part (``+test=piece_at_last_aw``):
+       the AWREADY delay steps across the emit cycle, a probe counted 3 or
+       4 hits at seeds 1 to 3, and the part fails with the same-cycle rule
+       broken. The assertion runs in every bench run.
    * - H2
      - The take of a pending piece read as a one-cycle event
      - A piece that arrives in the cycle of the last release, or after

@@ -11,13 +11,11 @@ supplies from bumps onto the block's M9 straps.
 
 These notes give what the chip needs to place, route, power, clock, time
 and test the block. The figures are from the layout of commit ``4383f50``,
-built with the flow of that commit on the frozen outline. The whole
-sign-off run on that layout has not ended yet, so the few figures that
-only it gives are still those of the layout of ``7bfe7eb``, and each of
-them says so. Each figure names its source:
+built with the flow of that commit on the frozen outline. Each figure
+names its source:
 
-- *sign-off*: the whole ``signoff`` run on the layout of ``7bfe7eb``,
-  recorded in ``runs/second_full_pass.rst``;
+- *sign-off*: the whole ``signoff`` run on the layout of ``4383f50``,
+  recorded in ``runs/closure_pass.rst`` and ``runs/signoff.csv``;
 - *check-clock*: ``make check-clock`` on the layout of ``4383f50``;
 - *hand-off*: ``make handoff`` and ``make check-handoff`` on the layout of
   ``4383f50`` (reports in ``build/bowdene_dma/handoff/reports/``).
@@ -204,24 +202,25 @@ the outline.
 
 The static drop may be 3% of 0.63 V (18.9 mV) on each rail, shared between
 the block and the chip grid, since their drops add. The block's own drop
-below is from the whole sign-off run on the layout of ``7bfe7eb``
-(``runs/second_full_pass.rst``), and so is the split that follows from it.
+below is from the whole sign-off run on the layout of ``4383f50``, and so
+is the split that follows from it.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block's own drop (sign-off, layout of ``7bfe7eb``)
+     - Block's own drop (sign-off, layout of ``4383f50``)
      - Left for the chip grid
    * - ``VDD``
-     - 1.10% (6.9 mV)
-     - 1.90% (12.0 mV)
+     - 1.25% (7.9 mV)
+     - 1.75% (11.0 mV)
    * - ``VSS``
      - 1.21% (7.6 mV)
      - 1.79% (11.3 mV)
 
-The block draws 164 mW on the sign-off workload at SS, from the whole
-sign-off run on the layout of ``7bfe7eb`` (``runs/second_full_pass.rst``).
+The block draws 172.7 mW on the sign-off workload at SS (sign-off). The
+SRAM power is what their views and the specification's macro figures
+state, so the drop and the power are estimates.
 The drop holds only with the bumps as assumed: with fewer bumps over the
 block, or bumps off the straps, the block's share grows.
 
@@ -274,11 +273,10 @@ out the SDC's port driver, which the chip's own clock driver replaces.
      - 74.8 to 78.0 ps
      - 2.2 ps
 
-Sign-off measures the same port skew at SS in functional mode. The whole
-sign-off run on the layout of ``7bfe7eb`` (``runs/second_full_pass.rst``)
-read 22.3 ps against a limit of 35.7 ps, with a mean of 304.7 ps that
-includes the SDC's port driver (about 14 ps on ``clk_core`` at SS on that
-layout). The timing models of ``4383f50`` carry the tree as
+Sign-off measures the same port skew at SS in functional mode: 13.6 ps
+against a limit of 35.7 ps, with a mean of 305.4 ps that includes the
+SDC's port driver (sign-off). Its skew over every ``clk_core`` pin is
+38.7 ps against 60. The timing models of ``4383f50`` carry the tree as
 clock-tree-path arcs, earliest and latest at zero input slew: ``clk_core``
 267.5 to 321.6 ps at SS, 213.5 to 252.6 ps at TT and 185.5 to 219.8 ps at
 FF; ``clk_reg`` 110.5 to 124.4, 85.8 to 95.9 and 72.6 to 81.5 ps
@@ -363,9 +361,8 @@ of 0 on both sides.
 
 The slack is the worst over SS, TT and FF with the hand-off SDC on the
 layout of ``4383f50`` (hand-off, ``reports/ports_func.txt``). The whole
-sign-off run on the layout of ``7bfe7eb`` (``runs/second_full_pass.rst``)
-read +5.5 ps of setup at SS on the tightest port path, from
-``axw_bid[4]``. In shift mode every port has 3.0 ns of the 10 ns period.
+sign-off run reads +17.3 ps of setup and +7.4 ps of hold over every path,
+mode and corner (sign-off). In shift mode every port has 3.0 ns of the 10 ns period.
 
 The timing models give each port's arcs at each corner: setup and hold
 from the capturing clock at every input, and clock-to-output at every
@@ -490,8 +487,5 @@ check.
 Open items
 ----------
 
-- The drop, the power, and sign-off's port skew and port setup are from
-  the whole sign-off run on the layout of ``7bfe7eb``, until the run on
-  the layout of ``4383f50`` ends.
 - The abstract carries no antenna data for the pins.
 - Capture mode is not timed.

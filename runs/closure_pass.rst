@@ -103,6 +103,48 @@ which has the same value in every cycle.
 
 Run 6 is the layout of this record. Its synthesis gives 96,394 cells.
 
+Workload rates
+--------------
+
+The goal is 1.0 lines a cycle on R and W over the workload's window, which
+runs from the 15% to the 85% point of its W beats. Four attempts were
+made, each judged in the workload run at the fixed 200-cycle latency:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - R idle / W idle in the window
+     - R / W printed
+   * - main before this pass (context free only at its last AW)
+     -
+     - 0.931 / 0.930
+   * - hand-over: context free once its walkers are through
+     - 4 / 13
+     - 0.999 / 0.997
+   * - ``walk_done`` from the context's flops, counted free in its cycle
+     - 2 / 15
+     - 0.999 / 0.996
+   * - next piece started before the burst queue drains, or the row
+       walkers started from the piece bus (not kept)
+     - fewer R, 16 W
+     - R a little better, W worse
+   * - only full four-line bursts released (not kept)
+     - 13 W
+     - no gain
+   * - with the register stage before the line buffer (kept for timing)
+     - 2 / 18
+     - 0.999 / 0.992
+
+The two R cycles come from the line allocator, which opens one line a
+cycle: when reads move from two-beat to four-beat bursts each burst waits
+for more accepted lines, and the allocator has no spare cycle. Every idle W
+cycle in the window had its burst released but a line not yet in the line
+buffer, because the ROB had refused the retire read while its banks merged.
+The window also holds four starts of shifted-copy pieces, whose 3,943 W
+beats need 3,947 R beats, so W cannot exceed 0.999 there (specification,
+Rates). Both goals stay open with these figures.
+
 Design review of the changes
 ----------------------------
 
@@ -111,10 +153,11 @@ worked the hand-over and the cap through. The five findings and the cases
 without a fault are in the design review (H1 to H5). The RTL already did
 what H1 and H2 ask, and the specification now says so. H3 (a stalled
 context can take every ID with short bursts) and H4 (the third piece waits
-for retirement) are stated limits. A probe showed that no bench run makes
-a piece meet the last AW of the only piece owed (H1), so that directed run
-is still to be written; the descriptor engine asserts the invariant in
-every run.
+for retirement) are stated limits. A probe showed that no bench run made
+a piece meet the last AW of the only piece owed (H1). The ``limits`` run
+now ends with a part that steps the AWREADY delay across that cycle (3 or 4
+hits at seeds 1 to 3), added after the whole sign-off run below, and the
+descriptor engine asserts the invariant in every run.
 
 Bench
 -----
@@ -134,6 +177,60 @@ Not run or not closed
   lost a further 0.004 to the return stage.
 - Global route still reads -42.8 ps and 36 overflowed places; detailed
   routing and the eco stage close both.
-- The directed run for review finding H1.
 - The mutant on bit 4 of the contribution count in ROB row 151 survives
   (tb/README.rst explains why no port shows it).
+
+Whole sign-off run
+------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran on a clean checkout of
+``4383f50`` with the flow's results of run 6 (the content stamps matched,
+so only synthesis ran again and gave the same netlist). It took 2 h 46 min
+at ``-j 4``. Its verdict::
+
+   SIGNOFF OPEN bowdene_dma (not signed off): 27 passed; open: goals
+   OPEN  goals        1 of 3 items passed
+         fail bench_read_lines_per_cycle: 0.999 (at least 1)
+         fail bench_write_lines_per_cycle: 0.992 (at least 1)
+   PASS  slack        39 of 39 items passed     setup +17.3 ps, hold +7.4 ps
+   PASS  clocks       16 of 16 items passed     port skew 13.6 ps, mean 305.4 ps at SS
+   PASS  ir           2 of 2 items passed       1.2463% VDD, 1.2124% VSS
+   PASS  electrical   13 of 13 items passed     worst slew 0.3093 ns at SS
+   PASS  mutants      2 of 2 items passed       28 of 30, 19 of 20 in control logic
+   PASS  coverage     3 of 3 items passed       99.797% lines, 99.421% branches
+
+The die-area goal passes at 79,161.6 um2. The three survivors are the
+proven ``dst_outstanding`` guard, bit 4 of a contribution count in ROB row
+151, and, in the control draw, ``ret_valid_q`` in the write master's
+``lines_soon``, which only delays an AW by a cycle. The project's checks in
+the same run: the manufacturability rules (0, 0 and
+0 violations), the clock check (354.6 ps latest ``clk_core`` pin and 41.7
+ps of skew at SS in functional mode), the SLVT share (12.4% of logic
+instances), equivalence of the final netlist, the scan shift and reset
+simulations, and the hand-off views' checks (LEF and the three timing
+models) all passed, and ``make signoff`` ended with status 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second full pass (``7bfe7eb``)
+     - This pass (``4383f50``)
+   * - setup, hold (sign-off)
+     - +5.5, +7.2 ps
+     - +17.3, +7.4 ps
+   * - global-route overflow, slack
+     - 1,014, -46.6 ps
+     - 36, -42.8 ps
+   * - IR drop VDD, VSS
+     - 1.10%, 1.21%
+     - 1.25%, 1.21%
+   * - power
+     - 164 mW
+     - 172.7 mW
+   * - workload R, W
+     - 0.931, 0.930
+     - 0.999, 0.992
+   * - synthesized cells
+     - 90,113
+     - 96,371

@@ -157,3 +157,73 @@ One row per run that decided something. Slack in ps at the slow corner
      - 0
      - not recorded
      - second_full_pass
+   * - hand-over RTL on the derived outline (run again)
+     - ba26faa's RTL on 6b704ce's flow
+     - detailed route
+     - +0.8 routed (place -59.6, tree -13.2, global route -32.3)
+     - not recorded
+     - +8.4
+     - 3,550 places
+     - 0
+     - not recorded
+     - closure_pass
+   * - group cap, retire rings and ROB timing, without the hand-over, derived outline
+     - scratch tree on 3ea8488
+     - detailed route
+     - +24.6 routed (global route +14.4)
+     - not recorded
+     - not recorded
+     - 2,697 places
+     - 0
+     - 93,232 cells (synthesis)
+     - closure_pass
+   * - run 1: hand-over, cap and ROB timing on the frozen outline
+     - scratch tree on 1799c99
+     - detailed route, extraction refused
+     - -55.6 estimate (global route -65.9)
+     - not recorded
+     - not recorded
+     - 54 places
+     - 1 short on M6
+     - 92,040 cells (synthesis)
+     - closure_pass
+   * - run 2: register stage from the banks to the line buffer
+     - scratch tree on 1799c99
+     - eco stage
+     - -17.1 (global route -46.7)
+     - -17.1
+     - not recorded
+     - 72 places
+     - 0
+     - 99,104 cells (synthesis)
+     - closure_pass
+   * - run 3: mask gate, four lines a bank
+     - scratch tree on 1799c99
+     - placement, stopped
+     - -36.3
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - 100,211 cells, 62.0% at the start
+     - closure_pass
+   * - run 5: mask gate, three lines a bank
+     - scratch tree on 1799c99
+     - GDS
+     - +5.0 after eco (routed -4.0, global route -62.2)
+     - 0
+     - +9.1
+     - 323 places
+     - 0
+     - 98,494 cells (synthesis)
+     - closure_pass
+   * - run 6: covered quarters registered per RAM
+     - 4383f50
+     - GDS and whole sign-off
+     - +9.2 after eco (routed +9.2, global route -42.8)
+     - 0
+     - +8.7
+     - 36 places
+     - 0
+     - 96,394 cells (synthesis), 64.5% of the core
+     - closure_pass

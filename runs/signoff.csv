@@ -1,17 +1,17 @@
 name,figure,value
-bowdene_dma,bench_cycles,7933
-bowdene_dma,bench_read_lines_per_cycle,0.931
-bowdene_dma,bench_write_lines_per_cycle,0.93
-bowdene_dma,cell_area_um2,21134.9
-bowdene_dma,core_area_um2,76999.2
-bowdene_dma,die_area_um2,79572.1
+bowdene_dma,bench_cycles,7429
+bowdene_dma,bench_read_lines_per_cycle,0.999
+bowdene_dma,bench_write_lines_per_cycle,0.992
+bowdene_dma,cell_area_um2,23235.9
+bowdene_dma,core_area_um2,76585.3
+bowdene_dma,die_area_um2,79161.6
 bowdene_dma,excepted_endpoints,1224
 bowdene_dma,exceptions,16
-bowdene_dma,hold_slack_ns,0.007228
+bowdene_dma,hold_slack_ns,0.007444
 bowdene_dma,max_delays_ns,0.714
 bowdene_dma,period_ns,0.714
-bowdene_dma,power_mw,164.016
-bowdene_dma,setup_slack_ns,0.005454
-bowdene_dma,synth_cells,90113
-bowdene_dma,timed_endpoints,139062
-bowdene_dma,wire_length_um,2.09762e+06
+bowdene_dma,power_mw,172.741
+bowdene_dma,setup_slack_ns,0.017263
+bowdene_dma,synth_cells,96371
+bowdene_dma,timed_endpoints,156608
+bowdene_dma,wire_length_um,2.26128e+06
