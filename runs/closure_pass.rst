@@ -4,7 +4,7 @@ Closure pass
 This record covers the RTL changes after the second full pass (the
 hand-over between pieces, the group cap and the paths that they lengthened),
 the flows that took them to a routed layout on the frozen outline, and the
-whole sign-off run on that layout. Every flow ran with laypnr pinned at 4
+whole sign-off run on that layout. Every flow ran with the layout tool pinned at 4
 threads, and slack is at SS in functional mode unless a row says otherwise.
 
 Hand-over at placement

@@ -3,7 +3,7 @@ Second full pass
 
 This record covers the changes that the first whole sign-off run and the
 partial run on the layout of ``23a8a4c`` called for, and the whole run on
-the layout that they gave. Every flow ran with laypnr's thread count pinned
+the layout that they gave. Every flow ran with the layout tool's thread count pinned
 at 4 (``set_thread_count`` in the flow's setup), and slack is at the slow
 corner in functional mode unless a row says otherwise.
 
