@@ -326,7 +326,7 @@ A contiguous shifted copy is an ``UNPACK`` whose sequence starts mid-line,
 or rows that merge into one long run. Each piece of the split starts with a
 source line that the neighbouring piece also reads, which is where the
 ``p`` extra beats come from. Between piece starts both reads and writes
-run at one line a cycle. The workload run therefore takes its figures over a
+run at one line a cycle. The workload run therefore takes its W figure over a
 steady-state window that lies inside aligned rows or inside long shifted
 copies, since a window that spans piece starts reads ``n / (n + p)`` on W.
 
@@ -346,13 +346,44 @@ before it goes out (five for the first one of a piece). The allocator has
 no spare cycle to open them sooner, so the reads stop once for the
 difference, two cycles in the workload run.
 
-The workload run's window holds the starts of four pieces of shifted
-copies (two for each of its shifted descriptors), so its 3,943 W beats need
-3,947 R beats. R runs at one beat a cycle, and the latency from R to W is
-no shorter at the window's end than at its start (16 cycles on aligned
-rows), so W takes at least 3,946 cycles and reads at most 0.999 there. Its
-goal of 1.0 on W cannot be met over that window with pieces of shifted
-copies in it.
+The workload run takes its R figure over the span between the points at
+which 15% and 85% of its W beats have gone out. That span holds the move
+from two-beat to four-beat bursts and the starts of shifted-copy pieces,
+and the reads must keep one beat a cycle through both. Its W figure comes
+from the steady-state window, which the testbench finds from the ports and
+its reference model:
+
+- A start line is a destination line whose data comes in part from a
+  source line that its descriptor fetched more than once, or that holds
+  bytes outside the descriptor's source. In a shifted copy these are its
+  first and last lines and the two lines on either side of each piece
+  boundary.
+- A merged line takes its data from two or more source lines.
+- A piece is seen as a chain of W lines: a W beat whose line follows the
+  last line of a chain continues that chain, and any other W beat starts a
+  new one. A context writes its range in rising address order, so two
+  chains that both have W beats at or before a window's first cycle and at
+  or after its last show two contexts, each owing a piece throughout.
+- A piece start is a merged start line that heads its chain. It needs one
+  read beyond its own lines.
+
+The window is the longest run of core cycles that holds no W beat of a
+start line and lies between the first and last W beats of each of two
+chains, each of which writes a merged line inside it. It therefore
+starts in the cycle after the W beat of a start line or at the first W
+beat of one of the two chains, and ends in the cycle before the W beat of
+a start line or at the last W beat of one of them. It must last at least
+3,000 cycles, and the run fails when no such window exists. Aligned rows
+may share it, since they have no start lines.
+
+Over the 15% to 85% span, p piece starts among its N W lines make those
+lines need N + p R beats. R runs at one beat a cycle at most, and the
+latency from R to W is no shorter at the span's end than at its start, so
+the span lasts at least N + p cycles and W reads at most ``N / (N + p)``
+there. The workload's span holds four piece starts (two for each shifted
+descriptor) among 5,376 lines, which bounds W at 0.999 (0.999257). The goal
+of 1.0 on W cannot be met over that span, which is why W is judged over
+the steady-state window.
 
 Rows shorter than a quarter line put several consecutive contributions
 into one quarter of one line. Reads stay at one beat a cycle there only

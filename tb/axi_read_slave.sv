@@ -145,8 +145,12 @@ module axi_read_slave (
     line_address = burst.address + 64 * burst.sent;
     if (trace_axi)
       $display("%0d R 0x%012h id %0d resp %0d last %0d", core_cycle, line_address, burst.id, rresp, rlast);
-    if (record_times)
+    if (record_times) begin
       r_times.push_back(core_cycle);
+      r_lines.push_back(line_address);
+      r_burst_beats.push_back(burst.beats);
+      r_owners.push_back(burst.desc);
+    end
     if (burst.desc != null) begin
       burst.desc.ar_beats_owed--;
       if (rresp != 2'd0)

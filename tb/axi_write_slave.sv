@@ -113,6 +113,10 @@ module axi_write_slave (
     end
     burst = open_bursts[0];
     line_address = burst.address + 64 * burst.received;
+    if (record_times) begin
+      w_lines.push_back(line_address);
+      w_owners.push_back(burst.desc);
+    end
     if (trace_axi)
       $display("%0d W 0x%012h strobes 0x%016h last %0d", core_cycle, line_address, wstrb, wlast);
     if (wlast != (burst.received == burst.beats - 1))

@@ -638,6 +638,13 @@ package bench_pkg;
   longint unsigned w_times [$];
   bit record_times = 0;
 
+  // Beside r_times and w_times, for the workload's windows
+  longint unsigned r_lines [$];
+  int r_burst_beats [$];
+  dma_desc r_owners [$];
+  longint unsigned w_lines [$];
+  dma_desc w_owners [$];
+
   // SCOREBOARD
 
   dma_desc descs [$];          // every descriptor built in the run

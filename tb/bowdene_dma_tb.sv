@@ -917,7 +917,217 @@ module bowdene_dma_tb;
   task automatic start_recording();
     r_times.delete();
     w_times.delete();
+    r_lines.delete();
+    r_burst_beats.delete();
+    r_owners.delete();
+    w_lines.delete();
+    w_owners.delete();
     record_times = 1;
+  endtask
+
+  // WORKLOAD WINDOWS
+
+  function automatic int count_in(longint unsigned times [$], longint unsigned first, longint unsigned last);
+    int count;
+    count = 0;
+    foreach (times[i])
+      if (times[i] >= first && times[i] < last)
+        count++;
+    return count;
+  endfunction
+
+  // Cycles of [first, last) without a handshake, as ranges
+  function automatic string idle_cycles(longint unsigned times [$], longint unsigned first, longint unsigned last);
+    string text;
+    longint unsigned cycle;
+    longint unsigned gap_start;
+    int next;
+    text = "";
+    next = 0;
+    while (next < times.size() && times[next] < first)
+      next++;
+    cycle = first;
+    while (cycle < last) begin
+      if (next < times.size() && times[next] == cycle) begin
+        next++;
+        cycle++;
+      end else begin
+        gap_start = cycle;
+        while (cycle < last && !(next < times.size() && times[next] == cycle))
+          cycle++;
+        if (cycle - gap_start == 1)
+          text = {text, $sformatf(" %0d", gap_start)};
+        else
+          text = {text, $sformatf(" %0d-%0d", gap_start, cycle - 1)};
+      end
+    end
+    return text == "" ? " none" : text;
+  endfunction
+
+  // Source lines that feed the data bytes of one destination line
+  function automatic void line_sources(dma_desc desc, longint unsigned line, output longint unsigned sources [$]);
+    longint unsigned first;
+    longint unsigned last;
+    longint unsigned source;
+    bit padding;
+    bit seen;
+    sources.delete();
+    first = line < desc.dst_base ? desc.dst_base : line;
+    last = line + 64 > desc.dst_end() ? desc.dst_end() : line + 64;
+    for (longint unsigned address = first; address < last; address += desc.esize) begin
+      source = desc.source_of(address - desc.dst_base, padding) & ~64'h3F;
+      if (padding)
+        continue;
+      seen = 0;
+      foreach (sources[i])
+        if (sources[i] == source)
+          seen = 1;
+      if (!seen)
+        sources.push_back(source);
+    end
+  endfunction
+
+  function automatic longint unsigned fetch_key(dma_desc desc, longint unsigned line);
+    return (longint'(desc.index) << 42) | (line >> 6);
+  endfunction
+
+  // Facts of each recorded W beat and the chains of W lines
+  bit w_start [$];                    // fed by a source line read twice, or holding bytes outside the source
+  bit w_merged [$];                   // data from two or more source lines
+  bit w_piece_start [$];              // merged start line at the head of its chain
+  int w_chain [$];
+  longint unsigned chain_first [$];   // cycles of the first and last W beat of each chain
+  longint unsigned chain_last [$];
+  longint unsigned chain_line [$];    // first line
+  int chain_lines [$];
+  dma_desc chain_owner [$];
+
+  function automatic bit classify_w_lines();
+    int fetches [longint unsigned];
+    int chain_at [longint unsigned];  // chain whose next line this is
+    longint unsigned sources [$];
+    longint unsigned key;
+    dma_desc desc;
+    bit start;
+    int chain;
+    w_start.delete();
+    w_merged.delete();
+    w_piece_start.delete();
+    w_chain.delete();
+    chain_first.delete();
+    chain_last.delete();
+    chain_line.delete();
+    chain_lines.delete();
+    chain_owner.delete();
+    if (w_lines.size() != w_times.size() || r_lines.size() != r_times.size() || w_times.size() == 0) begin
+      fail($sformatf("workload windows: %0d W beats with %0d lines, %0d R beats with %0d lines recorded",
+                     w_times.size(), w_lines.size(), r_times.size(), r_lines.size()));
+      return 0;
+    end
+
+    // Fetches of each source line, per descriptor
+    foreach (r_lines[i]) begin
+      if (r_owners[i] == null) begin
+        fail($sformatf("workload windows: R beat of line 0x%012h belongs to no descriptor", r_lines[i]));
+        return 0;
+      end
+      key = fetch_key(r_owners[i], r_lines[i]);
+      fetches[key] = fetches.exists(key) ? fetches[key] + 1 : 1;
+    end
+
+    foreach (w_lines[i]) begin
+      desc = w_owners[i];
+      if (desc == null) begin
+        fail($sformatf("workload windows: W beat of line 0x%012h belongs to no descriptor", w_lines[i]));
+        return 0;
+      end
+      line_sources(desc, w_lines[i], sources);
+      start = 0;
+      foreach (sources[j]) begin
+        key = fetch_key(desc, sources[j]);
+        if (!fetches.exists(key)) begin
+          fail($sformatf("workload windows: line 0x%012h of %s takes data from source line 0x%012h, never read",
+                         w_lines[i], desc.describe(), sources[j]));
+          return 0;
+        end
+        if (fetches[key] > 1 || sources[j] < desc.src_lo || sources[j] + 64 > desc.src_hi)
+          start = 1;
+      end
+      w_start.push_back(start);
+      w_merged.push_back(sources.size() >= 2);
+
+      // One context writes its lines in rising order, so a line right after a chain's last continues it.
+      if (chain_at.exists(w_lines[i])) begin
+        chain = chain_at[w_lines[i]];
+        chain_at.delete(w_lines[i]);
+        chain_last[chain] = w_times[i];
+        chain_lines[chain]++;
+        w_piece_start.push_back(0);
+      end else begin
+        chain = chain_first.size();
+        chain_first.push_back(w_times[i]);
+        chain_last.push_back(w_times[i]);
+        chain_line.push_back(w_lines[i]);
+        chain_lines.push_back(1);
+        chain_owner.push_back(desc);
+        w_piece_start.push_back(start && sources.size() >= 2);
+      end
+      chain_at[w_lines[i] + 64] = chain;
+      w_chain.push_back(chain);
+    end
+    return 1;
+  endfunction
+
+  function automatic bit merged_line_in(int chain, longint unsigned first, longint unsigned last);
+    foreach (w_times[i])
+      if (w_chain[i] == chain && w_merged[i] && w_times[i] >= first && w_times[i] < last)
+        return 1;
+    return 0;
+  endfunction
+
+  // Longest run of cycles [first, last) that holds no W beat of a start line and lies between the first
+  // and last W beats of each of two chains, each with a merged line inside it.
+  task automatic find_steady_window(output bit found, output longint unsigned first, output longint unsigned last,
+                                    output int chain_a, output int chain_b);
+    longint unsigned bounds [$];
+    longint unsigned low;
+    longint unsigned high;
+    longint unsigned start;
+    longint unsigned stop;
+    found = 0;
+    first = 0;
+    last = 0;
+    chain_a = -1;
+    chain_b = -1;
+    foreach (w_times[i])
+      if (w_start[i])
+        bounds.push_back(w_times[i]);
+    for (int gap = 0; gap <= bounds.size(); gap++) begin
+      low = gap == 0 ? 0 : bounds[gap - 1] + 1;
+      high = gap == bounds.size() ? w_times[w_times.size() - 1] + 1 : bounds[gap];
+      for (int a = 0; a < chain_first.size(); a++)
+        for (int b = a + 1; b < chain_first.size(); b++) begin
+          start = low;
+          if (chain_first[a] > start)
+            start = chain_first[a];
+          if (chain_first[b] > start)
+            start = chain_first[b];
+          stop = high;
+          if (chain_last[a] + 1 < stop)
+            stop = chain_last[a] + 1;
+          if (chain_last[b] + 1 < stop)
+            stop = chain_last[b] + 1;
+          if (stop <= start || (found && stop - start <= last - first))
+            continue;
+          if (!merged_line_in(a, start, stop) || !merged_line_in(b, start, stop))
+            continue;
+          found = 1;
+          first = start;
+          last = stop;
+          chain_a = a;
+          chain_b = b;
+        end
+    end
   endtask
 
   // TESTS
@@ -1804,11 +2014,21 @@ module bowdene_dma_tb;
 
   task automatic test_workload();
     dma_desc list [$];
-    real read_rate;
-    real write_rate;
+    longint unsigned first;
+    longint unsigned last;
+    longint unsigned steady_first;
+    longint unsigned steady_last;
+    int chain_a;
+    int chain_b;
+    bit found;
+    int beats;
+    int lines;
+    int piece_starts;
+    int two_beat_desc;
+    bit move;
     fabric_fixed(200, 20);
     list.push_back(make_convert("aligned rows", OP_CONVERT, 0, 0, 1, 4, 32, 8, 64, 0, 0));
-    list.push_back(make_convert("merged shifted copy", OP_CONVERT, 0, 0, 0, 2, 64, 8, 64, 32, 0));
+    list.push_back(make_convert("merged shifted copy", OP_CONVERT, 0, 0, 0, 4, 64, 8, 64, 32, 0));
     list.push_back(make_unpack("shifted sequence", 0, 8, 64, 1, 64, 64, 32, 0));
     list.push_back(make_convert("aligned FP32 rows", OP_CONVERT, 1, 1, 0, 2, 16, 8, 32, 0, 0));
     foreach (list[i])
@@ -1816,12 +2036,88 @@ module bowdene_dma_tb;
     start_recording();
     run_descs(list, 8, 100000);
     record_times = 0;
-    measure(read_rate, write_rate);
-    for (longint unsigned first = w_times[0]; first < w_times[w_times.size() - 1]; first += 1000)
-      $display("workload: cycles %0d to %0d: %0.3f R beats and %0.3f W lines a cycle", first, first + 1000,
-               window_rate(r_times, first, first + 1000), window_rate(w_times, first, first + 1000));
-    $display("FIGURE read_lines_per_cycle %0.3f", read_rate);
-    $display("FIGURE write_lines_per_cycle %0.3f", write_rate);
+    if (w_times.size() < 20) begin
+      fail($sformatf("only %0d W beats to measure", w_times.size()));
+      return;
+    end
+    for (longint unsigned cycle = w_times[0]; cycle < w_times[w_times.size() - 1]; cycle += 1000)
+      $display("workload: cycles %0d to %0d: %0.3f R beats and %0.3f W lines a cycle", cycle, cycle + 1000,
+               window_rate(r_times, cycle, cycle + 1000), window_rate(w_times, cycle, cycle + 1000));
+    if (!classify_w_lines())
+      return;
+    foreach (chain_first[c])
+      $display("workload: chain %0d: lines %0d to %0d of %s, cycles %0d to %0d", c,
+               (chain_line[c] - chain_owner[c].dst_base) / 64,
+               (chain_line[c] - chain_owner[c].dst_base) / 64 + chain_lines[c] - 1, chain_owner[c].describe(),
+               chain_first[c], chain_last[c]);
+    foreach (w_times[i])
+      if (w_piece_start[i])
+        $display("workload: start line %0d of %s at cycle %0d, a piece start",
+                 (w_lines[i] - w_owners[i].dst_base) / 64, w_owners[i].describe(), w_times[i]);
+      else if (w_start[i])
+        $display("workload: start line %0d of %s at cycle %0d", (w_lines[i] - w_owners[i].dst_base) / 64,
+                 w_owners[i].describe(), w_times[i]);
+
+    // R over the 15% to 85% span of the W beats
+    first = w_times[w_times.size() * 15 / 100];
+    last = w_times[w_times.size() * 85 / 100];
+    beats = count_in(r_times, first, last);
+    $display("workload: span cycles %0d to %0d (W beats %0d to %0d of %0d)", first, last - 1,
+             w_times.size() * 15 / 100, w_times.size() * 85 / 100 - 1, w_times.size());
+    $display("workload: R idle cycles in the span:%s", idle_cycles(r_times, first, last));
+    $display("FIGURE read_lines_per_cycle %0.6f", real'(beats) / real'(last - first));
+    $display("FIGURE read_window_cycles %0d", last - first);
+    $display("FIGURE read_idle_cycles %0d", (last - first) - beats);
+
+    // The span must hold a move from two-beat to four-beat bursts and piece starts.
+    two_beat_desc = -1;
+    move = 0;
+    foreach (r_times[i]) begin
+      if (r_times[i] < first || r_times[i] >= last)
+        continue;
+      if (r_burst_beats[i] == 2 && (two_beat_desc < 0 || r_owners[i].index < two_beat_desc))
+        two_beat_desc = r_owners[i].index;
+      if (r_burst_beats[i] == 4 && two_beat_desc >= 0 && r_owners[i].index > two_beat_desc)
+        move = 1;
+    end
+    piece_starts = 0;
+    lines = 0;
+    foreach (w_times[i])
+      if (w_times[i] >= first && w_times[i] < last) begin
+        lines++;
+        piece_starts += w_piece_start[i];
+      end
+    if (!move)
+      fail("workload: the span holds no move from two-beat to four-beat bursts");
+    if (piece_starts == 0)
+      fail("workload: the span holds no piece start");
+
+    // W over the span, against the bound from its piece starts
+    $display("workload: %0d W lines and %0d piece starts in the span, W idle cycles:%s", lines, piece_starts,
+             idle_cycles(w_times, first, last));
+    $display("FIGURE write_lines_per_cycle_span %0.6f", real'(lines) / real'(last - first));
+    $display("FIGURE write_lines_per_cycle_span_bound %0.6f", real'(lines) / real'(lines + piece_starts));
+    $display("FIGURE write_span_idle_cycles %0d", (last - first) - lines);
+
+    // W over the steady window
+    find_steady_window(found, steady_first, steady_last, chain_a, chain_b);
+    if (!found) begin
+      fail("workload: no steady window for W, free of start lines, inside two chains with merged lines");
+      return;
+    end
+    $display("workload: steady window cycles %0d to %0d, inside chains %0d (cycles %0d to %0d) and %0d (%0d to %0d)",
+             steady_first, steady_last - 1, chain_a, chain_first[chain_a], chain_last[chain_a], chain_b,
+             chain_first[chain_b], chain_last[chain_b]);
+    if (steady_last - steady_first < 3000) begin
+      fail($sformatf("workload: the longest steady window for W has %0d cycles, 3000 needed",
+                     steady_last - steady_first));
+      return;
+    end
+    lines = count_in(w_times, steady_first, steady_last);
+    $display("workload: W idle cycles in the steady window:%s", idle_cycles(w_times, steady_first, steady_last));
+    $display("FIGURE write_lines_per_cycle %0.6f", real'(lines) / real'(steady_last - steady_first));
+    $display("FIGURE write_window_cycles %0d", steady_last - steady_first);
+    $display("FIGURE write_idle_cycles %0d", (steady_last - steady_first) - lines);
   endtask
 
   // RUN
