@@ -880,6 +880,14 @@ entry.
 It holds up to eight released bursts, so later bursts are read while the
 current one is sent.
 
+The AW of a burst follows its data closely. With the block otherwise idle
+(``AWREADY`` high, no other burst waiting and no other R beat arriving), the
+AW goes out at most 15 core cycles after the last R beat that the burst's
+lines need, counted between the two handshakes at the pins, whichever bank
+the line of that beat lies in. The present RTL takes 13 to 15 cycles, and
+the spread comes from the ready poll, which visits a context every three
+cycles. A change that shortens this path keeps the bound.
+
 The write side arbitrates among contexts per burst. It sends AW from the
 retire walker (``awid`` is the descriptor's queue slot) and W with the
 stored strobes, and counts B responses per descriptor. A descriptor

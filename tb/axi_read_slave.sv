@@ -50,6 +50,7 @@ module axi_read_slave (
     dma_desc desc;
     longint unsigned address;
     int beats;
+    int number;
     address = araddr;
     beats = arlen + 1;
     if (trace_axi)
@@ -71,7 +72,9 @@ module axi_read_slave (
         fail($sformatf("AR 0x%012h: cache %0h prot %0h qos %0h, %s has %0h %0h %0h", address, arcache, arprot,
                        arqos, desc.describe(), desc.cache, desc.prot, desc.qos));
       check_owner(desc, 1, address, arid);
+      number = desc.ar_count;
       desc.ar_count++;
+      desc.ar_beats += beats;
       desc.ar_beats_owed += beats;
       if (desc.ar_count > 1 && address < desc.ar_last)
         desc.ar_backward++;
@@ -94,7 +97,21 @@ module axi_read_slave (
     burst.sent = 0;
     burst.due = core_cycle + random_range(read_latency_min, read_latency_max);
     burst.desc = desc;
-    if (hold_reads && burst.address == hold_address) begin
+    if (hold_by_address.exists(burst.address))
+      burst.hold_group = hold_by_address[burst.address];
+    // A numbered hold names the row that the AR must serve, so the AR is checked against it.
+    if (desc != null && desc == hold_desc && hold_by_number.exists(number)) begin
+      if (burst.address != hold_source[number] || beats != 1)
+        fail($sformatf("AR %0d of %s reads 0x%012h with len %0d, expected the one line at 0x%012h", number,
+                       desc.describe(), address, arlen, hold_source[number]));
+      burst.hold_group = hold_by_number[number];
+      burst.feeds_known = 1;
+      burst.feeds = hold_feeds[number];
+      if (!reads_owed.exists(burst.feeds))
+        reads_owed[burst.feeds] = 0;
+      reads_owed[burst.feeds]++;
+    end
+    if (burst.hold_group >= 0) begin
       burst.due = '1;
       held_bursts.push_back(burst);
     end
@@ -159,7 +176,11 @@ module axi_read_slave (
     burst.sent++;
     r_beats_outstanding--;
     last_used = burst;
+    if (record_lines)
+      r_line_cycle[line_address] = core_cycle;
     if (burst.sent == burst.beats) begin
+      if (burst.feeds_known)
+        reads_owed[burst.feeds]--;
       foreach (bursts[i])
         if (bursts[i] == burst) begin
           bursts.delete(i);

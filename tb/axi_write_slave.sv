@@ -64,6 +64,15 @@ module axi_write_slave (
       fail($sformatf("AW 0x%012h with len %0d crosses a 4 KB boundary", address, awlen));
     if (awid > 63)
       fail($sformatf("AW 0x%012h has awid %0d, not a queue slot", address, awid));
+    if (record_lines)
+      aw_cycle[address] = core_cycle;
+    for (int i = 0; i < beats; i++) begin
+      longint unsigned line;
+      line = (address & ~64'h3F) + 64 * i;
+      if (reads_owed.exists(line) && reads_owed[line] > 0)
+        fail($sformatf("AW 0x%012h covers line 0x%012h before %0d held reads that feed it have returned", address,
+                       line, reads_owed[line]));
+    end
 
     desc = find_dest(address & ~64'h3F, (address & ~64'h3F) + 64 * beats - 1, "AW");
     if (desc != null) begin

@@ -174,6 +174,7 @@ package bench_pkg;
     int ar_count;
     int aw_count;
     int b_count;
+    int ar_beats;
     int ar_beats_owed;
     int w_beats_owed;
     int b_owed;
@@ -204,6 +205,7 @@ package bench_pkg;
       ar_count = 0;
       aw_count = 0;
       b_count = 0;
+      ar_beats = 0;
       ar_beats_owed = 0;
       w_beats_owed = 0;
       b_owed = 0;
@@ -564,8 +566,15 @@ package bench_pkg;
   int b_gap_percent = 0;
   bit aw_after_w = 0;                   // AW taken only while no W beat is owed
   bit aw_closed = 0;                    // no AW taken while set
-  bit hold_reads = 0;                   // AR bursts of hold_address wait for release_reads()
-  longint unsigned hold_address = 0;
+
+  // Held reads wait for release_reads() or release_group(). A read is held by its address, or
+  // by its number among the ARs of hold_desc, which also names the destination line it feeds.
+  int hold_by_address [longint unsigned];       // group
+  dma_desc hold_desc = null;
+  int hold_by_number [int];                     // group
+  longint unsigned hold_source [int];           // source line that the AR must read
+  longint unsigned hold_feeds [int];            // destination line
+  int reads_owed [longint unsigned];            // held reads not yet returned, by destination line
 
   function automatic void fabric_fixed(int read_latency, int write_latency);
     read_order = ORDER_FIFO;
@@ -580,7 +589,7 @@ package bench_pkg;
     b_gap_percent = 0;
     aw_after_w = 0;
     aw_closed = 0;
-    hold_reads = 0;
+    clear_holds();
   endfunction
 
   function automatic void fabric_random(int order, int latency_min, int latency_max, int stall_percent);
@@ -596,7 +605,7 @@ package bench_pkg;
     b_gap_percent = stall_percent;
     aw_after_w = 0;
     aw_closed = 0;
-    hold_reads = 0;
+    clear_holds();
   endfunction
 
   class read_burst;
@@ -606,6 +615,9 @@ package bench_pkg;
     int sent;
     longint unsigned due;
     dma_desc desc;
+    int hold_group = -1;
+    bit feeds_known = 0;
+    longint unsigned feeds;
   endclass
 
   class write_burst;
@@ -621,11 +633,49 @@ package bench_pkg;
 
   read_burst held_bursts [$];
 
+  // Rules only; reads already held stay held.
+  function automatic void clear_holds();
+    hold_by_address.delete();
+    hold_desc = null;
+    hold_by_number.delete();
+    hold_source.delete();
+    hold_feeds.delete();
+  endfunction
+
+  function automatic void hold_read(longint unsigned address, int group = 0);
+    hold_by_address[address] = group;
+  endfunction
+
+  // AR number index of desc must read source_line, and it feeds destination line feeds.
+  function automatic void hold_numbered_read(dma_desc desc, int index, longint unsigned source_line,
+                                             longint unsigned feeds, int group);
+    hold_desc = desc;
+    hold_by_number[index] = group;
+    hold_source[index] = source_line;
+    hold_feeds[index] = feeds;
+  endfunction
+
   function automatic void release_reads();
     foreach (held_bursts[i])
       held_bursts[i].due = core_cycle + read_latency_min;
     held_bursts.delete();
-    hold_reads = 0;
+    clear_holds();
+  endfunction
+
+  function automatic void release_group(int group);
+    read_burst kept [$];
+    longint unsigned done [$];
+    foreach (held_bursts[i])
+      if (held_bursts[i].hold_group == group)
+        held_bursts[i].due = core_cycle + read_latency_min;
+      else
+        kept.push_back(held_bursts[i]);
+    held_bursts = kept;
+    foreach (hold_by_address[address])
+      if (hold_by_address[address] == group)
+        done.push_back(address);
+    foreach (done[i])
+      hold_by_address.delete(done[i]);
   endfunction
 
   bit trace_axi = 0;
@@ -644,6 +694,11 @@ package bench_pkg;
   dma_desc r_owners [$];
   longint unsigned w_lines [$];
   dma_desc w_owners [$];
+
+  // Last R beat of each source line and AW of each destination address, while record_lines is set
+  longint unsigned r_line_cycle [longint unsigned];
+  longint unsigned aw_cycle [longint unsigned];
+  bit record_lines = 0;
 
   // SCOREBOARD
 

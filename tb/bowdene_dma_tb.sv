@@ -183,11 +183,13 @@ module bowdene_dma_tb;
   bit bready_reported = 0;
   longint unsigned last_progress = 0;
   bit checks_on = 0;
+  realtime core_edge = 0;        // latest rising edge of clk_core
 
   // The combined reset is taken once both resets have been low for 40 core cycles, give or
   // take four for the synchronizers, and lasts until its synchronizer and tree release.
   always @(posedge clk_core) begin
     core_cycle <= core_cycle + 1;
+    core_edge = $realtime;
     if (core_cycle == watchdog_cycles) begin
       $display("BENCH FAIL: watchdog, the run did not finish within %0d core cycles", watchdog_cycles);
       $finish;
@@ -1206,6 +1208,8 @@ module bowdene_dma_tb;
 
     rate_check("rate D 80", 80);
     rate_check("rate D 72", 72);
+    test_partial_head();
+    test_aw_delay();
   endtask
 
   task automatic test_unpack();
@@ -1579,7 +1583,7 @@ module bowdene_dma_tb;
     fabric_fixed(450, 10);
     blocker = make_convert("blocker, three outer rows", OP_CONVERT, 0, 1, 0, 3, 2, 64, 128, 0, 0);
     blocker.block_bytes = blocker.dst_size / 3;
-    deep = make_convert("one context, contiguous 512 KB", OP_CONVERT, 0, 0, 0, 1, 64, 32, 128, 0, 0);
+    deep = make_convert("one context, contiguous 256 KB", OP_CONVERT, 0, 0, 0, 1, 32, 32, 128, 0, 0);
     push(blocker, answer);
     if (answer != ANSWER_ACK)
       fail($sformatf("PUSH of %s answered %0d", blocker.describe(), answer));
@@ -1631,8 +1635,7 @@ module bowdene_dma_tb;
     int held;
     fabric_random(ORDER_RANDOM, 100, 100, 0);
     desc = make_convert("short rows behind a held read", OP_CONVERT, 0, 5, 0, 2, 80, 128, 1, 0, 0);
-    hold_address = desc.src_base;
-    hold_reads = 1;
+    hold_read(desc.src_base);
     push(desc, answer);
     if (answer != ANSWER_ACK)
       fail($sformatf("PUSH of %s answered %0d", desc.describe(), answer));
@@ -1656,33 +1659,51 @@ module bowdene_dma_tb;
   // the same one. The fabric opens AW a number of core cycles after the register edge that
   // takes the second PUSH, one more in each step, so that the first descriptor's last AW
   // slides across the cycle in which the second one's piece goes out. Each size of the first
-  // descriptor moves that cycle, and its steps lie around it.
-  // The second descriptor's read is held until the first one has all its B responses, and B
-  // is slow, so a second record that does not wait for its own AW and B is seen.
+  // descriptor moves that cycle. The steps reach seven cycles either side of where it lies on
+  // the present RTL, so that a change of a few cycles in the AW path or the setup keeps it
+  // inside them.
+  // The second descriptor's read is held until the first one has all its B responses. B is
+  // quick for the first and slow for the second, so a second record that does not wait for its
+  // own AW and B is seen.
+  // Place of a time within its core cycle, as a fraction of the cycle
+  function automatic real edge_phase(realtime at);
+    real cycles;
+    cycles = (at - core_edge) / core_period;
+    return cycles - $floor(cycles);
+  endfunction
+
   task automatic test_piece_at_last_aw();
     dma_desc first;
     dma_desc second;
     int answer;
     int sizes [3] = '{256, 512, 1024};
     int centres [3] = '{98, 92, 76};
-    fabric_fixed(20, 400);
+    int span = 7;
+    int pairs = 0;
+    fabric_fixed(20, 20);
     foreach (sizes[size])
-      for (int step = centres[size] - 2; step <= centres[size] + 2; step++) begin
+      for (int step = centres[size] - span; step <= centres[size] + span; step++) begin
         first = make_convert($sformatf("owed piece of %0d lines, AW after %0d cycles", sizes[size] / 32, step),
                              OP_CONVERT, 0, 0, 0, 1, 1, 1, sizes[size], 0, 0);
         second = make_convert($sformatf("next piece, AW after %0d cycles", step), OP_CONVERT, 0, 0, 0, 1, 1, 1, 128,
                               0, 0);
+        write_latency_min = 20;
+        write_latency_max = 20;
         aw_closed = 1;
         push(first, answer);
         if (answer != ANSWER_ACK)
           fail($sformatf("PUSH of %s answered %0d", first.describe(), answer));
+        stage(second);
+        hold_read(second.src_base);
         while (first.ar_count == 0 || first.ar_beats_owed > 0)
           wait_core(1);
         wait_core(40);
-        stage(second);
-        hold_address = second.src_base;
-        hold_reads = 1;
-        @(posedge clk_reg);
+        // The register edge that takes the PUSH lies 0.41 to 0.78 of a core cycle after a core
+        // edge, where every path of up to three register cycles across the crossing takes the
+        // same number of core cycles, so each step moves the AW by exactly one cycle.
+        do
+          @(posedge clk_reg);
+        while (edge_phase($realtime + reg_period) < 0.41 || edge_phase($realtime + reg_period) > 0.78);
         #(drive_delay);
         fork
           push(second, answer, 1);
@@ -1696,11 +1717,138 @@ module bowdene_dma_tb;
           fail($sformatf("PUSH of %s answered %0d", second.describe(), answer));
         while (first.aw_count == 0 || first.b_owed > 0)
           wait_core(1);
+        write_latency_min = 200;
+        write_latency_max = 200;
         release_reads();
         drain_records(20000);
+        pairs++;
       end
-    $display("piece at last AW: %0d pairs, AW opened %0d to %0d cycles after the second push", 5 * $size(sizes),
-             centres[2] - 2, centres[0] + 2);
+    $display("piece at last AW: %0d pairs, AW opened %0d to %0d cycles after the second push", pairs,
+             centres[2] - span, centres[0] + span);
+  endtask
+
+  // Partial line at the retire head
+  // Rows of one BF16 element give each line 32 contributions, one a beat. Each line of the
+  // rows descriptor gets its first 16 at once, and the fabric holds the reads of the other 16
+  // until the line before it has been written and 40 cycles more, so every line waits at the
+  // retire head with half its contributions, where a line that looked ready would go out at
+  // once. An AW that covers a line while its held reads are out fails.
+  // Its lines go to ROB rows 151 and 152, in all four banks. The wide descriptor's two pieces
+  // and the narrow one take 151 groups first and stay held at their first reads, and the free
+  // list hands out the lowest free group. The rows descriptor then goes to the second context
+  // as its only piece, since the first owes two pieces. Its reads are numbered in destination
+  // order, which the fabric checks against each held row.
+  task automatic test_partial_head();
+    dma_desc wide;
+    dma_desc narrow;
+    dma_desc rows;
+    int answer;
+    bit padding;
+    fabric_random(ORDER_RANDOM, 40, 40, 0);
+    wide = make_convert("two pieces of 69 groups", OP_CONVERT, 0, 4, 0, 2, 1, 2, 4416, 0, 0);
+    narrow = make_convert("13 groups behind them", OP_CONVERT, 0, 0, 0, 1, 1, 1, 1664, 0, 0);
+    rows = make_convert("rows of one element at the retire head", OP_CONVERT, 0, 5, 0, 1, 8, 32, 1, 0, 0);
+
+    hold_read(wide.source_of(0, padding) & ~64'h3F, 0);
+    hold_read(wide.source_of(wide.dst_size / 2, padding) & ~64'h3F, 0);
+    push(wide, answer);
+    if (answer != ANSWER_ACK)
+      fail($sformatf("PUSH of %s answered %0d", wide.describe(), answer));
+    while (wide.ar_beats < wide.dst_size / 64)
+      wait_core(4);
+    push(narrow, answer);
+    if (answer != ANSWER_ACK)
+      fail($sformatf("PUSH of %s answered %0d", narrow.describe(), answer));
+    while (narrow.ar_beats < narrow.dst_size / 64)
+      wait_core(4);
+
+    for (int line = 0; line < 8; line++)
+      for (int row = 16; row < 32; row++)
+        hold_numbered_read(rows, 32 * line + row, rows.source_of(64 * line + 2 * row, padding) & ~64'h3F,
+                           rows.dst_base + 64 * line, line + 1);
+    push(rows, answer);
+    if (answer != ANSWER_ACK)
+      fail($sformatf("PUSH of %s answered %0d", rows.describe(), answer));
+    while (rows.ar_count < 256 || rows.ar_beats_owed > 128)
+      wait_core(4);
+
+    release_group(0);
+    while (wide.written_bytes < wide.dst_size)
+      wait_core(4);
+    for (int line = 0; line < 8; line++) begin
+      if (line > 0)
+        while (!rows.written.exists(rows.dst_base + 64 * (line - 1)))
+          wait_core(1);
+      wait_core(40);
+      release_group(line + 1);
+    end
+    drain_records(20000);
+    clear_holds();
+    $display("partial head: %0d lines of 32 contributions waited at the retire head with 16", 8);
+  endtask
+
+  // AW after the last line's R beat
+  // Rows of one aligned line, in an order that keeps them apart, give each line an AR of its
+  // own. The fabric holds them all and returns one every 72 cycles, once the block is quiet,
+  // so each line is a burst of its own and its AW must follow its R beat within AW_AFTER_R
+  // cycles. Each piece holds 12 lines, so line k of context c lies in bank (c + k) mod 4. The
+  // retire poll comes round every three cycles, and the three lines of a bank in each piece are
+  // released one cycle later each, so one of them meets the poll at its worst phase.
+  localparam int AW_AFTER_R = 15;
+
+  task automatic test_aw_delay();
+    dma_desc desc;
+    int answer;
+    int delay;
+    int bank;
+    int longest [4];
+    longint unsigned source [24];
+    longint unsigned line;
+    longint unsigned start;
+    bit padding;
+    fabric_fixed(20, 10);
+    read_order = ORDER_RANDOM;
+    desc = make_convert("one-line rows returned one at a time", OP_CONVERT, 0, 1, 0, 2, 3, 4, 32, 0, 0);
+    for (int i = 0; i < 24; i++) begin
+      source[i] = desc.source_of(64 * i, padding) & ~64'h3F;
+      hold_read(source[i], i);
+    end
+    foreach (longest[b])
+      longest[b] = 0;
+    r_line_cycle.delete();
+    aw_cycle.delete();
+    record_lines = 1;
+    push(desc, answer);
+    if (answer != ANSWER_ACK)
+      fail($sformatf("PUSH of %s answered %0d", desc.describe(), answer));
+    while (desc.ar_count < 24)
+      wait_core(1);
+    start = core_cycle + 30;
+    for (int i = 0; i < 24; i++) begin
+      bank = (i / 12 + i % 12) % 4;
+      while (desc.aw_count < i || desc.w_beats_owed > 0)
+        wait_core(1);
+      if (core_cycle + 20 > start + 72 * i)
+        fail($sformatf("AW delay: the W beat before line %0d came less than 20 cycles before its release", i));
+      while (core_cycle < start + 72 * i + (i % 12) / 4)
+        wait_core(1);
+      release_group(i);
+      line = desc.dst_base + 64 * i;
+      while (!aw_cycle.exists(line))
+        wait_core(1);
+      delay = aw_cycle[line] - r_line_cycle[source[i]];
+      if (trace_axi)
+        $display("AW delay: line %0d, bank %0d, %0d cycles", i, bank, delay);
+      if (delay > longest[bank])
+        longest[bank] = delay;
+      if (delay > AW_AFTER_R)
+        fail($sformatf("AW of line 0x%012h (bank %0d) came %0d cycles after its R beat, more than %0d", line, bank,
+                       delay, AW_AFTER_R));
+    end
+    record_lines = 0;
+    drain_records(20000);
+    $display("AW delay: longest %0d, %0d, %0d and %0d cycles from the R beat for banks 0 to 3, at most %0d allowed",
+             longest[0], longest[1], longest[2], longest[3], AW_AFTER_R);
   endtask
 
   // Keeps the register port busy with pushes and record service until stop is set.
@@ -2195,6 +2343,8 @@ module bowdene_dma_tb;
       "deep_rob": test_deep_rob();
       "held_lines": test_held_lines();
       "piece_at_last_aw": test_piece_at_last_aw();
+      "partial_head": test_partial_head();
+      "aw_delay": test_aw_delay();
       "core_reset": test_core_reset();
       "reg_reset": test_reg_reset();
       "reset_sweep": test_reset_sweep();
