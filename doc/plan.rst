@@ -326,8 +326,8 @@ A contiguous shifted copy is an ``UNPACK`` whose sequence starts mid-line,
 or rows that merge into one long run. Each piece of the split starts with a
 source line that the neighbouring piece also reads, which is where the
 ``p`` extra beats come from. Between piece starts both reads and writes
-run at one line a cycle. The workload run therefore takes its W figure over a
-steady-state window that lies inside aligned rows or inside long shifted
+run at one line a cycle. The workload run therefore takes its W figure over
+steady-state windows that lie inside aligned rows or inside long shifted
 copies, since a window that spans piece starts reads ``n / (n + p)`` on W.
 
 A context takes its next piece as soon as its walkers are through (see
@@ -350,7 +350,7 @@ The workload run takes its R figure over the span between the points at
 which 15% and 85% of its W beats have gone out. That span holds the move
 from two-beat to four-beat bursts and the starts of shifted-copy pieces,
 and the reads must keep one beat a cycle through both. Its W figure comes
-from the steady-state window, which the testbench finds from the ports and
+from the steady-state windows, which the testbench finds from the ports and
 its reference model:
 
 - A start line is a destination line whose data comes in part from a
@@ -367,14 +367,45 @@ its reference model:
 - A piece start is a merged start line that heads its chain. It needs one
   read beyond its own lines.
 
-The window is the longest run of core cycles that holds no W beat of a
-start line and lies between the first and last W beats of each of two
-chains, each of which writes a merged line inside it. It therefore
-starts in the cycle after the W beat of a start line or at the first W
-beat of one of the two chains, and ends in the cycle before the W beat of
-a start line or at the last W beat of one of them. It must last at least
-3,000 cycles, and the run fails when no such window exists. Aligned rows
-may share it, since they have no start lines.
+The extra read of a piece start does not cost W at its start line. It
+delays by a cycle every line that completes after it, and W goes on with
+the lines that completed before it as long as the write side holds any, so
+the lost cycle shows where the first delayed lines reach W. The lines
+around a piece start reach W with delays that differ by what they wait for
+in the write side:
+
+- A ready line waits up to two cycles for its context's next retire poll,
+  which comes every third cycle with two contexts.
+- A released line waits behind the lines held ahead of it. The write
+  master holds at most eight released bursts of up to four lines and two
+  queued beats, so at most 33 lines lie ahead of a line, and W sends them
+  in 33 cycles.
+- The start line completes up to three beats after the extra read, in the
+  first read burst of its piece.
+
+The lines that completed before the extra read have therefore all reached
+W by 34 cycles after the start line's W beat, and lines behind the read can
+reach W from 38 cycles (2 + 33 + 3) before it. The windows keep this
+settling time of 38 cycles on both sides of every W beat of a start line.
+The end needs it as much as the start, because lines behind the next
+piece's extra read can reach W ahead of that piece's start line, and a
+context begins its next piece as soon as its last one is read.
+
+A window is a run of core cycles that lies more than 38 cycles from every W
+beat of a start line and between the first and last W beats of each of two
+chains, each of which writes a merged line inside it. Windows of different
+pairs of chains that overlap or touch are joined. W is taken over all
+windows together, which must add up to at least 3,000 cycles, and the run
+fails when they do not or when no window exists. Aligned rows may share a
+window, since they have no start lines. The shifted copy and the
+``UNPACK`` of the workload give one window each.
+
+After the settling time W sends only lines behind the extra read, and the
+lost cycle shows at the first of them that takes the write side's longest
+way. Where the write side delays every line alike in steady flow, that is
+the first one. Where its delay varies from line to line, the lost cycle can
+show later, and a window then holds it (the run record "Workload windows"
+has a case).
 
 Over the 15% to 85% span, p piece starts among its N W lines make those
 lines need N + p R beats. R runs at one beat a cycle at most, and the
@@ -383,7 +414,7 @@ the span lasts at least N + p cycles and W reads at most ``N / (N + p)``
 there. The workload's span holds four piece starts (two for each shifted
 descriptor) among 5,376 lines, which bounds W at 0.999 (0.999257). The goal
 of 1.0 on W cannot be met over that span, which is why W is judged over
-the steady-state window.
+the steady-state windows.
 
 Rows shorter than a quarter line put several consecutive contributions
 into one quarter of one line. Reads stay at one beat a cycle there only

@@ -1087,26 +1087,45 @@ module bowdene_dma_tb;
     return 0;
   endfunction
 
-  // Longest run of cycles [first, last) that holds no W beat of a start line and lies between the first
-  // and last W beats of each of two chains, each with a merged line inside it.
-  task automatic find_steady_window(output bit found, output longint unsigned first, output longint unsigned last,
-                                    output int chain_a, output int chain_b);
+  // Settling time around the W beat of a start line, the spread of the write side's delay for the lines
+  // around a piece start's extra read. The windows keep clear of it on both sides.
+  localparam longint unsigned SETTLE_CYCLES = 38;
+
+  longint unsigned steady_first [$];  // windows [first, last), in order and apart
+  longint unsigned steady_last [$];
+  int steady_chain_a [$];
+  int steady_chain_b [$];
+
+  // Runs of cycles that lie more than SETTLE_CYCLES from every W beat of a start line and between
+  // the first and last W beats of each of two chains, each with a merged line inside. Runs of
+  // different chain pairs that overlap or touch are joined.
+  function automatic void find_steady_windows();
     longint unsigned bounds [$];
+    longint unsigned run_first [$];
+    longint unsigned run_last [$];
+    int run_a [$];
+    int run_b [$];
+    int order [$];
     longint unsigned low;
     longint unsigned high;
     longint unsigned start;
     longint unsigned stop;
-    found = 0;
-    first = 0;
-    last = 0;
-    chain_a = -1;
-    chain_b = -1;
+    int last_window;
+    steady_first.delete();
+    steady_last.delete();
+    steady_chain_a.delete();
+    steady_chain_b.delete();
     foreach (w_times[i])
       if (w_start[i])
         bounds.push_back(w_times[i]);
+
+    // Candidate runs, one for each gap between start lines and each pair of chains
     for (int gap = 0; gap <= bounds.size(); gap++) begin
-      low = gap == 0 ? 0 : bounds[gap - 1] + 1;
-      high = gap == bounds.size() ? w_times[w_times.size() - 1] + 1 : bounds[gap];
+      low = gap == 0 ? 0 : bounds[gap - 1] + SETTLE_CYCLES + 1;
+      high = gap == bounds.size() ? w_times[w_times.size() - 1] + 1 :
+             bounds[gap] > SETTLE_CYCLES ? bounds[gap] - SETTLE_CYCLES : 0;
+      if (high <= low)
+        continue;
       for (int a = 0; a < chain_first.size(); a++)
         for (int b = a + 1; b < chain_first.size(); b++) begin
           start = low;
@@ -1119,18 +1138,32 @@ module bowdene_dma_tb;
             stop = chain_last[a] + 1;
           if (chain_last[b] + 1 < stop)
             stop = chain_last[b] + 1;
-          if (stop <= start || (found && stop - start <= last - first))
+          if (stop <= start || !merged_line_in(a, start, stop) || !merged_line_in(b, start, stop))
             continue;
-          if (!merged_line_in(a, start, stop) || !merged_line_in(b, start, stop))
-            continue;
-          found = 1;
-          first = start;
-          last = stop;
-          chain_a = a;
-          chain_b = b;
+          run_first.push_back(start);
+          run_last.push_back(stop);
+          run_a.push_back(a);
+          run_b.push_back(b);
         end
     end
-  endtask
+
+    // Joined in order of their first cycles
+    foreach (run_first[i])
+      order.push_back(i);
+    order.sort() with (run_first[item]);
+    foreach (order[k]) begin
+      last_window = steady_first.size() - 1;
+      if (last_window >= 0 && run_first[order[k]] <= steady_last[last_window]) begin
+        if (run_last[order[k]] > steady_last[last_window])
+          steady_last[last_window] = run_last[order[k]];
+      end else begin
+        steady_first.push_back(run_first[order[k]]);
+        steady_last.push_back(run_last[order[k]]);
+        steady_chain_a.push_back(run_a[order[k]]);
+        steady_chain_b.push_back(run_b[order[k]]);
+      end
+    end
+  endfunction
 
   // TESTS
 
@@ -2164,11 +2197,7 @@ module bowdene_dma_tb;
     dma_desc list [$];
     longint unsigned first;
     longint unsigned last;
-    longint unsigned steady_first;
-    longint unsigned steady_last;
-    int chain_a;
-    int chain_b;
-    bit found;
+    longint unsigned window_cycles;
     int beats;
     int lines;
     int piece_starts;
@@ -2247,25 +2276,30 @@ module bowdene_dma_tb;
     $display("FIGURE write_lines_per_cycle_span_bound %0.6f", real'(lines) / real'(lines + piece_starts));
     $display("FIGURE write_span_idle_cycles %0d", (last - first) - lines);
 
-    // W over the steady window
-    find_steady_window(found, steady_first, steady_last, chain_a, chain_b);
-    if (!found) begin
-      fail("workload: no steady window for W, free of start lines, inside two chains with merged lines");
+    // W over the steady windows together
+    find_steady_windows();
+    if (steady_first.size() == 0) begin
+      fail("workload: no steady window for W, clear of start lines, inside two chains with merged lines");
       return;
     end
-    $display("workload: steady window cycles %0d to %0d, inside chains %0d (cycles %0d to %0d) and %0d (%0d to %0d)",
-             steady_first, steady_last - 1, chain_a, chain_first[chain_a], chain_last[chain_a], chain_b,
-             chain_first[chain_b], chain_last[chain_b]);
-    if (steady_last - steady_first < 3000) begin
-      fail($sformatf("workload: the longest steady window for W has %0d cycles, 3000 needed",
-                     steady_last - steady_first));
+    window_cycles = 0;
+    lines = 0;
+    foreach (steady_first[k]) begin
+      $display("workload: steady window cycles %0d to %0d, inside chains %0d (cycles %0d to %0d) and %0d (%0d to %0d)",
+               steady_first[k], steady_last[k] - 1, steady_chain_a[k], chain_first[steady_chain_a[k]],
+               chain_last[steady_chain_a[k]], steady_chain_b[k], chain_first[steady_chain_b[k]],
+               chain_last[steady_chain_b[k]]);
+      $display("workload: W idle cycles in it:%s", idle_cycles(w_times, steady_first[k], steady_last[k]));
+      window_cycles += steady_last[k] - steady_first[k];
+      lines += count_in(w_times, steady_first[k], steady_last[k]);
+    end
+    if (window_cycles < 3000) begin
+      fail($sformatf("workload: the steady windows for W have %0d cycles together, 3000 needed", window_cycles));
       return;
     end
-    lines = count_in(w_times, steady_first, steady_last);
-    $display("workload: W idle cycles in the steady window:%s", idle_cycles(w_times, steady_first, steady_last));
-    $display("FIGURE write_lines_per_cycle %0.6f", real'(lines) / real'(steady_last - steady_first));
-    $display("FIGURE write_window_cycles %0d", steady_last - steady_first);
-    $display("FIGURE write_idle_cycles %0d", (steady_last - steady_first) - lines);
+    $display("FIGURE write_lines_per_cycle %0.6f", real'(lines) / real'(window_cycles));
+    $display("FIGURE write_window_cycles %0d", window_cycles);
+    $display("FIGURE write_idle_cycles %0d", window_cycles - lines);
   endtask
 
   // RUN
