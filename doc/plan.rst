@@ -1912,6 +1912,763 @@ Changes after freeze
        0.992; four lines a bank would bring it back to 0.995 for about
        1,900 um2 of cells (3.4 points of utilization) and was not taken.
 
+Planned for full rate
+^^^^^^^^^^^^^^^^^^^^^
+
+The whole sign-off run of ``4383f50`` leaves only the workload goals open:
+``read_lines_per_cycle`` reads 0.999 and ``write_lines_per_cycle`` 0.992,
+against at least 1 for each. The workload run now takes W over the
+steady-state window of Rates and prints exact ratios, and on the same RTL it
+reads 0.999630 and 0.999508. Three losses of the RTL account for the missing
+cycles, besides the one read that every piece start needs beyond its lines.
+The changes below remove them. They are planned and not yet made, and each
+goes into the table above with this record as its reason once it is made.
+
+We measured on scratch copies of the RTL of ``3fd2e3f`` (the RTL of
+``4383f50``), one copy for each change or set of changes. The rates come from
+the bench of ``23cbedd``, and a figure from the earlier bench of ``3fd2e3f``
+says so. A monitor bound into the bench read the block's internals by name
+once a cycle. It is a tool of the trials and not part of the project. Unless a
+row says otherwise, a figure comes from the workload run at seed 1 in
+Verilator. R is ``read_lines_per_cycle`` over the span from the 15% to the 85%
+point of the W beats, W is ``write_lines_per_cycle`` over the steady-state
+window, and span W is ``write_lines_per_cycle_span``, whose bound from the
+span's four piece starts is 0.999257. Each is given with its idle cycles. Area
+is the cell area after the scan swap that the floorplan stage prints for the
+frozen outline, where 766 um2 is one point of starting utilization. Slack is
+at SS in functional mode from the flow's own timer. Placed figures use the
+placement estimate with ideal clocks, and routed figures the detailed route
+with the clock tree. The present slack is that of the final layout of
+``4383f50``. A figure that no run gave is marked as an estimate.
+
+The bench then changed once more: W is now taken over every steady-state
+window kept 38 cycles from the W beats of start lines, together at least
+3,000 cycles, and the workload's ``UNPACK`` gives a second window beside the
+shifted copy's (Rates). The figures below that name the steady-state window
+come from the bench of ``23cbedd``, whose single window began in the cycle
+after the second piece start. With the bench as it now stands, at seed 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``4383f50``
+     - A'+B2 (trial)
+   * - R over the span (idle cycles)
+     - 0.999630 (2)
+     - 1.000000 (0)
+   * - W over the steady-state windows (idle cycles)
+     - 0.995109 (24 of 4,907: 17 refused retire reads, 7 cycles of the
+       credit loop, all but one in the ``UNPACK``)
+     - 0.999796 (1 of 4,904, at 7464)
+   * - span W against its bound
+     - 0.994635, 0.999257
+     - 0.999257, 0.999257
+
+On A'+B2 the shifted copy's window has no idle cycle, and the credit loop's
+cycles are gone with the refused reads. The one idle cycle left is the cost
+of the ``UNPACK``'s second piece start, which shows 56 cycles after its
+start line, past the settling time, because the write side's delay varies
+from line to line on that RTL (in a scratch ``UNPACK`` of 2,048 lines it
+showed 101 cycles after). With the changes below the workload's W is
+therefore expected at 0.999796, one cycle short of the goal. Closing it
+needs either a write side whose delay does not vary from line to line in
+steady flow, so that the cycle shows within the settling time, or a window
+rule that counts the cycles owed to piece starts at the ports, which is a
+change of the bench. Neither is planned yet, and the W goal stays open
+until one is made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change on the RTL of ``3fd2e3f``
+   * - A
+     - two lines allocated a cycle, each port open to every bank
+   * - A'
+     - as A, port 0 for banks 0 and 2 and port 1 for banks 1 and 3
+   * - B
+     - retire reads served per RAM
+   * - B2
+     - B, and the mask RAM serves a waiting retire read before the next
+       allocation
+   * - C
+     - retire offers a read when a line buffer credit comes back in that
+       cycle, a cycle before it reaches the count
+   * - D
+     - four lines a bank in the line buffer, with the return stage
+   * - N
+     - the return stage taken out (for reference only)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - ``4383f50``
+     - A'+B2
+   * - R (idle cycles)
+     - 1.0
+     - 0.999630 (2 of 5,405: 3293-3294)
+     - 1.000000 (0 of 5,380)
+   * - W over the single window of ``23cbedd`` (idle cycles)
+     - 1.0
+     - 0.999508 (2 of 4,065: 3320, 3580)
+     - 0.999508 (2 of 4,064: 3314, 3334)
+   * - span W (idle cycles)
+     - 0.999257, its bound
+     - 0.994635 (29)
+     - 0.999257 (4: 3314, 3334, 7420, 7464)
+   * - idle W cycles inside each two-context descriptor's own run of W
+       beats, 100 cycles in from each end (aligned rows, merged shifted
+       copy, shifted sequence)
+     - 0
+     - 1, 1, 21
+     - 0, 0, 0
+
+On the bench of ``23cbedd`` the planned changes printed 1.000000 for
+``read_lines_per_cycle`` but 0.999508, not 1.000000, for
+``write_lines_per_cycle``, the same at seeds 1 to 10. The span then
+reads exactly its bound, one idle W cycle for each piece start, and the
+descriptors' own runs have none. We take 3314 and 3334 as the idle cycles of
+the shifted copy's two piece starts (first lines at 3295 and 3310). The
+steady-state window begins in the cycle after the second piece's first line,
+but the missing lines reach W up to 24 cycles later, so both fall inside it.
+From 3335 to the window's end at 7374 W has no idle cycle. At each of the two
+the trace shows the AW waiting for one retire read: at 3314 bank 0's quarters
+0 and 1, held by arrivals in 3308 and 3309, and at 3334 bank 2's grant, held
+by the close of the read before it in 3328 and 3329. A+B2 prints 0.999753 (one
+idle cycle at 3346), since its second piece's first line comes at 3323, after
+the first of the two (3322). Every trial on this bench has an idle W cycle
+within 24 cycles after its second piece's first line. On the present RTL it is
+3320, while 3580 is a steady-state loss of the refused retire read (see the
+run record Workload windows, Causes).
+
+Two lines allocated a cycle
+"""""""""""""""""""""""""""
+
+The R stop comes from the allocator. R has no beat in cycles 3293 and 3294
+of the span. About 200 cycles earlier the allocator grants one line in
+every cycle and the ROB takes each one at once. Context 1 has just started
+its piece of the merged shifted copy, and its first four-beat burst needs
+five accepted lines while the two contexts take turns at the allocator.
+Context 0's four-beat bursts wait in the same way, so only one AR leaves in
+ten cycles. At one beat a cycle every line that the allocator opens is read
+as soon as it can be, so the allocator never gets ahead of the reads, and a
+move to longer bursts stops them.
+
+The allocator will grant up to two contexts a cycle, the second one next
+after the first in round-robin order. Only one of the two may open a group,
+since the free list offers one candidate a cycle. The queue to the ROB holds
+four lines in grant order and has two ports, port 0 for banks 0 and 2 and
+port 1 for banks 1 and 3, as the write buffer's drain ports do. The head
+goes out on the port of its bank, and the line behind it on the other port
+when it belongs to another context. The ROB takes each port on its own, so
+the second line may be accepted before the head. Each context's own lines
+are still accepted in order, which its count of accepted lines needs. A bank
+takes at most one allocation a cycle, so its mask RAM still sees one write,
+and a context has at most one line accepted a cycle, since the line beside the head always belongs to another context.
+
+Each context's allocation walker then runs up to its window of 16 lines
+ahead of its own reads. By estimate that adds at most 14 lines a context to
+the lines in use of Covered read latency, which the cap holds at every
+``NS``. The deep ROB part of the limits run (one context at 450 cycles)
+still passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Present
+     - Trial
+   * - R (idle cycles)
+     - 0.999630 (2)
+     - A: 1.000000 (0), with W 0.956589 (168) and span W 0.963614 (203)
+   * - cells after the scan swap
+     - 20,329 um2, 60.7%
+     - A: 20,462 um2, 60.9% (0.17 points)
+   * - a bank's ``pend_room`` through the port's ready into the allocator's
+       queue
+     - +89.2 ps
+     - A'+B2: +70.3 ps placed, +78.7 ps routed
+   * - the queue's head and second line into the queue (its closing shift)
+     - +101.1 ps
+     - A'+B2: +71.4 ps placed, +76.2 ps routed
+   * - the queue through a port to a far mask RAM's address
+       (``u_rob.g_bank[1].u_bank.u_mask_ram``)
+     - +92.8 ps
+     - A'+B2: +50.5 ps placed, +13.4 ps routed
+   * - the allocator's selection (``sel_row``, ``sel2_row``)
+     - +24.4 ps
+     - A'+B2: +121.7 ps placed, +73.1 ps routed
+
+A alone takes R to 1.000000 but costs W, since allocations now come in pairs
+and run ahead, and a retire read refused for an allocation costs a W cycle
+(see below). The change is therefore planned only together with the next one.
+The bench will show it fixed when the workload run prints 1.000000 for
+``read_lines_per_cycle``, as A'+B2 does. The RTL will assert that the second
+grant names another context, that the queue never holds more than four lines,
+and that a port carries only lines of its own banks.
+
+Retire reads served per RAM
+"""""""""""""""""""""""""""
+
+On the present RTL every idle W cycle of the span and of the steady-state
+window waits for a line of a released burst whose retire read its bank
+refused. A retire read needs all four data RAMs and the mask RAM in one cycle
+without an arrival, a drain or an allocation. On the merged shifted copy (a
+shift of 16 halfwords) each line takes two arrivals, one for each half, and
+one allocation. A bank that holds lines of both contexts is then busy in six
+of every eight cycles, and its two retire reads need exactly the other two.
+From cycle 3283 bank 0 refused a read five times in a row, for an arrival, the
+two contexts' allocations and two more arrivals, and W stopped for three
+cycles. Over the run the delay from a burst's release to its AW spreads from 4
+to 18 cycles.
+
+A retire read will be served part by part. Each data RAM reads its quarter
+of the line, and the mask RAM the line's mask, in any cycle that leaves that
+RAM free, so each RAM keeps the order of Bank scheduling with the retire read
+last. The request keeps its row and its line buffer credit until the grant,
+which comes in the cycle of the last part and closes the line as now. The row
+therefore cannot be allocated again before every part has been read. A
+quarter's output register loads in the cycle after its own read, and
+``ret_data_valid`` still follows the grant by two cycles. A part of the next
+read lands in its register no earlier than the edge that takes the line into
+the return stage. The failed bit is read after the grant as now, on a gate of
+its own. A mask part that lost the mask RAM to an allocation holds the bank's
+allocation ready low for the next cycle, so it waits one cycle at most.
+Allocations run ahead of the reads with the change above, so that cycle
+costs them nothing.
+
+On the shifted copy each data RAM then takes one write and one read for each
+line of its bank, and the mask RAM one write and one read. By count, that is
+half of each RAM's cycles at one line a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Present
+     - Trial
+   * - W, span W (idle cycles), descriptors' own runs
+     - 0.999508 (2), 0.994635 (29), 1, 1, 21
+     - B: 0.999263 (3), 0.998514 (8), 1, 0, 1. B2: 0.999508 (2), 0.998143
+       (10), 0, 0, 1, with R 0.999257 (4)
+   * - release-to-AW delay of the write bursts
+     - 4 to 18 cycles
+     - A+B2 and A'+B2: 4 to 7 cycles, the longest first reached in cycle
+       1306
+   * - cells after the scan swap
+     - 20,329 um2, 60.7%
+     - B2: 20,375 um2, 60.8% (0.06 points)
+   * - a bank's arrival and drain flags through the grant into retire's
+       ``bank_credit``
+     - +119.7 ps
+     - A'+B2: +29.2 ps placed, +59.3 ps routed
+   * - the ROB into retire's read queues (``g_ret_queue``), through the
+       release or the grant
+     - +48.8 ps
+     - A'+B2: +18.7 ps placed, +31.7 ps routed
+   * - retire's read queue to a data RAM's enable and address
+     - +41.7 ps
+     - A'+B2: +77.3 ps placed, +54.5 ps routed
+   * - retire's read queue to a bank's ``close_pending``
+     - +134.1 ps
+     - A'+B2: +120.3 ps placed, +86.7 ps routed
+
+B2 alone loses R cycles, because the mask RAM's rule takes cycles from an
+allocator that has none to spare. With A it leaves the four piece starts as
+the only idle W cycles. The bench will show it fixed when the changed workload
+run prints ``write_lines_per_cycle_span`` equal to its bound and lists in the
+steady-state window no idle cycle but those of the piece starts.
+``write_lines_per_cycle`` then stays at 0.999508, as above. The RTL will
+assert that no RAM is given two accesses in a cycle, with the retire parts
+counted, and that the row of a request does not change while its parts are
+read. The 8-cycle merge bound is untouched, since arrivals and drains never
+wait for a retire part.
+
+The return stage and the credit loop
+""""""""""""""""""""""""""""""""""""
+
+The return stage adds a cycle between a retire read and its line buffer
+entry, so a credit comes back a cycle later. Without the stage the present
+RTL idles 19 W cycles over the span instead of 29 (trial N, span W
+0.996478), and W stays at 0.999508 (idle at 3338 and 3579). On the present
+RTL, 10 of the 18 idle W cycles in the shifted sequence wait for a read that
+bank 0 could not take in a free cycle for want of a credit, and none in the
+steady-state window do. The span's cycles with a read queued and no credit
+rise from 1,128 without the stage to 2,332 with it.
+
+We keep the stage and three lines a bank, and plan no change of the credit.
+Once reads are served per RAM the retire path keeps ahead of W, and the
+stage no longer costs a cycle. A+B2 reads the same with and without the
+stage (R 1.000000, W 0.999753 with one idle cycle, span W at its bound), and
+its span's cycles with a read queued and no credit fall to 258, all in bank
+3. Two other fixes were tried:
+
+- C took the present RTL's span W to 0.995371 (25 idle cycles), left W at
+  0.999508, and gave nothing on top of A+B2 (A+B2+C reads as A+B2). It adds a
+  path from the write master's ``line_credit`` through the bank's grant back
+  into retire, out to the band and back in one cycle (+27.6 ps placed with
+  A+B2, against +91.7 ps for that group on the present placement). It also
+  drew the ``line_credit`` flops towards the band, where ``axw_wready``
+  reached them at -4.2 ps placed (+89.4 ps on the present layout).
+- D took the present RTL's span W to 0.996478 (19 idle cycles) and left W at
+  0.999508, for 1,003 um2 more (2,180 flops, 62.0% at the start, 1.31 points),
+  and placed at +14.4 ps. The table above gives about 1,900 um2, and the
+  closure pass records -36.3 ps at the placement of its third flow, whose
+  netlist did not yet hold the covered quarters in registers.
+
+The plan does better than the fourth line because it removes the cause of
+the late lines, the refused reads, where the fourth line only absorbs a part
+of their delay. It takes the span to its bound where D leaves 19 idle
+cycles, and in the steady-state window it removes the refused read at 3580,
+which D keeps (D idles at 3339 and 3580). Both keep the idle cycles of the
+piece starts there. B2 costs 46 um2 where D costs 1,003 um2 of flops in the
+east region beside the write port. The bench shows this part fixed with the
+one before, by the same figures, with the stage and three lines a bank in
+the RTL.
+
+Combined trials
+"""""""""""""""
+
+Both combined trials were taken through the flow up to detailed routing. The
+eco, finish and sign-off stages were not run on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``4383f50``
+     - A+B2
+     - A'+B2
+   * - R (idle cycles)
+     - 0.999630 (2)
+     - 1.000000 (0)
+     - 1.000000 (0)
+   * - W (idle cycles)
+     - 0.999508 (2)
+     - 0.999753 (1)
+     - 0.999508 (2)
+   * - span W (idle cycles)
+     - 0.994635 (29)
+     - 0.999257 (4)
+     - 0.999257 (4)
+   * - standard cells
+     - 96,371
+     - 97,445
+     - 97,575
+   * - cells after the scan swap, starting utilization
+     - 20,329 um2, 60.7%
+     - 20,473 um2, 60.9%
+     - 20,478 um2, 60.9% (0.19 points)
+   * - worst slack placed, after the clock tree
+     - +13.8, +3.0 ps
+     - +10.2, +3.4 ps
+     - +5.1, +1.3 ps
+   * - global route: worst slack, overflowed places
+     - -42.8 ps, 36
+     - -54.4 ps, 1,050 (4 gcell edges short of tracks)
+     - -69.1 ps, 357
+   * - detailed route: worst slack, markers
+     - +9.2 ps, 0
+     - +8.9 ps, 0
+     - -9.6 ps, 0
+
+We plan A' rather than A for the allocation ports. Each bank then takes one
+port without a mux, so each port's lines run to two banks instead of four,
+and global route overflows at 357 places with no gcell edge short of tracks.
+The worst routed path of A'+B2 runs from bank 2's register of covered
+quarters to data RAM 2's write data (-9.6 ps). No change touches it, and the
+same group reads +23.3 ps on the present layout and +8.9 ps in A+B2, so it
+moved with placement. The far mask RAMs' addresses (+13.4 ps routed) are the
+changed paths to watch.
+
+With the bench of ``3fd2e3f`` both passed all twelve bench runs at seeds 1 to
+10 in Verilator, reading 1.000 and 0.999 over that bench's window at each
+seed, and all twelve in the simulator at its seed 1, and A'+B2 had no idle W
+cycle in the descriptors' runs at seeds 1 to 5. With the bench of ``23cbedd``
+A'+B2 passed all twelve runs at seeds 1 to 3 in Verilator, and its workload
+run printed the figures above at seeds 1 to 10 and in the simulator at its
+seed 1. A+B2 printed its figures at seeds 1 to 10 (the workload run alone).
+When the changes are made, Units and pipeline, Rates (the paragraph on the
+line allocator), Bank scheduling (retire reads and the mask RAM's order),
+Covered read latency and Unit interfaces (two allocation ports and two accept
+events) change with them.
+
+Neither was measured:
+
+- a context alone, whose walker opens one line a cycle, so its reads still
+  stop once at a move to longer bursts (not a goal of the workload)
+- a shifted copy whose split-quarter halves drain apart, which keeps the RAM
+  of the split quarter busy in every cycle (see Bank scheduling), so that a
+  retire part can still wait there
+
+ID share and short descriptors
+""""""""""""""""""""""""""""""
+
+Two limits stated above remain once the other changes for full rate are
+in. A context whose reads stall can take every AXI ID (Covered read
+latency, finding H3 in the design review), and reads fall below one beat a
+cycle on descriptors shorter than about 16 KB (Rates, finding H4). We
+costed a change for each on copies of the RTL of ``4383f50``, with the
+bench of ``3fd2e3f`` and runs added to a copy of it, at NS = 2. Neither
+change is in the RTL. The added runs return reads after a fixed 200
+cycles, and take R between the points at which 15% and 85% of the W beats
+have gone out, as the workload run does.
+
+None of the changes for full rate touches the choice of ID in read issue,
+so a stalled context still takes every ID. In a run that splits 128 KB of
+aligned two-line rows over both contexts and holds every read of context
+0's piece, context 0 held 244 IDs after 1,500 cycles and 255 after 2,500.
+Context 1 then received two R beats in 250 cycles. With one-line rows
+context 0 held all 256.
+
+A share needs a count of IDs for each context in ``rd_issue``. The trial
+used these rules:
+
+- A context holds at most ``max(ceil(256 / NS), 64)`` IDs, derived as the
+  group cap is: 128 at NS = 2, 86 at NS = 3 and 64 from NS = 4 on.
+- The count rises with the registered grant (``sel_valid`` for
+  ``sel_ctx``) and falls when the burst's ID is released. A grant still in
+  ``sel_valid`` counts, so the cap is exact.
+- A context at its cap is not eligible in the AR choice. Bursts in the
+  hold queue are counted already, so the head of the queue waits only for
+  a free ID, as now.
+- ``rd_return`` registers the ``ctx`` field of the tag entry that it reads
+  for the beat anyway, with stage 3, and hands it to read issue one cycle
+  after ``id_release_valid``.
+
+With the share, context 0 stopped at 128 IDs in the same run and context 1
+read its whole piece. All twelve bench runs pass on the trial, and two
+contexts at work on one-line rows still read 1.000 (202 bursts
+outstanding at the peak, as without the share). The share costs 18 flops
+at NS = 2 (two 8-bit counts, the context bit and its valid) and about 70
+cells or 11 um2. At NS = 12 read issue grows by 96 flops and 66 um2.
+
+The room flag comes from flops and joins each context's eligibility ahead
+of the round robin, which adds one gate to the AR choice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint in ``rd_issue``
+     - Slack now (routed, SS)
+     - Read issue alone, synthesis estimate, now and with the share
+   * - ``last_winner``
+     - +116.2 ps
+     - 85.1 and 67.5 ps
+   * - ``src_ready``
+     - +142.1 ps
+     - 128.3 and 112.9 ps
+   * - ``u_sel_gate`` enable
+     - +178.1 ps
+     - 100.1 and 84.8 ps
+   * - ``sel_valid``
+     - +202.6 ps
+     - 155.8 and 140.0 ps
+
+Each count adds an 8-bit adder behind ``sel_ctx``, which drives about 90
+loads. The whole-netlist estimate puts that path at -16.4 ps, so a change
+for the RTL should raise the count from the context's own ``src_ready``
+flop, which holds the same value. The new ``ctx`` register in
+``rd_return`` follows the tag RAM select, as the stage 3 registers do
+(+13.9 ps now at ``s3_full_hi`` after the range sums, +73.0 ps at
+``s3_row_lo``).
+
+The cap binds a context alone, and at NS = 3 and more it also binds two
+contexts at work with one-beat bursts (172 IDs at NS = 3 cover L up to 166,
+and 128 from NS = 4 on cover 122). The covered latency becomes (present
+figures in brackets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - NS
+     - ID cap
+     - Context alone, one-beat bursts, L up to
+     - Context alone, two-beat bursts
+     - Context alone, four-beat bursts
+     - Others with one context stalled, one-beat and two-beat (none now)
+   * - 2
+     - 128
+     - 122 (250)
+     - 250 (487)
+     - 487 (487)
+     - 122 and 250
+   * - 3
+     - 86
+     - 80 (250)
+     - 166 (319)
+     - 319 (319)
+     - 164 and 334
+   * - 4 to 12
+     - 64
+     - 58 (231)
+     - 122 (231)
+     - 231 (231)
+     - 186 and 378
+
+A cap of ``256 - R`` instead takes the same logic with another constant.
+At R = 50 a context alone keeps one-beat bursts up to L = 200, and the
+others keep 50 IDs, which cover L up to 44, 94 and 194 for bursts of one,
+two and four beats.
+
+The share alone does not keep the other context at full rate. In the
+stalled run context 1 read 0.81 to 0.88 beats a cycle with two-beat bursts,
+while it held 80 to 87 of its 128 IDs and 103 cover 200 cycles. Read issue
+had a burst waiting in about 180 of every 250 cycles and no usable ID in 60
+to 78 of them. The pointer of each tag RAM moves one ID a cycle and
+offers no ID while it stands on a busy one, so it steps past the stalled
+context's 128 IDs one a cycle. With one-line rows context 1 read 0.51,
+where its 128 IDs allow 0.62. A search for the next free ID from the
+pointer would end the stepping. Synthesized alone for one tag RAM it takes
+745 cells and 69 um2 and fills a cycle, so about 1,500 cells and 140 um2
+for both.
+
+On short descriptors the present block reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Back-to-back descriptors, two contexts
+     - Pieces each
+     - R (beats a cycle)
+   * - 4 KB of aligned two-line rows
+     - 2
+     - 0.451
+   * - 8 KB of aligned two-line rows
+     - 2
+     - 0.762
+   * - 16 KB of aligned two-line rows
+     - 2
+     - 1.000
+   * - 4 KB contiguous aligned copies
+     - 1
+     - 0.583
+   * - 8 KB contiguous aligned copies
+     - 2
+     - 0.790
+
+At 4 KB each context owed two pieces in 7,805 of the 7,902 cycles from the
+first R beat to the last, as H4 states. Behind that the descriptor engine
+is the next limit. Its setup takes about 110 cycles for a descriptor of two
+pieces: 50 in the divide that cuts the outer dimension, 23 in multiplies,
+16 to send the two pieces and the rest in single steps. A 4 KB descriptor
+has 64 cycles of reads at one beat a cycle. A 4 KB contiguous copy is
+always one piece, so the owed pieces do not limit it, and it reads 0.583
+for the setup alone.
+
+We tried three changes, alone and together:
+
+- A context owes up to ``OWED`` pieces. The engine keeps an owed count and
+  a list of ``OWED`` trackers for each context, and a piece sent in the
+  cycle of the oldest piece's last AW takes the place that the shift frees.
+  Each context keeps ``OWED - 1`` pending entries, used in turn, which hold
+  the retire walker's first line, lines and data lines together with the
+  slot, the AXI attributes and the halfword ends. The retire walker takes
+  the oldest entry as it takes the pending register now.
+- More trackers (``TRACKERS``).
+- A split over 1, 2, 4 or 8 contexts divides by a shift in one step
+  instead of the 50-cycle divide. The setup of a two-piece descriptor then
+  takes about 59 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Owed pieces
+     - Trackers
+     - Shift
+     - 4 KB rows
+     - 8 KB rows
+     - 4 KB copies
+     - 8 KB copies
+     - Flops
+     - Cell area (um2)
+   * - present
+     - 2
+     - 4
+     - no
+     - 0.451
+     - 0.762
+     - 0.583
+     - 0.790
+     -
+     -
+   * - A
+     - 3
+     - 4
+     - no
+     - 0.599
+     - 1.000
+     - 0.583
+     - 1.000
+     - +376
+     - +140
+   * - C
+     - 3
+     - 4
+     - yes
+     - 0.686
+     - 1.000
+     - 0.695
+     - 1.000
+     - +376
+     - +154
+   * - B
+     - 4
+     - 6
+     - yes
+     - 0.903
+     - 1.000
+     - 0.991
+     - 1.000
+     - +765
+     - +333
+   * - D
+     - 5
+     - 8
+     - yes
+     - 0.982
+     - 1.000
+     - 1.000
+     - 1.000
+     - +1,143
+     - +500
+
+16 KB rows read 1.000 in every trial, and all twelve bench runs pass on
+each, with the workload at 0.999 on R and 0.992 on W as now. Trial A is
+enough for 8 KB. At 4 KB the limits come in turn. Four owed pieces and six
+trackers without the shift read 0.56 on rows, C is held by its four
+trackers (the engine waited for one in 1,685 cycles of the run), and in B
+each context still owes four pieces in about 90% of the cycles of its
+reads. A pending entry costs about 160 flops and 59 um2 for each context,
+so the owed pieces grow with NS (trial A adds about 810 um2 at NS = 12,
+estimate). Two more trackers cost about 47 um2, and the shift about 15 um2.
+
+Giving a short descriptor a single context was not built as a rule. The
+4 KB copies stand in for it, since each is one piece. With the settings of
+B they read 0.991 against 0.903 for the two-piece rows, because each
+descriptor then owes one piece and sends one piece less.
+
+The changes lengthen these paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Path
+     - Slack now (routed, SS)
+     - With the change (synthesis estimate, unit alone)
+   * - descriptor engine
+     - owed trackers and trackers to the descriptor RAM (record write)
+     - +68.0 and +75.9 ps (worst into the RAM +26.4 ps, from ``head``)
+     - the RAM inputs lose up to 36 ps at D, since ``t_ctx`` covers every
+       owed place and the record chooses among 6 or 8 trackers
+   * - descriptor engine
+     - ``walk_done`` to ``state``
+     - +35.3 ps
+     - up to 50 ps less at D
+   * - descriptor engine
+     - ALU into ``op_a``
+     - +13.9 ps
+     - 7 to 19 ps less, the shift being one more input
+   * - ``stream_ctx``
+     - retire walker loads (``rw_addr``, ``rw_data``)
+     - +53.2 ps
+     - the chosen entry adds a select before the load, up to about 40 ps
+   * - ``stream_ctx``
+     - ``rw_lines`` to the retire walker's copies and gates
+     - +128.9 ps
+     - the take moves a pointer only, and the estimate stays within the
+       spread of untouched paths
+   * - ``retire``
+     - from the contexts' ``rw_lines`` and ``rw_data``
+     - +43.7 and +84.1 ps
+     - unchanged, its inputs stay flops of the contexts
+
+The engine's RAM and ALU paths would need work before B or D could be
+taken. A first form of the pending store that moved every entry on a take
+put ``rw_load`` on about 320 selects a context and missed by 60 ps in the
+estimate, which is why the entries are used in turn.
+
+We found these hazards in the trials:
+
+- A pending entry must carry the slot, the attributes and the halfword
+  ends. Taken from the piece constants, as the pending register does now,
+  they would belong to a later piece once a context owes three.
+- The shift starts every piece about 49 cycles sooner, so the piece at the
+  last AW part of the limits run no longer meets its case. At seed 1 the
+  run sends no piece in the cycle of its context's last AW with the shift,
+  against 2 now and 4 with trial A. The part passes either way and would
+  have to be placed again.
+- No deadlock was found. Owed pieces retire and trackers free with the B
+  responses, whatever the engine does, and a context at its ID cap waits
+  only for its own reads. Records still leave in push order, and a fenced
+  descriptor still waits until no tracker is held.
+
+In the frozen outline (core 76,585 um2, so a point of starting utilization
+is 766 um2) the changes take:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cells after the scan swap, units alone (um2)
+     - Points
+     - Whole netlist at the floorplan (um2)
+     - Starting utilization
+   * - present netlist
+     -
+     -
+     - 20,329
+     - 60.7%
+   * - ID share
+     - +13
+     - 0.02
+     - 20,410
+     - 60.8%
+   * - A
+     - +167
+     - 0.22
+     - 20,514
+     - 60.9%
+   * - C
+     - +182
+     - 0.24
+     - not run
+     -
+   * - B
+     - +389
+     - 0.51
+     - 20,831
+     - 61.4%
+   * - D
+     - +583
+     - 0.76
+     - 20,934
+     - 61.5%
+   * - ID search, both tag RAMs
+     - about +140
+     - 0.18
+     - not run
+     -
+
+Whole-netlist synthesis of these small changes moves untouched units by up
+to about 500 cells between runs, so its cell counts (98,593 for the share
+and 96,861 for A, against 96,371) do not measure the change, and the unit
+figures do. The area moves far less.
+
+The rates, bench results, stall figures, hand-over counts and
+whole-netlist figures come from runs on copies of ``3fd2e3f``. The unit
+areas come from synthesis of the touched units alone, with the scan swap
+added at 0.0729 um2 a flop. The present slacks come from timing the
+release layout of ``4383f50``. Every slack given with a change, the ID
+search and the figures at NS = 12 beyond read issue are estimates. No
+trial was placed or routed, and none was run at another NS or seed, in
+the four-state simulator or through the equivalence and mutant checks.
+
 Protocol models
 ---------------
 
