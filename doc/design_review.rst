@@ -416,3 +416,143 @@ Cases worked without a fault, each with the run that covers it:
   NS = 4) recompute from the rules, and no deadlock arises with every
   context near its cap and the free list empty, at NS = 2 and 12
   (``limits`` drives both contexts to 92 groups each).
+
+Review of the full-rate plan
+----------------------------
+
+The specification plans three changes to reach the workload goals (Planned
+for full rate, under Changes after freeze): two lines allocated a cycle over
+two ports, retire reads served per RAM with a rule for the mask RAM, and the
+return stage kept with its credit loop unchanged. A fresh reviewer, given
+only the requirements and the specification, worked four cases through the
+plan by hand (a merge and a retire on one bank in one cycle at full rate, a
+stalled context beside one at full rate, a core reset in mid-merge, and a
+credit returned in the cycle in which a line retires), together with cases
+of its own on the two allocation ports. The trial figures were quoted from
+the plan and not repeated. The faults it could show are below, each with
+the test or run that the RTL change will use to show it fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 18 26 8 26 16
+
+   * - Id
+     - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - F1
+     - The steady-state window let in the W cycle that a piece start
+       costs
+     - On the planned RTL's trial the workload's two piece starts put
+       their first lines on W at 3295 and 3310. The window began at 3311,
+       but each start needs one R beat beyond its lines, and the trial lost
+       W cycles at 3314 and 3334, inside the window (0.999508). A block
+       that loses nothing of its own could not reach 1.0.
+     - moderate
+     - Rates now keeps every window 38 cycles from each W beat of a start
+       line, a settling time derived from what the write side holds, and
+       takes W over all such windows together. On the trial the shifted
+       copy's window then holds no idle cycle, but the ``UNPACK``'s second
+       piece start still shows 56 cycles after its start line, inside its
+       window (0.999796), because the write side's delay varies from line
+       to line there. Open: a write side whose delay does not vary in
+       steady flow, or a window rule that counts the cycles owed to piece
+       starts at the ports.
+     - ``workload``: ``write_lines_per_cycle`` must print 1.000000 on the
+       changed RTL. The trial of the planned changes prints 0.999796 on
+       the present bench.
+   * - F2
+     - A grant behind a held close is not specified
+     - Bank 2 grants line X of row 10 in cycle g, and arrivals write back
+       rows 12 and 14 on the even-row bus in g + 1 and g + 2, so X's close
+       is held until g + 3. Line Y of row 20 has its last part read in
+       g + 1. The plan puts Y's grant in g + 1, while the trial's trace
+       shows a grant waiting for the close ahead of it. Whether a line of
+       row 21, on the odd-row bus, waits as well is not stated.
+     - minor
+     - The RTL change states in Bank scheduling how many closes a bank
+       holds (one a bank or one a bus), that a grant waits while the close
+       that it needs cannot be taken, and whether its last part is read in
+       the grant cycle or read earlier and held.
+     - An RTL assertion that a grant never meets a close it cannot take,
+       and a ROB unit case (``tests/rob``) with the cycles above, once
+       with Y on the even-row bus and once on the odd-row bus, checking
+       each grant cycle against the stated rule and that rows 10 and 20
+       (or 21) read back closed.
+   * - F3
+     - Nothing bounds a retire part that waits behind split-quarter
+       drains
+     - A copy shifted by 4 halfwords splits quarter 0 of every line. With
+       four IDs interleaved beat by beat, the two halves of a line reach
+       bank 0 four cycles apart, the second opens an entry of its own and
+       drains with a read-modify-write, and data RAM 0 is asked for four
+       accesses in every four cycles. The retire part comes last and has
+       no bound, and the bank grants in order, so every later line of the
+       bank and its AW wait behind it.
+     - minor
+     - The RTL change gives a retire part an age limit: a part that has
+       waited four cycles claims its RAM a cycle ahead, as an arrival
+       does, so no drain is taken into that RAM's write register and no
+       read-modify-write is chosen for it in that cycle. Arrivals keep
+       first place, so the 8-cycle bound is untouched, and a drain held
+       back only lowers the buffer's free count, which the credit counts
+       already. Rates then states the rate for this return order.
+     - An RTL assertion that no retire part waits longer than the limit,
+       which every bench run checks (``lockstep`` interleaves IDs beat by
+       beat, ``reorder`` returns shifted copies out of order), and a ROB
+       unit case (``tests/rob``) of the shifted copy above at four
+       interleaved IDs that prints the rate.
+   * - F4
+     - A context's accept events are counted as two a cycle
+     - The queue sends a second line beside its head only when it belongs
+       to another context, so a context has at most one line accepted in
+       a cycle. The plan said that a context counts up to two.
+     - minor
+     - The plan now says one accept event a context a cycle.
+     - An RTL assertion in the allocator that no context has two lines
+       accepted in one cycle.
+
+Cases worked without a fault:
+
+- A merge and a retire on one bank with a shift of 4 and beats in order:
+  each RAM serves the arrival, the drain write, the drain read and the
+  retire part in that order, and a drain is taken only when the next
+  cycle's arrival leaves its RAM free, so no RAM sees two accesses.
+- The merged shifted copy (a shift of 16) gives each line two full-quarter
+  arrivals and no buffer entry, and each RAM then serves one write and one
+  read a line, half of its cycles at one line a cycle.
+- The 8-cycle bound: arrivals write full quarters in cycle 4 and partial
+  quarters go into the buffer, and neither waits for a retire part.
+- A part never reads a quarter that is still to be written, since a line is
+  ready only when its count is zero and the buffer holds none of it.
+- A row is not allocated again while a part of its old line is unread,
+  since its group returns only after the grant of every used line, and the
+  grant comes with the last part.
+- Retirement stays in order in each bank, since a part of the next read
+  lands no earlier than the edge that takes the current line into the
+  return stage.
+- The mask RAM sees one access a cycle, and a mask part waits at most one
+  cycle for an allocation.
+- W beats never wait once a burst has started, since the AW still goes out
+  only when every line of the burst is in the line buffer.
+- A credit returned in the cycle in which a line retires: the count shows
+  the return no earlier than the next cycle, the next request takes the
+  credit and keeps it until its grant, and a line in the output registers
+  or the return stage always has its entry.
+- Two contexts whose next lines fall on one port lose one allocation cycle
+  and go on, and a group opened while the other port's line is accepted is
+  safe, since only one grant a cycle may take a group.
+- The group reserve beside a stalled context holds at NS = 2 and 12, with
+  the lines that the walkers run ahead and partly used groups counted.
+- AXI IDs beside a stalled context behave as Covered read latency states,
+  and the changes do not alter that limit (H3). The share that would end
+  it is costed in the plan.
+- The covered read latency still holds with 14 more lines a context (about
+  473 cycles for a context alone at NS = 2, 217 from NS = 4 on).
+- A core reset in mid-merge clears the new state (the allocation queue,
+  the part flags and the mask part's hold) with the rest of the core, and
+  retire and the write master restart their credit counts together.
+- Completion records stay in push order, since the changes touch neither
+  trackers nor records.
