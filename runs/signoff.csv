@@ -1,7 +1,14 @@
 name,figure,value
-bowdene_dma,bench_cycles,7429
-bowdene_dma,bench_read_lines_per_cycle,0.999
-bowdene_dma,bench_write_lines_per_cycle,0.992
+bowdene_dma,bench_cycles,9524
+bowdene_dma,bench_read_idle_cycles,2
+bowdene_dma,bench_read_lines_per_cycle,0.99963
+bowdene_dma,bench_read_window_cycles,5405
+bowdene_dma,bench_write_idle_cycles,24
+bowdene_dma,bench_write_lines_per_cycle,0.995109
+bowdene_dma,bench_write_lines_per_cycle_span,0.994635
+bowdene_dma,bench_write_lines_per_cycle_span_bound,0.999257
+bowdene_dma,bench_write_span_idle_cycles,29
+bowdene_dma,bench_write_window_cycles,4907
 bowdene_dma,cell_area_um2,23235.9
 bowdene_dma,core_area_um2,76585.3
 bowdene_dma,die_area_um2,79161.6

@@ -663,6 +663,41 @@ line, and it was the only idle cycle of that ``UNPACK``'s window. The settling
 time therefore does not keep every piece start out of the windows on this
 RTL, and W stays below 1.0 there by one cycle.
 
+Recorded run
+------------
+
+The figures were recorded by ``signoff run signoff/bowdene_dma.toml
+--only design,bench,mutants,coverage,goals,placement -j 8 --record`` on a
+clean checkout of ``e6be704`` (this bench, the release RTL and layout).
+The placement check is in the list because it measures the die area, whose
+goal the goals check judges with the other two; without it the first
+attempt ended in an error on that goal. Gate-level simulation of this bench
+ran in that first attempt, on ``26cc29f``, and passed 24 of 24 (the
+synthesized and final netlists, three random starts and all ones)::
+
+   PASS  bench        16 of 16 items passed, 169 s
+         note: the runs took 42 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 184 s
+   PASS  mutants      2 of 2 items passed, 508 s
+         note: survivor 13 (all): rtl/cdc_handshake.v:92: '~dst_outstanding' stuck at 1
+   OPEN  goals        1 of 3 items passed, 0 s
+         fail bench_read_lines_per_cycle: 0.99963 (at least 1)
+         fail bench_write_lines_per_cycle: 0.99511 (at least 1)
+   SIGNOFF PARTIAL bowdene_dma (not signed off): 5 passed; open: goals
+
+The mutant check caught 29 of 30 over all logic and 20 of 20 in control
+logic (28 and 19 at release). The count in ROB row 151 and ``ret_valid_q``
+in the write master's ``lines_soon`` are caught by the ``rows`` run, and the
+one survivor is the guard that ``make formal`` proves redundant. Coverage
+stays at 99.797% of lines and 99.421% of branches.
+
+The twelve runs took 42 s in that run, over the 40 s that the sign-off
+asks for, while CI's flow ran on the same machine at eight threads. The
+first attempt, with nothing else running, gave no note, and the same runs
+took 36.6 s from the sign-off's own build under load and 33.7 s in
+``make bench-verilator`` on a quiet machine. The margin is small, and the
+``limits`` run is 12 to 15 s of it.
+
 Not checked
 -----------
 
