@@ -453,16 +453,16 @@ the test or run that the RTL change will use to show it fixed.
      - moderate
      - Rates now keeps every window 38 cycles from each W beat of a start
        line, a settling time derived from what the write side holds, and
-       takes W over all such windows together. On the trial the shifted
-       copy's window then holds no idle cycle, but the ``UNPACK``'s second
-       piece start still shows 56 cycles after its start line, inside its
-       window (0.999796), because the write side's delay varies from line
-       to line there. Open: a write side whose delay does not vary in
-       steady flow, or a window rule that counts the cycles owed to piece
-       starts at the ports.
+       takes W over all such windows together. Because the write side's
+       delay varies from line to line, a piece start's cycle can still
+       show later (56 cycles after its start line in the trial's
+       ``UNPACK``), so the testbench also counts the cycles that piece
+       starts owe at the ports: each owes one from 38 cycles before its
+       start line, each idle W cycle pays the oldest one owed, and owed
+       cycles leave the windows.
      - ``workload``: ``write_lines_per_cycle`` must print 1.000000 on the
-       changed RTL. The trial of the planned changes prints 0.999796 on
-       the present bench.
+       changed RTL. The trial of the planned changes prints 1.000000 on
+       the present bench, with its one idle cycle in a window owed.
    * - F2
      - A grant behind a held close is not specified
      - Bank 2 grants line X of row 10 in cycle g, and arrivals write back

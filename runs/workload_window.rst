@@ -661,7 +661,40 @@ and W had no line in hand to cover it. With an ``UNPACK`` of 2,048 lines (a
 scratch workload) the same cycle came at 7509, 101 cycles after its start
 line, and it was the only idle cycle of that ``UNPACK``'s window. The settling
 time therefore does not keep every piece start out of the windows on this
-RTL, and W stays below 1.0 there by one cycle.
+RTL, and W stayed below 1.0 there by one cycle.
+
+Owed cycles
+-----------
+
+The bench now also counts the cycles that piece starts owe (specification,
+Rates). A piece start owes W one cycle from 38 cycles before the W beat of
+its start line, each idle W cycle pays the oldest one still owed, and the
+owed idle cycles leave the windows. On the present RTL the four piece starts
+are paid at 3290 and 3291 (the end of the aligned rows) and at 7383 and
+7384 (the end of the shifted copy), before the windows, so no window cycle
+is owed and W still reads 0.995109, with 3320 and 3580 charged to the
+block. On the planned RTL (trial) they are paid at 3314, 3334, 7420 and
+7464, and 7464 leaves the ``UNPACK``'s window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL, seed 1
+     - R over the span
+     - W over the windows (idle, owed)
+     - Twelve runs
+   * - present (``4383f50``)
+     - 0.999630
+     - 0.995109 (24, 0)
+     - pass, 34.7 s
+   * - planned changes (trial)
+     - 1.000000
+     - 1.000000 (1, 1)
+     - pass, 37.1 s (two builds ran beside it)
+
+A scratch copy of the bench that owes 200 cycles more than any run can pay
+fails with "piece starts never cost W a cycle", which is the check that
+the count closes at the end of the run.
 
 Recorded run
 ------------

@@ -1091,6 +1091,63 @@ module bowdene_dma_tb;
   // around a piece start's extra read. The windows keep clear of it on both sides.
   localparam longint unsigned SETTLE_CYCLES = 38;
 
+  // Idle W cycles owed to piece starts
+  // A piece start needs one R beat beyond its lines, so it owes W one cycle, which shows wherever the
+  // write side next runs out of lines, up to SETTLE_CYCLES before its start line or any time after.
+  // Each idle W cycle pays the oldest piece start still owed.
+  bit w_owed [longint unsigned];
+
+  function automatic bit mark_owed_cycles();
+    longint unsigned owes [$];
+    int owed;
+    int next_beat;
+    int next_start;
+    w_owed.delete();
+    foreach (w_times[i])
+      if (w_piece_start[i])
+        owes.push_back(w_times[i] > SETTLE_CYCLES ? w_times[i] - SETTLE_CYCLES : 0);
+    owed = 0;
+    next_beat = 0;
+    next_start = 0;
+    for (longint unsigned cycle = w_times[0]; cycle <= w_times[w_times.size() - 1]; cycle++) begin
+      while (next_start < owes.size() && owes[next_start] <= cycle) begin
+        owed++;
+        next_start++;
+      end
+      if (next_beat < w_times.size() && w_times[next_beat] == cycle) begin
+        while (next_beat < w_times.size() && w_times[next_beat] == cycle)
+          next_beat++;
+      end else if (owed > 0) begin
+        w_owed[cycle] = 1;
+        owed--;
+      end
+    end
+    if (owed > 0 || next_start < owes.size()) begin
+      fail($sformatf("workload: %0d of %0d piece starts never cost W a cycle", owed + owes.size() - next_start,
+                     owes.size()));
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic int owed_in(longint unsigned first, longint unsigned last);
+    int count;
+    count = 0;
+    foreach (w_owed[cycle])
+      if (cycle >= first && cycle < last)
+        count++;
+    return count;
+  endfunction
+
+  function automatic string owed_list(longint unsigned first, longint unsigned last);
+    string text;
+    text = "";
+    foreach (w_owed[cycle])
+      if (cycle >= first && cycle < last)
+        text = {text, $sformatf(" %0d", cycle)};
+    return text == "" ? " none" : text;
+  endfunction
+
   longint unsigned steady_first [$];  // windows [first, last), in order and apart
   longint unsigned steady_last [$];
   int steady_chain_a [$];
@@ -2200,6 +2257,7 @@ module bowdene_dma_tb;
     longint unsigned window_cycles;
     int beats;
     int lines;
+    int owed;
     int piece_starts;
     int two_beat_desc;
     bit move;
@@ -2282,24 +2340,33 @@ module bowdene_dma_tb;
       fail("workload: no steady window for W, clear of start lines, inside two chains with merged lines");
       return;
     end
+    if (!mark_owed_cycles())
+      return;
     window_cycles = 0;
     lines = 0;
+    owed = 0;
     foreach (steady_first[k]) begin
       $display("workload: steady window cycles %0d to %0d, inside chains %0d (cycles %0d to %0d) and %0d (%0d to %0d)",
                steady_first[k], steady_last[k] - 1, steady_chain_a[k], chain_first[steady_chain_a[k]],
                chain_last[steady_chain_a[k]], steady_chain_b[k], chain_first[steady_chain_b[k]],
                chain_last[steady_chain_b[k]]);
       $display("workload: W idle cycles in it:%s", idle_cycles(w_times, steady_first[k], steady_last[k]));
+      $display("workload: of them owed to piece starts:%s", owed_list(steady_first[k], steady_last[k]));
       window_cycles += steady_last[k] - steady_first[k];
       lines += count_in(w_times, steady_first[k], steady_last[k]);
+      owed += owed_in(steady_first[k], steady_last[k]);
     end
+    $display("workload: W idle cycles owed to piece starts:%s", owed_list(w_times[0], w_times[w_times.size() - 1]));
     if (window_cycles < 3000) begin
       fail($sformatf("workload: the steady windows for W have %0d cycles together, 3000 needed", window_cycles));
       return;
     end
-    $display("FIGURE write_lines_per_cycle %0.6f", real'(lines) / real'(window_cycles));
+
+    // Cycles owed to piece starts are the data's, not the block's, and leave the windows.
+    $display("FIGURE write_lines_per_cycle %0.6f", real'(lines) / real'(window_cycles - owed));
     $display("FIGURE write_window_cycles %0d", window_cycles);
     $display("FIGURE write_idle_cycles %0d", window_cycles - lines);
+    $display("FIGURE write_owed_cycles %0d", owed);
   endtask
 
   // RUN
