@@ -7,6 +7,7 @@ bowdene_dma,bench_write_idle_cycles,24
 bowdene_dma,bench_write_lines_per_cycle,0.995109
 bowdene_dma,bench_write_lines_per_cycle_span,0.994635
 bowdene_dma,bench_write_lines_per_cycle_span_bound,0.999257
+bowdene_dma,bench_write_owed_cycles,0
 bowdene_dma,bench_write_span_idle_cycles,29
 bowdene_dma,bench_write_window_cycles,4907
 bowdene_dma,cell_area_um2,23235.9

@@ -700,36 +700,44 @@ Recorded run
 ------------
 
 The figures were recorded by ``signoff run signoff/bowdene_dma.toml
---only design,bench,mutants,coverage,goals,placement -j 8 --record`` on a
-clean checkout of ``e6be704`` (this bench, the release RTL and layout).
-The placement check is in the list because it measures the die area, whose
-goal the goals check judges with the other two; without it the first
-attempt ended in an error on that goal. Gate-level simulation of this bench
-ran in that first attempt, on ``26cc29f``, and passed 24 of 24 (the
-synthesized and final netlists, three random starts and all ones)::
+--only design,bench,mutants,coverage,goals,placement,gatesim -j 6
+--record`` on a clean checkout of ``e02736a`` (this bench with the count of
+owed cycles, the release RTL and layout). The placement check is in the
+list because it measures the die area, whose goal the goals check judges
+with the other two. An earlier attempt without it ended in an error on that
+goal::
 
-   PASS  bench        16 of 16 items passed, 169 s
-         note: the runs took 42 s in all; over 40 s makes gatesim and mutants slow
-   PASS  coverage     3 of 3 items passed, 184 s
-   PASS  mutants      2 of 2 items passed, 508 s
+   PASS  design       14 of 14 items passed, 113 s
+   PASS  placement    4 of 4 items passed, 182 s
+   PASS  bench        16 of 16 items passed, 290 s
+   PASS  coverage     3 of 3 items passed, 482 s
+   PASS  gatesim      24 of 24 items passed, 771 s
+   PASS  mutants      2 of 2 items passed, 930 s
          note: survivor 13 (all): rtl/cdc_handshake.v:92: '~dst_outstanding' stuck at 1
    OPEN  goals        1 of 3 items passed, 0 s
          fail bench_read_lines_per_cycle: 0.99963 (at least 1)
          fail bench_write_lines_per_cycle: 0.99511 (at least 1)
-   SIGNOFF PARTIAL bowdene_dma (not signed off): 5 passed; open: goals
+   SIGNOFF PARTIAL bowdene_dma (not signed off): 6 passed; open: goals
 
 The mutant check caught 29 of 30 over all logic and 20 of 20 in control
 logic (28 and 19 at release). The count in ROB row 151 and ``ret_valid_q``
 in the write master's ``lines_soon`` are caught by the ``rows`` run, and the
 one survivor is the guard that ``make formal`` proves redundant. Coverage
-stays at 99.797% of lines and 99.421% of branches.
+stays at 99.797% of lines and 99.421% of branches, and gate-level
+simulation passes every run on the synthesized and final netlists.
 
-The twelve runs took 42 s in that run, over the 40 s that the sign-off
-asks for, while CI's flow ran on the same machine at eight threads. The
-first attempt, with nothing else running, gave no note, and the same runs
-took 36.6 s from the sign-off's own build under load and 33.7 s in
-``make bench-verilator`` on a quiet machine. The margin is small, and the
-``limits`` run is 12 to 15 s of it.
+The sign-off timed the twelve runs at 39.1 s in that run, with CI's flow on
+the same machine at eight threads. It took 41 s in CI's own check on the
+same commit, 42 s in a recording of the bench before the count of owed
+cycles, and 50 s in a run of the design and bench checks alone at four
+threads on an otherwise quiet machine, each time with the note that over
+40 s makes gate-level simulation and mutants slow. So the runs are over the
+sign-off's 40 s in three of four measurements, which is a miss of this
+bench. ``make bench-verilator`` takes 33.7 to 34.7 s on a quiet machine.
+Run one at a time from the sign-off's build, the ``limits`` run takes 13.5
+to 16.6 s against 7.0 s for the release bench's, and the piece at the last
+AW alone takes 7.1 s for its 45 pairs (39,535 core cycles), held lines 5.5
+s and deep ROB 2.1 s.
 
 Not checked
 -----------
