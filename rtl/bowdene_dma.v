@@ -284,8 +284,8 @@ module bowdene_dma #(
   wire [NS*6-1:0]  line_count;
   wire [NS*2-1:0]  line_pos;
 
-  wire             accept_valid;
-  wire [3:0]       accept_ctx;
+  wire [1:0]       accept_valid;
+  wire [7:0]       accept_ctx;
   wire             group_valid;
   wire [3:0]       group_ctx;
   wire [7:0]       group_row;
@@ -369,11 +369,11 @@ module bowdene_dma #(
   endgenerate
 
   // LINE ALLOCATION
-  wire         alloc_valid;
-  wire [9:0]   alloc_line;
-  wire [31:0]  alloc_mask;
-  wire [5:0]   alloc_count;
-  wire         alloc_ready;
+  wire [1:0]   alloc_valid;
+  wire [19:0]  alloc_line;
+  wire [63:0]  alloc_mask;
+  wire [11:0]  alloc_count;
+  wire [1:0]   alloc_ready;
 
   wire         free_valid;
   wire [7:0]   free_row;

@@ -1,4 +1,4 @@
-// Line allocator: group free list, per-context cap and allocation to the ROB.
+// Line allocator: group free list, per-context cap and allocation of two lines a cycle to the ROB.
 module line_alloc #(
   parameter NUM_STREAMS = 2
 ) (
@@ -15,16 +15,16 @@ module line_alloc #(
   input  wire [NUM_STREAMS*6-1:0]  line_count,
   input  wire [NUM_STREAMS*2-1:0]  line_pos,
 
-  // ROB allocation port
-  output wire                      alloc_valid,
-  output wire [9:0]                alloc_line,
-  output wire [31:0]               alloc_mask,
-  output wire [5:0]                alloc_count,
-  input  wire                      alloc_ready,
+  // ROB allocation ports, port 0 for banks 0 and 2 and port 1 for banks 1 and 3
+  output wire [1:0]                alloc_valid,
+  output wire [19:0]               alloc_line,
+  output wire [63:0]               alloc_mask,
+  output wire [11:0]               alloc_count,
+  input  wire [1:0]                alloc_ready,
 
   // Events to the contexts and to retire
-  output reg                       accept_valid,
-  output reg  [3:0]                accept_ctx,
+  output reg  [1:0]                accept_valid,
+  output reg  [7:0]                accept_ctx,
   output reg                       group_valid,
   output reg  [3:0]                group_ctx,
   output reg  [7:0]                group_row,
@@ -60,7 +60,7 @@ module line_alloc #(
   reg  [CB-1:0] taken_ctx;
 
   wire      take;
-  reg [CB-1:0] winner;
+  reg [CB-1:0] take_ctx;
 
   // The map is updated a cycle after the take, which keeps the grant off the
   // 256 map flops. The chunk step masks the taken group in that cycle.
@@ -132,7 +132,7 @@ module line_alloc #(
   // Loaded every cycle and read only after a take.
   always @(posedge clk) begin
     taken_row <= cand_row;
-    taken_ctx <= winner;
+    taken_ctx <= take_ctx;
   end
 
   // CONTEXT GROUP STATE
@@ -140,34 +140,48 @@ module line_alloc #(
   wire [NS-1:0]   below_cap;
 
   // ARBITRATION
-  // The grant is registered, so a context is popped one cycle after it wins.
-  // It can win again in that cycle with its second line.
-  reg          sel_valid;
-  reg  [CB-1:0] sel_ctx;
-  reg  [7:0]   sel_row;
-  reg  [1:0]   sel_bank;
-  reg  [CB-1:0] last_winner;
-  reg  [1:0]   queue_fill;
+  // Two contexts can win in a cycle, the second after the first in
+  // round-robin order. Only one of them may open a group, since the free list
+  // offers one candidate. Grants are registered, so a context is popped one
+  // cycle after it wins, and it can win again in that cycle with its second
+  // line.
+  localparam DEPTH = 4;
 
+  reg           sel_valid;
+  reg  [CB-1:0] sel_ctx;
+  reg  [7:0]    sel_row;
+  reg  [1:0]    sel_bank;
+  reg           sel2_valid;
+  reg  [CB-1:0] sel2_ctx;
+  reg  [7:0]    sel2_row;
+  reg  [1:0]    sel2_bank;
+  reg  [CB-1:0] last_winner;
+  reg  [2:0]    queue_fill;
+
+  reg [NS-1:0]   offered;
   reg [NS-1:0]   eligible;
   reg [2*NS-1:0] offer_pos;
 
   always @(*) begin
     for (i = 0; i < NS; i = i + 1) begin
-      if (sel_valid & (sel_ctx == i[CB-1:0])) begin
+      if ((sel_valid & (sel_ctx == i[CB-1:0])) | (sel2_valid & (sel2_ctx == i[CB-1:0]))) begin
         offer_pos[2*i +: 2] = line_next_pos[2*i +: 2];
-        eligible[i]         = line_more[i];
+        offered[i]          = line_more[i];
       end else begin
         offer_pos[2*i +: 2] = line_pos[2*i +: 2];
-        eligible[i]         = line_valid[i];
+        offered[i]          = line_valid[i];
       end
-      eligible[i] = eligible[i] & ((offer_pos[2*i +: 2] != 2'd0) | (cand_valid & below_cap[i]));
+      eligible[i] = offered[i] & ((offer_pos[2*i +: 2] != 2'd0) | (cand_valid & below_cap[i]));
     end
   end
 
-  wire room = ({1'b0, queue_fill} + {2'd0, sel_valid}) < 3'd3;
+  // Places left in the queue once the pushes of this cycle are in
+  wire [3:0] queue_used = {1'b0, queue_fill} + {3'd0, sel_valid} + {3'd0, sel2_valid};
+  wire       room       = (queue_used < DEPTH);
+  wire       room2      = (queue_used < DEPTH - 1);
 
-  reg       found;
+  reg          found;
+  reg [CB-1:0] winner;
 
   always @(*) begin : round_robin
     integer step;
@@ -183,24 +197,62 @@ module line_alloc #(
     end
   end
 
-  wire       grant     = found & room;
   wire [1:0] win_pos   = offer_pos[2*winner +: 2];
   wire [3:0] win_ctx   = {{(4 - CB){1'b0}}, winner};
   wire       new_group = (win_pos == 2'd0);
-  assign take          = grant & new_group;
+
+  reg [NS-1:0] eligible2;
+
+  always @(*) begin
+    for (i = 0; i < NS; i = i + 1)
+      eligible2[i] = eligible[i] & (i[CB-1:0] != winner) & ~(new_group & (offer_pos[2*i +: 2] == 2'd0));
+  end
+
+  reg          found2;
+  reg [CB-1:0] winner2;
+
+  always @(*) begin : round_robin2
+    integer step;
+    reg [31:0] index;
+    found2  = 1'b0;
+    winner2 = {CB{1'b0}};
+    for (step = NS; step >= 1; step = step - 1) begin
+      index = ({{(32 - CB){1'b0}}, winner} + step) % NS;
+      if (eligible2[index]) begin
+        found2  = 1'b1;
+        winner2 = index[CB-1:0];
+      end
+    end
+  end
+
+  wire       grant      = found & room;
+  wire       grant2     = grant & found2 & room2;
+  wire [1:0] win2_pos   = offer_pos[2*winner2 +: 2];
+  wire [3:0] win2_ctx   = {{(4 - CB){1'b0}}, winner2};
+  wire       new_group2 = (win2_pos == 2'd0);
+  assign take           = (grant & new_group) | (grant2 & new_group2);
+
+  always @(*) begin
+    take_ctx = new_group ? winner : winner2;
+  end
 
   always @(posedge clk) begin
     if (rst) begin
       sel_valid   <= 1'b0;
+      sel2_valid  <= 1'b0;
       last_winner <= {CB{1'b0}};
     end else begin
-      sel_valid <= grant;
-      if (grant)
+      sel_valid  <= grant;
+      sel2_valid <= grant2;
+      if (grant2)
+        last_winner <= winner2;
+      else if (grant)
         last_winner <= winner;
     end
   end
 
   wire sel_clk;
+  wire sel2_clk;
 
   clock_gate u_sel_gate (
     .clk         (clk),
@@ -209,9 +261,9 @@ module line_alloc #(
     .gated_clk   (sel_clk)
   );
 
+  // A group taken for a context in the last cycle is not in its tail yet.
   always @(posedge sel_clk) begin
     sel_ctx  <= winner;
-    // A group taken for this context in the last cycle is not in tail yet.
     if (new_group)
       sel_row <= cand_row;
     else if (taken & (taken_ctx == winner))
@@ -221,9 +273,27 @@ module line_alloc #(
     sel_bank <= win_ctx[1:0] + win_pos;
   end
 
+  clock_gate u_sel2_gate (
+    .clk         (clk),
+    .enable      (grant2 | rst),
+    .test_enable (scan_en),
+    .gated_clk   (sel2_clk)
+  );
+
+  always @(posedge sel2_clk) begin
+    sel2_ctx <= winner2;
+    if (new_group2)
+      sel2_row <= cand_row;
+    else if (taken & (taken_ctx == winner2))
+      sel2_row <= taken_row;
+    else
+      sel2_row <= tail[8*winner2 +: 8];
+    sel2_bank <= win2_ctx[1:0] + win2_pos;
+  end
+
   always @(posedge clk) begin
     for (i = 0; i < NS; i = i + 1)
-      line_ready[i] <= ~rst & grant & (winner == i[CB-1:0]);
+      line_ready[i] <= ~rst & ((grant & (winner == i[CB-1:0])) | (grant2 & (winner2 == i[CB-1:0])));
   end
 
   // Tail and held count per context
@@ -280,71 +350,105 @@ module line_alloc #(
   end
 
   // OUTPUT QUEUE
-  // Three entries, so a grant never waits on the ROB's ready of this cycle.
-  reg [CB+47:0] queue0;
-  reg [CB+47:0] queue1;
-  reg [CB+47:0] queue2;
+  // Four entries in grant order. The head goes out on the port of its bank,
+  // and the entry behind it on the other port when it belongs to another
+  // context and its bank is on that port. The ROB takes each port on its own,
+  // so the second entry may leave before the head. A context's own lines
+  // still leave in order, which is what its count of accepted lines needs.
+  localparam QW = CB + 48;
 
-  wire [CB+47:0] queue_in = {sel_ctx, line_count[6*sel_ctx +: 6], line_mask[32*sel_ctx +: 32],
-                          sel_row, sel_bank};
-  wire        queue_pop  = (queue_fill != 2'd0) & alloc_ready;
-  wire        queue_push = sel_valid;
-  wire [1:0]  push_place = queue_fill - {1'b0, queue_pop};
+  reg  [QW-1:0] queue [0:DEPTH-1];
+
+  wire [QW-1:0] push_a = {sel_ctx, line_count[6*sel_ctx +: 6], line_mask[32*sel_ctx +: 32], sel_row, sel_bank};
+  wire [QW-1:0] push_b = {sel2_ctx, line_count[6*sel2_ctx +: 6], line_mask[32*sel2_ctx +: 32], sel2_row, sel2_bank};
+
+  wire [QW-1:0] head   = queue[0];
+  wire [QW-1:0] second = queue[1];
+  wire          head_valid   = (queue_fill != 3'd0);
+  wire          second_valid = (queue_fill > 3'd1) & (second[QW-1:48] != head[QW-1:48]) & (second[0] != head[0]);
+  wire          pop0         = head_valid & alloc_ready[head[0]];
+  wire          pop1         = second_valid & alloc_ready[second[0]];
+
+  wire [2:0] kept = queue_fill - {2'd0, pop0} - {2'd0, pop1};
 
   always @(posedge clk) begin
     if (rst)
-      queue_fill <= 2'd0;
+      queue_fill <= 3'd0;
     else
-      queue_fill <= queue_fill + {1'b0, queue_push} - {1'b0, queue_pop};
+      queue_fill <= kept + {2'd0, sel_valid} + {2'd0, sel2_valid};
   end
 
   wire queue_clk;
 
   clock_gate u_queue_gate (
     .clk         (clk),
-    .enable      (queue_push | queue_pop | rst),
+    .enable      (sel_valid | pop0 | pop1 | rst),
     .test_enable (scan_en),
     .gated_clk   (queue_clk)
   );
 
-  always @(posedge queue_clk) begin
-    if (queue_push & (push_place == 2'd0))
-      queue0 <= queue_in;
-    else if (queue_pop)
-      queue0 <= queue1;
+  // Entry e takes the one that closes up to it, or a push at the tail.
+  integer e;
+  reg [QW-1:0] closed [0:DEPTH-1];
 
-    if (queue_push & (push_place == 2'd1))
-      queue1 <= queue_in;
-    else if (queue_pop)
-      queue1 <= queue2;
-
-    if (queue_push & (push_place == 2'd2))
-      queue2 <= queue_in;
+  always @(*) begin
+    for (e = 0; e < DEPTH; e = e + 1) begin
+      if (pop0 & pop1)
+        closed[e] = queue[(e + 2) % DEPTH];
+      else if (pop0 | (pop1 & (e != 0)))
+        closed[e] = queue[(e + 1) % DEPTH];
+      else
+        closed[e] = queue[e];
+    end
   end
 
-  assign alloc_valid = (queue_fill != 2'd0);
-  assign alloc_line  = queue0[9:0];
-  assign alloc_mask  = queue0[41:10];
-  assign alloc_count = queue0[47:42];
+  always @(posedge queue_clk) begin
+    for (e = 0; e < DEPTH; e = e + 1) begin
+      if (sel_valid & ({1'b0, kept} == e[3:0]))
+        queue[e] <= push_a;
+      else if (sel2_valid & ({1'b0, kept} + 4'd1 == e[3:0]))
+        queue[e] <= push_b;
+      else
+        queue[e] <= closed[e];
+    end
+  end
+
+  wire [QW-1:0] even = head[0] ? second : head;
+  wire [QW-1:0] odd  = head[0] ? head : second;
+
+  assign alloc_valid = head[0] ? {head_valid, second_valid} : {second_valid, head_valid};
+  assign alloc_line  = {odd[9:0], even[9:0]};
+  assign alloc_mask  = {odd[41:10], even[41:10]};
+  assign alloc_count = {odd[47:42], even[47:42]};
 
   always @(posedge clk) begin
     if (rst)
-      accept_valid <= 1'b0;
+      accept_valid <= 2'd0;
     else
-      accept_valid <= queue_pop;
+      accept_valid <= {pop1, pop0};
   end
 
   wire accept_clk;
 
   clock_gate u_accept_gate (
     .clk         (clk),
-    .enable      (queue_pop | rst),
+    .enable      (pop0 | pop1 | rst),
     .test_enable (scan_en),
     .gated_clk   (accept_clk)
   );
 
   always @(posedge accept_clk) begin
-    accept_ctx <= {{(4 - CB){1'b0}}, queue0[CB+47:48]};
+    accept_ctx <= {{(4 - CB){1'b0}}, second[QW-1:48], {(4 - CB){1'b0}}, head[QW-1:48]};
+  end
+
+  // CHECKS
+  always @(negedge clk) begin
+    if (!rst) begin
+      assert (!(sel2_valid & ~sel_valid));
+      assert (!(sel2_valid & (sel2_ctx == sel_ctx)));
+      assert (queue_used <= DEPTH);
+      assert (!(accept_valid[0] & accept_valid[1] & (accept_ctx[7:4] == accept_ctx[3:0])));
+    end
   end
 
 endmodule

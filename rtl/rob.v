@@ -24,12 +24,12 @@ module rob #(
   output wire          id_release_valid,
   output wire [7:0]    id_release_id,
 
-  // Line allocation
-  input  wire          alloc_valid,
-  input  wire [9:0]    alloc_line,
-  input  wire [31:0]   alloc_mask,
-  input  wire [5:0]    alloc_count,
-  output wire          alloc_ready,
+  // Line allocation, two ports in different banks
+  input  wire [1:0]    alloc_valid,
+  input  wire [19:0]   alloc_line,
+  input  wire [63:0]   alloc_mask,
+  input  wire [11:0]   alloc_count,
+  output wire [1:0]    alloc_ready,
 
   // Ready query, one per bank
   input  wire [31:0]   rdy_query_row,
@@ -167,6 +167,8 @@ module rob #(
   );
 
   // ALLOCATION ROUTING
+  // Port 0 serves banks 0 and 2 and port 1 banks 1 and 3, as the write
+  // buffer's drain ports do.
   wire [3:0] bank_alloc_valid;
   wire [3:0] bank_alloc_ready;
 
@@ -174,13 +176,14 @@ module rob #(
 
   generate
     for (bank = 0; bank < 4; bank = bank + 1) begin : g_alloc
+      localparam       PORT       = bank % 2;
       localparam [1:0] BANK_INDEX = bank;
 
-      assign bank_alloc_valid[bank] = alloc_valid & (alloc_line[1:0] == BANK_INDEX);
+      assign bank_alloc_valid[bank] = alloc_valid[PORT] & (alloc_line[10*PORT + 1] == BANK_INDEX[1]);
     end
   endgenerate
 
-  assign alloc_ready = bank_alloc_ready[alloc_line[1:0]];
+  assign alloc_ready = {bank_alloc_ready[{alloc_line[11], 1'b1}], bank_alloc_ready[{alloc_line[1], 1'b0}]};
 
   // BANKS
   wire [3:0] query_ready;
@@ -213,9 +216,9 @@ module rob #(
         .write_hmask    (write_hmask[8*bank +: 8]),
         .write_data     (write_data[128*bank +: 128]),
         .alloc_valid    (bank_alloc_valid[bank]),
-        .alloc_row      (alloc_line[9:2]),
-        .alloc_mask     (alloc_mask),
-        .alloc_count    (alloc_count),
+        .alloc_row      (alloc_line[10*PORT + 2 +: 8]),
+        .alloc_mask     (alloc_mask[32*PORT +: 32]),
+        .alloc_count    (alloc_count[6*PORT +: 6]),
         .alloc_ready    (bank_alloc_ready[bank]),
         .query_row      (rdy_query_row[8*bank +: 8]),
         .query_next     (rdy_query_next[8*bank +: 8]),
@@ -239,6 +242,8 @@ module rob #(
 
   always @(negedge clk) begin
     if (!rst) begin
+      assert (!(alloc_valid[0] & alloc_line[0]));
+      assert (!(alloc_valid[1] & ~alloc_line[10]));
       for (check_bank = 0; check_bank < 4; check_bank = check_bank + 1)
         assert (!(ret_valid[check_bank] & ret_ready[check_bank] & (ret_ctx[4*check_bank +: 4] >= NUM_STREAMS)));
     end

@@ -132,6 +132,12 @@ module rob_bank (
   wire       push0;
   wire       push1;
   wire       ret_grant;
+  wire [4:0] part_read;      // parts of the retire read served in this cycle
+  reg  [4:0] part_done;      // parts served in earlier cycles
+
+  // A retire read whose mask part lost the mask RAM to an allocation has it in
+  // the next cycle, since allocations run well ahead of the reads.
+  wire mask_wait = ret_valid & ~part_done[4] & ~part_read[4];
 
   assign alloc_ready = pend_room;
   assign alloc_take  = alloc_valid & alloc_ready;
@@ -152,7 +158,8 @@ module rob_bank (
     end else begin
       pend_valid0 <= keep0 | push0;
       pend_valid1 <= keep1 | push1;
-      pend_room   <= ({1'b0, pend_valid0 & ~apply0} + {1'b0, pend_valid1 & ~apply1} + {1'b0, alloc_take}) <= 2'd1;
+      pend_room   <= (({1'b0, pend_valid0 & ~apply0} + {1'b0, pend_valid1 & ~apply1} + {1'b0, alloc_take}) <= 2'd1)
+                     & ~mask_wait;
     end
   end
 
@@ -266,9 +273,9 @@ module rob_bank (
 
   // DATA RAMS
   // A full-quarter arrival comes first, then a drain write, then a drain
-  // read, and a retire read takes all four RAMs in a cycle with none of
-  // these. A drain that merges writes the halfwords of its mask over the
-  // word its read returned in the cycle before.
+  // read, and the retire read's quarter in a cycle with none of these. A
+  // drain that merges writes the halfwords of its mask over the word its
+  // read returned in the cycle before.
   wire [511:0]  ram_rdata;
 
   generate
@@ -281,6 +288,7 @@ module rob_bank (
 
       assign write_here = drain_write & (write_ram == RAM_INDEX);
       assign read_here  = drain_read & (read_ram == RAM_INDEX);
+      assign part_read[ram] = ret_valid & ~part_done[ram] & ~arr_full[ram] & ~write_here & ~read_here;
 
       for (half = 0; half < 8; half = half + 1) begin : g_merge
         assign merged[16*half +: 16] = (write_merge & ~write_hmask[half]) ? ram_rdata[128*ram + 16*half +: 16]
@@ -290,7 +298,7 @@ module rob_bank (
       rob_data_ram u_ram (
         .clk     (clk),
         .scan_en (scan_en),
-        .enable  (arr_full[ram] | write_here | read_here | ret_grant),
+        .enable  (arr_full[ram] | write_here | read_here | part_read[ram]),
         .write   (arr_full[ram] | write_here),
         .addr    (arr_full[ram] ? arr_row : (write_here ? write_row : (read_here ? read_row : ret_row))),
         .wdata   (arr_full[ram] ? arr_data[128*ram +: 128] : merged),
@@ -299,25 +307,29 @@ module rob_bank (
 
       always @(negedge clk) begin
         if (!rst)
-          assert ({2'b00, arr_full[ram]} + {2'b00, write_here} + {2'b00, read_here} + {2'b00, ret_grant} <= 3'd1);
+          assert ({2'b00, arr_full[ram]} + {2'b00, write_here} + {2'b00, read_here} + {2'b00, part_read[ram]} <= 3'd1);
       end
     end
   endgenerate
 
   // RETIRE
-  // A retire read needs the four data RAMs and the mask RAM, so it waits for
-  // a cycle without a full-quarter arrival, a drain or an allocation. The
-  // line is closed on the state bus once no write-back holds it, and a new
-  // grant waits for that. While the close is held off the row may already
-  // be allocated again. Its allocation then waits behind the close, and a
-  // query of the row is answered from the allocation. A write-back of the
-  // row's next line makes the close void.
+  // A retire read is served part by part. Each data RAM reads its quarter of
+  // the line, and the mask RAM the line's mask, in a cycle that leaves that
+  // RAM free, so merges and allocations never hold the whole read back. The
+  // request keeps its row until the grant, which comes with the last part.
+  // The line is closed on the state bus once no write-back holds it, and a
+  // new grant waits for that. While the close is held off the row may
+  // already be allocated again. Its allocation then waits behind the close,
+  // and a query of the row is answered from the allocation. A write-back of
+  // the row's next line makes the close void.
   reg         ret_stage;
+  reg  [4:0]  part_stage;
   wire        ret_clk;
   wire [31:0] mask_rdata;
 
-  assign ret_grant = ret_valid & ~(|arr_full) & ~drain_read & ~drain_write & ~(close_pending & ~close_we)
-                   & ~alloc_take;
+  assign part_read[4] = ret_valid & ~part_done[4] & ~alloc_take;
+
+  assign ret_grant = ret_valid & (&(part_done | part_read)) & ~(close_pending & ~close_we);
   assign ret_ready = ret_grant;
   assign close_we  = close_pending & ~(upd_valid & (upd_row[0] == ret_line[0]));
   assign close_void = upd_valid & (upd_row == ret_line);
@@ -327,10 +339,14 @@ module rob_bank (
       ret_stage      <= 1'b0;
       ret_data_valid <= 1'b0;
       close_pending  <= 1'b0;
+      part_done      <= 5'd0;
+      part_stage     <= 5'd0;
     end else begin
       ret_stage      <= ret_grant;
       ret_data_valid <= ret_stage;
       close_pending  <= ret_grant | (close_pending & ~close_we & ~close_void);
+      part_done      <= ret_grant ? 5'd0 : (part_done | part_read);
+      part_stage     <= part_read;
     end
   end
 
@@ -354,7 +370,7 @@ module rob_bank (
   rob_mask_ram u_mask_ram (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (alloc_take | ret_grant),
+    .enable  (alloc_take | part_read[4]),
     .write   (alloc_take),
     .addr    (alloc_take ? alloc_row : ret_row),
     .wdata   (alloc_mask),
@@ -388,7 +404,7 @@ module rob_bank (
 
       clock_gate u_out_gate (
         .clk         (clk),
-        .enable      (ret_stage),
+        .enable      (part_stage[ram]),
         .test_enable (scan_en),
         .gated_clk   (out_clk)
       );
@@ -408,13 +424,26 @@ module rob_bank (
 
   clock_gate u_mask_out_gate (
     .clk         (clk),
-    .enable      (ret_stage),
+    .enable      (part_stage[4]),
     .test_enable (scan_en),
     .gated_clk   (mask_out_clk)
   );
 
   always @(posedge mask_out_clk) begin
     mask_n <= ~mask_rdata;
+  end
+
+  // The failed bit follows the grant, not the mask read.
+  wire fail_clk;
+
+  clock_gate u_fail_gate (
+    .clk         (clk),
+    .enable      (ret_stage),
+    .test_enable (scan_en),
+    .gated_clk   (fail_clk)
+  );
+
+  always @(posedge fail_clk) begin
     fail_r <= fail_read;
   end
 
@@ -467,6 +496,12 @@ module rob_bank (
 
   // CHECKS
   reg  [255:0] ready_check;
+  reg  [7:0]   part_row;
+
+  always @(posedge clk) begin
+    if (|part_read)
+      part_row <= ret_row;
+  end
   integer      check_row;
 
   always @(*) begin
@@ -483,6 +518,8 @@ module rob_bank (
       assert (!(arr_valid & ~arr_word[6] & arr_word[5]));
       assert (!(pend_hit0 & pend_hit1));
       assert (!(ret_grant & ~ready[ret_row]));
+      assert (!((|part_done) & ~ret_valid));
+      assert (!((|part_done) & (part_row != ret_row)));
       assert (ready == ready_check);
       assert (!(alloc_take & (alloc_count == 6'd0)));
       assert (!(alloc_take & (alloc_count > 6'd32)));

@@ -43,8 +43,8 @@ module stream_ctx #(
   output reg  [5:0]   line_count,
   output reg  [1:0]   line_pos,
   output reg  [1:0]   line_next_pos, // position of the second line
-  input  wire         accept_valid,
-  input  wire [3:0]   accept_ctx,
+  input  wire [1:0]   accept_valid,
+  input  wire [7:0]   accept_ctx,
   input  wire         group_valid,
   input  wire [3:0]   group_ctx,
   input  wire [7:0]   group_row,
@@ -141,7 +141,7 @@ module stream_ctx #(
   wire alloc_finished;
 
   wire group_push  = group_valid & (group_ctx == ID);
-  wire line_accept = accept_valid & (accept_ctx == ID);
+  wire [1:0] line_accept = {accept_valid[1] & (accept_ctx[7:4] == ID), accept_valid[0] & (accept_ctx[3:0] == ID)};
   wire window_pop  = burst_line[2] & (window_count != 3'd0) &
                      (accepted >= 5'd4) & (emitted >= 5'd4);
 
@@ -535,7 +535,7 @@ module stream_ctx #(
     end else begin
       window_count <= window_count + {2'd0, group_push} - {2'd0, window_pop};
       burst_line   <= window_pop ? {1'b0, burst_line[1:0]} : burst_line + (burst_step ? line_step : 3'd0);
-      accepted     <= accepted + {4'd0, line_accept} - (window_pop ? 5'd4 : 5'd0);
+      accepted     <= accepted + {4'd0, line_accept[0]} + {4'd0, line_accept[1]} - (window_pop ? 5'd4 : 5'd0);
       emitted      <= emitted + {4'd0, emit} - (window_pop ? 5'd4 : 5'd0);
     end
   end
