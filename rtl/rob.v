@@ -125,6 +125,7 @@ module rob #(
   wire [3:0]                write_merge;
   wire [31:0]               write_hmask;
   wire [511:0]              write_data;
+  wire [15:0]               part_claim;
 
   rob_wbuf #(
     .ENTRIES (WBUF_ENTRIES),
@@ -163,7 +164,8 @@ module rob #(
     .write_row       (write_row),
     .write_merge     (write_merge),
     .write_hmask     (write_hmask),
-    .write_data      (write_data)
+    .write_data      (write_data),
+    .ret_claim       (part_claim)
   );
 
   // ALLOCATION ROUTING
@@ -230,7 +232,8 @@ module rob #(
         .ret_data_valid (ret_data_valid[bank]),
         .ret_data       (ret_data[512*bank +: 512]),
         .ret_mask       (ret_mask[32*bank +: 32]),
-        .ret_fail       (ret_fail[bank])
+        .ret_fail       (ret_fail[bank]),
+        .part_claim     (part_claim[4*bank +: 4])
       );
     end
   endgenerate

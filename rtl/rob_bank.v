@@ -42,7 +42,8 @@ module rob_bank (
   output reg          ret_data_valid,
   output wire [511:0] ret_data,       // in destination order
   output wire [31:0]  ret_mask,
-  output wire         ret_fail
+  output wire         ret_fail,
+  output wire [3:0]   part_claim      // per RAM: a retire part takes it in the next cycle
 );
 
   genvar line;
@@ -334,6 +335,23 @@ module rob_bank (
   assign close_we  = close_pending & ~(upd_valid & (upd_row[0] == ret_line[0]));
   assign close_void = upd_valid & (upd_row == ret_line);
 
+  // A data part that has waited four cycles claims its RAM for the next one,
+  // as an arrival does, so the write buffer neither takes a drain into that
+  // RAM nor chooses a read-modify-write for it. Arrivals still come first.
+  // Every part counts its wait from the request's first cycle.
+  reg  [1:0] ret_age;
+  wire       ret_old;
+
+  assign ret_old    = &ret_age;
+  assign part_claim = {4{ret_old & ret_valid}} & ~part_done[3:0] & ~part_read[3:0];
+
+  always @(posedge clk) begin
+    if (rst | ret_grant | ~ret_valid)
+      ret_age <= 2'd0;
+    else if (~ret_old)
+      ret_age <= ret_age + 2'd1;
+  end
+
   always @(posedge clk) begin
     if (rst) begin
       ret_stage      <= 1'b0;
@@ -497,6 +515,18 @@ module rob_bank (
   // CHECKS
   reg  [255:0] ready_check;
   reg  [7:0]   part_row;
+  reg  [2:0]   age_check;
+  reg          mask_wait_check;
+
+  // From the fifth cycle of a request on, a data part loses its RAM only to
+  // an arrival, and a mask part never waits two cycles in a row.
+  always @(posedge clk) begin
+    if (rst | ret_grant | ~ret_valid)
+      age_check <= 3'd0;
+    else if (age_check != 3'd4)
+      age_check <= age_check + 3'd1;
+    mask_wait_check <= ~rst & mask_wait;
+  end
 
   always @(posedge clk) begin
     if (|part_read)
@@ -518,6 +548,9 @@ module rob_bank (
       assert (!(arr_valid & ~arr_word[6] & arr_word[5]));
       assert (!(pend_hit0 & pend_hit1));
       assert (!(ret_grant & ~ready[ret_row]));
+      assert (!(ret_grant & close_pending & ~close_we));
+      assert (!((age_check == 3'd4) & (|(part_claim & ~arr_full))));
+      assert (!(mask_wait & mask_wait_check));
       assert (!((|part_done) & ~ret_valid));
       assert (!((|part_done) & (part_row != ret_row)));
       assert (ready == ready_check);

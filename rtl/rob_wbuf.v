@@ -47,7 +47,9 @@ module rob_wbuf #(
   output wire [31:0]          write_row,
   output wire [3:0]           write_merge,    // keep the RAM word outside the halfword mask
   output wire [31:0]          write_hmask,
-  output wire [511:0]         write_data
+  output wire [511:0]         write_data,
+
+  input  wire [15:0]          ret_claim       // per {bank, RAM}: a retire part takes the RAM next cycle
 );
 
   genvar entry;
@@ -172,12 +174,12 @@ module rob_wbuf #(
 
   // DRAINS
   // Each port chooses an entry of its banks in one cycle and takes it into
-  // the write register of the entry's bank in the next, provided no
-  // full-quarter arrival claims the RAM in the cycle of the write. A
-  // read-modify-write also reads its RAM in the cycle of the take, so it is
-  // chosen only if neither the arrival nor the write of the entry chosen
-  // before holds that RAM then. An entry that is not taken stays for a later
-  // choice.
+  // the write register of the entry's bank in the next, provided neither a
+  // full-quarter arrival nor a retire part that has waited too long claims
+  // the RAM in the cycle of the write. A read-modify-write also reads its RAM
+  // in the cycle of the take, so it is chosen only if neither those claims
+  // nor the write of the entry chosen before hold that RAM then. An entry
+  // that is not taken stays for a later choice.
   //
   // The entry checks take their own copies of the choice and its target,
   // one for each half of the entries, which keeps the fanout of every copy
@@ -233,7 +235,7 @@ module rob_wbuf #(
       assign eligible[entry] = valid[entry] & ~chosen_now[entry] & (complete[entry] | ~young[entry]);
       assign read_ok[entry]  = ~(next_line_valid[0] & (next_bank_lo == target[3:2]) & next_full[{1'b0, target[1:0]}])
                              & ~(next_line_valid[1] & (next_bank_hi == target[3:2]) & next_full[{1'b1, target[1:0]}])
-                             & ~chosen_target;
+                             & ~chosen_target & ~ret_claim[target];
 
       for (port = 0; port < PORTS; port = port + 1) begin : g_chosen
         assign chosen_here[port] = check_valid[2*port + COPY] & choice_sel[ENTRIES*port + entry];
@@ -344,7 +346,8 @@ module rob_wbuf #(
 
       assign take[port] = choice_q
                         & ~(next_line_valid[0] & (next_bank_lo == choice_bank_q) & next_full[{1'b0, choice_ram_q}])
-                        & ~(next_line_valid[1] & (next_bank_hi == choice_bank_q) & next_full[{1'b1, choice_ram_q}]);
+                        & ~(next_line_valid[1] & (next_bank_hi == choice_bank_q) & next_full[{1'b1, choice_ram_q}])
+                        & ~ret_claim[{choice_bank_q, choice_ram_q}];
 
       assign choice_sel[ENTRIES*port +: ENTRIES]  = choice_sel_q;
       assign choice_bank[2*port +: 2]             = choice_bank_q;

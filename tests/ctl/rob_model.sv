@@ -5,8 +5,8 @@ module rob #(parameter NUM_STREAMS = 8) (
   input  wire [1:0] rbeat_resp, input wire rbeat_last, output wire r_credit_ok,
   input  wire tag_wr_valid, input wire [7:0] tag_wr_id, input wire [63:0] tag_wr_data,
   output reg [1:0] tag_rd_next, output reg id_release_valid, output reg [7:0] id_release_id,
-  input  wire alloc_valid, input wire [9:0] alloc_line, input wire [31:0] alloc_mask,
-  input  wire [5:0] alloc_count, output wire alloc_ready,
+  input  wire [1:0] alloc_valid, input wire [19:0] alloc_line, input wire [63:0] alloc_mask,
+  input  wire [11:0] alloc_count, output wire [1:0] alloc_ready,
   input  wire [31:0] rdy_query_row, input wire [31:0] rdy_query_next, input wire rdy_query_load,
   output reg [3:0] rdy_query_hit,
   input  wire [3:0] ret_valid, input wire [31:0] ret_row, input wire [15:0] ret_ctx,
@@ -25,8 +25,8 @@ module rob #(parameter NUM_STREAMS = 8) (
   reg stall_ret;
   always @(posedge clk) stall_ret <= ($urandom % 4) == 0;
   assign r_credit_ok = 1'b1;
-  reg alloc_block;
-  always @(posedge clk) alloc_block <= ($urandom % 32) == 0;
+  reg [1:0] alloc_block;
+  always @(posedge clk) alloc_block <= {($urandom % 32) == 0, ($urandom % 32) == 0};
   assign alloc_ready = ~alloc_block;
   assign ret_ready = ret_valid & {4{~stall_ret}};
 
@@ -48,11 +48,16 @@ module rob #(parameter NUM_STREAMS = 8) (
       d1_valid <= 0;
     end else begin
       if (tag_wr_valid) begin tags[tag_wr_id] = tag_wr_data; beat_no[tag_wr_id] = 0; end
-      if (alloc_valid && alloc_ready) begin
-        if (open_l[alloc_line]) begin $display("ROBMODEL ERROR alloc of open line %0d", alloc_line); errors = errors + 1; end
-        open_l[alloc_line] = 1; cnt[alloc_line] = alloc_count; msk[alloc_line] = alloc_mask; fl[alloc_line] = 0;
-        for (h = 0; h < 32; h = h + 1) dat[alloc_line][h] = 16'hdead;
-        if (alloc_count == 0) begin $display("ROBMODEL ERROR zero count line %0d", alloc_line); errors = errors + 1; end
+      for (b = 0; b < 2; b = b + 1) begin : alloc
+        reg [9:0] ln;
+        ln = alloc_line[10*b +: 10];
+        if (alloc_valid[b] && alloc_ready[b]) begin
+          if (ln[0] != b[0]) begin $display("ROBMODEL ERROR line %0d on alloc port %0d", ln, b); errors = errors + 1; end
+          if (open_l[ln]) begin $display("ROBMODEL ERROR alloc of open line %0d", ln); errors = errors + 1; end
+          open_l[ln] = 1; cnt[ln] = alloc_count[6*b +: 6]; msk[ln] = alloc_mask[32*b +: 32]; fl[ln] = 0;
+          for (h = 0; h < 32; h = h + 1) dat[ln][h] = 16'hdead;
+          if (alloc_count[6*b +: 6] == 0) begin $display("ROBMODEL ERROR zero count line %0d", ln); errors = errors + 1; end
+        end
       end
       if (rbeat_valid) begin : beat
         reg [63:0] t; reg [3:0] ctx; reg [9:0] line0; reg [7:0] ng; reg [1:0] bm1; reg [4:0] sh, fi, la;

@@ -13,3 +13,4 @@ rtl/rob_wbuf.v
 rtl/rob_bank.v
 rtl/rob.v
 tests/rob/rob_tb.sv
+tests/rob/rob_close_tb.sv

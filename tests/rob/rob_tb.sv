@@ -11,8 +11,10 @@ module rob_tb #(
   localparam int GROUPS    = 256;
 
   // SCENARIO SETTINGS (plusargs)
-  int scenario;      // 0 aligned, 1 shifted copy, 2 short rows, 3 mixed, 4 and 5 one split RAM, 6 single halfwords
-  int order;         // 0 in order, 1 beat interleave, 2 random, 3 even source lines first, 4 also by bank
+  int scenario;      // 0 aligned, 1 shifted copy, 2 short rows, 3 mixed, 4 and 5 one split RAM, 6 single halfwords,
+                     // 7 copy shifted by 4 halfwords in four-beat bursts
+  int order;         // 0 in order, 1 beat interleave, 2 random, 3 even source lines first, 4 also by bank,
+                     // 5 contexts in turn, a beat each
   int latency;
   int contexts;
   int row_count;
@@ -41,11 +43,11 @@ module rob_tb #(
   logic [1:0]    tag_rd_next;
   logic          id_release_valid;
   logic [7:0]    id_release_id;
-  logic          alloc_valid;
-  logic [9:0]    alloc_line;
-  logic [31:0]   alloc_mask;
-  logic [5:0]    alloc_count;
-  logic          alloc_ready;
+  logic [1:0]    alloc_valid;
+  logic [19:0]   alloc_line;
+  logic [63:0]   alloc_mask;
+  logic [11:0]   alloc_count;
+  logic [1:0]    alloc_ready;
   logic [31:0]   rdy_query_row;
   logic [31:0]   rdy_query_next;
   logic          rdy_query_load;
@@ -159,7 +161,7 @@ module rob_tb #(
     a  = la;
     while (a <= lb) begin
       n = 1 + $urandom_range(3);
-      if (scenario == 0 || scenario == 1 || scenario == 4)
+      if (scenario == 0 || scenario == 1 || scenario == 4 || scenario == 7)
         n = 4;
       if (scenario == 5)
         n = 1;
@@ -212,7 +214,7 @@ module rob_tb #(
     int src;
     int len;
     dst = (scenario == 1 && c % 2 == 1) ? 4 : 0;
-    if (scenario == 5)
+    if (scenario == 5 || scenario == 7)
       dst = 4;
     if (scenario == 2 || scenario == 3 || scenario == 6)
       dst = $urandom_range(31);
@@ -223,7 +225,7 @@ module rob_tb #(
           len = 64;
           src = 65536 * (c + 1) + 160 * r;
         end
-        1, 4, 5: begin
+        1, 4, 5, 7: begin
           len = 256;
         end
         2: begin
@@ -240,7 +242,7 @@ module rob_tb #(
         end
       endcase
       plan_row(c, src, len, dst);
-      if (scenario == 1 || scenario == 4 || scenario == 5)
+      if (scenario == 1 || scenario == 4 || scenario == 5 || scenario == 7)
         src = src + len;
     end
     ctx_lines[c] = (dst + 31) / 32;
@@ -254,6 +256,7 @@ module rob_tb #(
   int   focus_bank;
   int   focus_lo;
   int   focus_hi;
+  int   turn_ctx;
   int   beats_accepted;
   int   stall_cycles;
   int   offer_cycles;
@@ -274,8 +277,8 @@ module rob_tb #(
   // ALLOCATION STATE
   int   alloc_next [NCTX];
   int   alloc_ctx_rr;
-  int   alloc_pending_ctx;
-  int   alloc_pending_k;
+  int   alloc_pending_ctx [2];   // per allocation port
+  int   alloc_pending_k [2];
   int   group_users [GROUPS];
   int   group_ctx_count [NCTX];
   int   groups_taken [NCTX];
@@ -294,6 +297,8 @@ module rob_tb #(
   int   retired;
   int   errors;
   int   bank_rr [4];
+  int   request_cycle [4];
+  int   longest_grant_wait;
 
   function automatic int pick_group(int c);
     int idx;
@@ -312,7 +317,7 @@ module rob_tb #(
     if (rst) begin
       rbeat_valid  <= 1'b0;
       tag_wr_valid <= 1'b0;
-      alloc_valid  <= 1'b0;
+      alloc_valid  <= 2'b00;
       ret_valid    <= 4'd0;
       rready_q     <= 1'b0;
       rdy_query_load <= 1'b0;
@@ -413,6 +418,21 @@ module rob_tb #(
               beat_lines(best, burst_sent[best], focus_lo, focus_hi);
               focus_bank = line_rob[burst_ctx[best]][focus_hi] % 4;
             end
+            5: begin
+              // The next context in turn with a ready burst offers a beat of
+              // its oldest one
+              for (int t = 1; t <= contexts && offer < 0; t++) begin
+                automatic int cc;
+                cc = (turn_ctx + t) % contexts;
+                for (int q = 0; q < cand.size(); q++) begin
+                  if (burst_ctx[cand[q]] == cc) begin
+                    offer = cand[q];
+                    turn_ctx = cc;
+                    break;
+                  end
+                end
+              end
+            end
             default: offer = cand[$urandom_range(cand.size() - 1)];
           endcase
         end
@@ -495,27 +515,43 @@ module rob_tb #(
         end
       end
 
-      // Allocation: result of this cycle, then the next request
-      if (alloc_valid && alloc_ready) begin
-        line_alloced[alloc_pending_ctx][alloc_pending_k] = 1'b1;
-        group_users[line_rob[alloc_pending_ctx][alloc_pending_k] / 4] =
-          group_users[line_rob[alloc_pending_ctx][alloc_pending_k] / 4] + 1;
-        alloc_next[alloc_pending_ctx] = alloc_pending_k + 1;
+      // Allocation: results of this cycle, then the next requests. Port 0
+      // takes banks 0 and 2 and port 1 banks 1 and 3, and each port is
+      // accepted on its own. As in the allocator, the two ports carry lines
+      // of different contexts and at most one of them opens a group.
+      for (int port = 0; port < 2; port++) begin
+        if (alloc_valid[port] && alloc_ready[port]) begin
+          automatic int c;
+          automatic int k;
+          c = alloc_pending_ctx[port];
+          k = alloc_pending_k[port];
+          line_alloced[c][k] = 1'b1;
+          group_users[line_rob[c][k] / 4] = group_users[line_rob[c][k] / 4] + 1;
+          alloc_next[c] = k + 1;
+        end
       end
-      alloc_valid <= 1'b0;
+      alloc_valid <= 2'b00;
       begin
-        automatic int c;
-        c = -1;
-        for (int t = 0; t < contexts; t++) begin
+        automatic int  first_ctx;
+        automatic bit  port_used [2];
+        automatic bit  group_opened;
+        first_ctx = -1;
+        port_used[0] = 1'b0;
+        port_used[1] = 1'b0;
+        group_opened = 1'b0;
+        for (int t = 0; t < contexts && !(port_used[0] && port_used[1]); t++) begin
           automatic int cc;
           automatic int k;
+          automatic int port;
+          automatic bit ok;
           cc = (alloc_ctx_rr + t) % contexts;
           k = alloc_next[cc];
-          if (k < ctx_lines[cc]) begin
+          port = ((cc + k) % 4) % 2;
+          ok = 1'b0;
+          if (k < ctx_lines[cc] && !port_used[port]) begin
             if (k / 4 < groups_taken[cc]) begin
-              c = cc;
-              break;
-            end else if (group_ctx_count[cc] < group_cap) begin
+              ok = 1'b1;
+            end else if (!group_opened && group_ctx_count[cc] < group_cap) begin
               automatic int idx;
               idx = pick_group(cc);
               if (idx >= 0) begin
@@ -524,28 +560,26 @@ module rob_tb #(
                 group_ctx_count[cc] = group_ctx_count[cc] + 1;
                 groups_taken[cc] = groups_taken[cc] + 1;
                 group_users[ctx_group[cc][k / 4]] = 0;
-                c = cc;
-                break;
+                group_opened = 1'b1;
+                ok = 1'b1;
               end
             end
           end
+          if (ok) begin
+            line_rob[cc][k] = ctx_group[cc][k / 4] * 4 + (cc + k) % 4;
+            alloc_valid[port]             <= 1'b1;
+            alloc_line[10*port +: 10]     <= line_rob[cc][k][9:0];
+            alloc_mask[32*port +: 32]     <= line_mask[cc][k];
+            alloc_count[6*port +: 6]      <= line_count[cc][k][5:0];
+            alloc_pending_ctx[port] = cc;
+            alloc_pending_k[port]   = k;
+            port_used[port] = 1'b1;
+            if (first_ctx < 0)
+              first_ctx = cc;
+          end
         end
-        if (c >= 0) begin
-          automatic int k;
-          automatic int row;
-          automatic int bank;
-          k = alloc_next[c];
-          row = ctx_group[c][k / 4];
-          bank = (c + k) % 4;
-          line_rob[c][k] = row * 4 + bank;
-          alloc_valid       <= 1'b1;
-          alloc_line        <= line_rob[c][k][9:0];
-          alloc_mask        <= line_mask[c][k];
-          alloc_count       <= line_count[c][k][5:0];
-          alloc_pending_ctx = c;
-          alloc_pending_k   = k;
-          alloc_ctx_rr = (c + 1) % contexts;
-        end
+        if (first_ctx >= 0)
+          alloc_ctx_rr = (first_ctx + 1) % contexts;
       end
 
       // Retire data check
@@ -600,6 +634,8 @@ module rob_tb #(
             group_ctx_count[c] = group_ctx_count[c] - 1;
           end
           request_ctx[bank] = -1;
+          if (cycle - 1 - request_cycle[bank] > longest_grant_wait)
+            longest_grant_wait = cycle - 1 - request_cycle[bank];
         end
       end
 
@@ -624,6 +660,7 @@ module rob_tb #(
             k = retire_next[c];
             if (k < ctx_lines[c] && line_alloced[c][k] && line_rob[c][k] % 4 == bank && ready_seen[c][k]) begin
               request_ctx[bank] = c;
+              request_cycle[bank] = cycle;
               bank_rr[bank] = (c + 1) % contexts;
               break;
             end
@@ -665,6 +702,37 @@ module rob_tb #(
   always @(posedge clk) begin
     if (rst || rdy_query_load)
       rdy_query_row <= rdy_query_next;
+  end
+
+  // RETIRE PART WAITS
+  // Cycles in a row in which a data part of a request lost its RAM, read
+  // from inside the banks for the report
+  logic [4:0] bank_part_read [4];
+  logic [4:0] bank_part_done [4];
+  int         part_wait [4][4];
+  int         longest_part_wait;
+
+  assign bank_part_read[0] = dut.g_bank[0].u_bank.part_read;
+  assign bank_part_read[1] = dut.g_bank[1].u_bank.part_read;
+  assign bank_part_read[2] = dut.g_bank[2].u_bank.part_read;
+  assign bank_part_read[3] = dut.g_bank[3].u_bank.part_read;
+  assign bank_part_done[0] = dut.g_bank[0].u_bank.part_done;
+  assign bank_part_done[1] = dut.g_bank[1].u_bank.part_done;
+  assign bank_part_done[2] = dut.g_bank[2].u_bank.part_done;
+  assign bank_part_done[3] = dut.g_bank[3].u_bank.part_done;
+
+  always @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int ram = 0; ram < 4; ram++) begin
+        if (!rst && ret_valid[bank] && !bank_part_done[bank][ram] && !bank_part_read[bank][ram]) begin
+          part_wait[bank][ram] = part_wait[bank][ram] + 1;
+          if (part_wait[bank][ram] > longest_part_wait)
+            longest_part_wait = part_wait[bank][ram];
+        end else begin
+          part_wait[bank][ram] = 0;
+        end
+      end
+    end
   end
 
   // CONTROL OUTPUTS KNOWN AFTER RESET
@@ -720,6 +788,7 @@ module rob_tb #(
     offer = -1;
     rr_pointer = 0;
     focus_bank = 0;
+    turn_ctx = contexts - 1;
     issue_ctx_rr = 0;
     alloc_ctx_rr = 0;
     beats_accepted = 0;
@@ -728,6 +797,11 @@ module rob_tb #(
     first_beat_cycle = -1;
     last_beat_cycle = 0;
     retired = 0;
+    longest_grant_wait = 0;
+    longest_part_wait = 0;
+    for (int bank = 0; bank < 4; bank++)
+      for (int ram = 0; ram < 4; ram++)
+        part_wait[bank][ram] = 0;
 
     for (int c = 0; c < contexts; c++) begin
       plan_context(c);
@@ -765,9 +839,9 @@ module rob_tb #(
     ret_ctx = 16'd0;
     tag_wr_id = 8'd0;
     tag_wr_data = 64'd0;
-    alloc_line = 10'd0;
-    alloc_mask = 32'd0;
-    alloc_count = 6'd0;
+    alloc_line = 20'd0;
+    alloc_mask = 64'd0;
+    alloc_count = 12'd0;
     rbeat_data = 512'd0;
     rbeat_id = 8'd0;
     rbeat_resp = 2'd0;
@@ -829,9 +903,9 @@ module rob_tb #(
       int hi;
       lo = beat_cycles.size() / 4;
       hi = (3 * beat_cycles.size()) / 4;
-      $display("FIGURE read_beats_per_cycle %0.3f (steady window %0d beats in %0d cycles), credit stalls %0d of %0d offer cycles",
+      $display("FIGURE read_beats_per_cycle %0.3f (steady window %0d beats in %0d cycles), credit stalls %0d of %0d offer cycles, longest retire wait %0d (part %0d) cycles",
                (1.0 * (hi - lo)) / (beat_cycles[hi] - beat_cycles[lo]), hi - lo, beat_cycles[hi] - beat_cycles[lo],
-               stall_cycles, offer_cycles);
+               stall_cycles, offer_cycles, longest_grant_wait, longest_part_wait);
     end
     if (full_rate != 0 && stall_cycles != 0) begin
       $error("full rate expected: the credit held back %0d offered beats", stall_cycles);

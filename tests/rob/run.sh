@@ -49,39 +49,62 @@ cases=(
   "one_ram_shift4    +scenario=5 +order=4 +contexts=8 +rows=3 +latency=10 +hold=400"
   "reset_in_traffic  +scenario=3 +order=2 +contexts=8 +rows=40 +errors=3 +reset_at=400"
   "reset_when_full   +scenario=5 +order=4 +contexts=8 +rows=3 +latency=10 +hold=300 +reset_at=330"
+  "shift4_four_ids   +scenario=7 +order=5 +contexts=4 +rows=40 +latency=30"
 )
 
+# Directed cases of a grant behind a held close, in a bench of their own
+close_cases=(
+  "close_behind_even +y_row=20"
+  "close_behind_odd  +y_row=21"
+)
+
+total=$((${#cases[@]} + ${#close_cases[@]}))
+
 if [ "$simulator" = verilator ]; then
-  mkdir -p "$out/verilator"
-  if ! verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-       --top-module rob_tb -f tests/rob/files.f --Mdir "$out/verilator" -o rob_tb_sim \
-       > "$out/verilator/build.log" 2>&1; then
-    echo "verilator build failed, see $out/verilator/build.log"
-    echo "0 passed, ${#cases[@]} failed"
-    exit 1
-  fi
+  for top in rob_tb rob_close_tb; do
+    mkdir -p "$out/verilator/$top"
+    if ! verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+         --top-module $top -f tests/rob/files.f --Mdir "$out/verilator/$top" -o sim \
+         > "$out/verilator/$top/build.log" 2>&1; then
+      echo "verilator build failed, see $out/verilator/$top/build.log"
+      echo "0 passed, $total failed"
+      exit 1
+    fi
+  done
 fi
 
 passed=0
 failed=0
-for entry in "${cases[@]}"; do
-  read -r name args <<< "$entry"
-  log="$out/$name.$simulator.log"
+
+run_case() {
+  local top=$1
+  local name=$2
+  local args=$3
+  local log="$out/$name.$simulator.log"
   if [ "$simulator" = verilator ]; then
     # shellcheck disable=SC2086
-    "$out/verilator/rob_tb_sim" $args > "$log" 2>&1
+    "$out/verilator/$top/sim" $args > "$log" 2>&1
   else
     # shellcheck disable=SC2086
-    $sim_command -f tests/rob/files.f --top rob_tb --seed 1 $args > "$log" 2>&1
+    $sim_command -f tests/rob/files.f --top $top --seed 1 $args > "$log" 2>&1
   fi
-  status=$?
+  local status=$?
   if [ $status -eq 0 ] && grep -q "RESULT PASS" "$log"; then
     passed=$((passed + 1))
-    echo "PASS $name $(grep -o 'read_beats_per_cycle.*' "$log")"
+    echo "PASS $name $(grep -o -e 'read_beats_per_cycle.*' -e 'grant_cycles.*' "$log")"
   else
     failed=$((failed + 1))
     echo "FAIL $name (exit $status, $log)"
   fi
+}
+
+for entry in "${cases[@]}"; do
+  read -r name args <<< "$entry"
+  run_case rob_tb "$name" "$args"
+done
+for entry in "${close_cases[@]}"; do
+  read -r name args <<< "$entry"
+  run_case rob_close_tb "$name" "$args"
 done
 
 echo "$passed passed, $failed failed"
