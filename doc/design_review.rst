@@ -514,6 +514,48 @@ the test or run that the RTL change will use to show it fixed.
      - An RTL assertion in the allocator that no context has two lines
        accepted in one cycle.
 
+The RTL change with the two allocation ports and retire reads served per
+RAM closed the three findings that needed it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Id
+     - Fix in the RTL
+     - Test and what it printed
+   * - F2
+     - Bank scheduling states the rule: a bank holds one close, a grant
+       waits while that close cannot be written, whichever bus the new
+       row is on, and parts read earlier are held until the grant.
+       ``rob_bank`` asserts that a grant never meets a close it cannot
+       write.
+     - ``tests/rob`` cases ``close_behind_even`` (Y in row 20) and
+       ``close_behind_odd`` (row 21): X granted in g, write-backs of rows
+       12 and 14 in g + 1 and g + 2, Y's last part read in g + 1 and Y
+       granted in g + 3 against the rule's g + 3, rows 10 and 20 (or 21)
+       closed, in Verilator and in the simulator. With the close term taken
+       out of the grant, the assertion fires, and without the assertion
+       the case reports Y granted in g + 1.
+   * - F3
+     - A data part that has waited four cycles claims its RAM for the next
+       cycle (no drain taken into it, no read-modify-write chosen for it).
+       ``rob_bank`` asserts in every run that from the fifth cycle a part
+       loses its RAM only to an arrival and that a mask part never waits
+       two cycles in a row. Rates states the rate of the return order.
+     - ``tests/rob`` case ``shift4_four_ids``: 0.889 read beats a cycle
+       and a longest part wait of 4 cycles (10 without the limit, same
+       rate). The bench's ``lockstep`` and ``reorder`` runs pass with the
+       assertion. On the RTL without the limit the same assertion fails
+       in 15 of the 23 unit cases.
+   * - F4
+     - ``line_alloc`` asserts that no context has two lines accepted in one
+       cycle, beside the second grant naming another context, the queue
+       holding at most four lines and each port carrying only its own
+       banks (``rob``).
+     - Every bench run and every ``tests/rob`` case checks the assertions
+       (all twelve bench runs pass at seeds 1 to 10 on the changed RTL).
+
 Cases worked without a fault:
 
 - A merge and a retire on one bank with a shift of 4 and beats in order:

@@ -79,8 +79,8 @@ write side.
      - 4,500
    * - reorder buffer
      - ``rob``, ``rob_bank`` x 4, ``line_alloc``
-     - free list and group links, line state, merge pipelines, bank
-       scheduling
+     - free list and group links, allocation of two lines a cycle, line
+       state, merge pipelines, bank scheduling
      - 36,000
      - 20,400
    * - completion tracker and write side
@@ -122,6 +122,18 @@ a 48-bit address to which it adds a stride per step.
 
 Each walker keeps pace with one line (or one burst) a cycle, so one context
 alone can run at full rate.
+
+The line allocator opens the lines that the allocation walkers offer. It
+grants up to two contexts a cycle, the second one next after the first in
+round-robin order. Only one of the two may open a group, since the free
+list offers one group a cycle. Granted lines wait in a queue of four in
+grant order, which has two ports into the ROB, port 0 for banks 0 and 2 and
+port 1 for banks 1 and 3. The head of the queue goes out on its bank's port,
+and the line behind it goes out on the other port when it belongs to another
+context and its bank is on that port. The ROB takes each port on its own, so
+the second line may be accepted before the head. A context's own lines are
+still accepted in order, and at most one of them a cycle, which its count of
+accepted lines relies on. Each bank takes at most one allocation a cycle.
 
 Read issue picks a context round-robin among those with a burst ready, its
 lines allocated and a free AXI ID, and issues at most one AR a cycle.
@@ -338,13 +350,33 @@ before it. A context owes at most two pieces, so its third piece waits for
 the first piece's last AW, about L + 20 cycles after that piece's walkers
 finish. With two contexts and L = 200, reads keep one beat a cycle for
 descriptors of about 16 KB (256 lines) and more, and fall to about 0.74 at
-8 KB and 0.45 at 4 KB. What a restart still costs comes from the line allocator, which
-opens one line a cycle and so paces the reads of every context together.
+8 KB and 0.45 at 4 KB.
+
 When the reads move from two-beat bursts (aligned rows of two lines) to
 four-beat bursts (a shifted copy), each burst waits for more accepted lines
-before it goes out (five for the first one of a piece). The allocator has
-no spare cycle to open them sooner, so the reads stop once for the
-difference, two cycles in the workload run.
+before it goes out (five for the first one of a piece). The line allocator
+grants up to two lines a cycle, so with two or more contexts at work each
+allocation walker runs up to its window of 16 lines ahead of its own reads,
+and the accepted lines are there when the longer bursts need them. A context
+alone still gets one line a cycle, the pace of its walker, so its reads can
+stop once at such a move. That case is not a goal of the workload and was
+not measured.
+
+Retire reads are served per RAM (see Bank scheduling), so a bank that is
+busy with arrivals and allocations in most cycles still serves a retire
+read in the cycles that each RAM has free, and the line buffer's credits
+come back in time. In the trial of the allocator's two lines a cycle with
+retire reads served per RAM (Changes for full rate), the workload's
+steady-state windows lost no W cycle but one that a piece start owed.
+
+A copy shifted by four halfwords splits quarter 0 of every line. Returned
+with four IDs interleaved beat by beat, the two halves of a line reach the
+bank four cycles apart and drain apart, one of them with a
+read-modify-write, so data RAM 0 of each bank has four accesses in every
+four cycles and its retire parts wait for the age limit (Bank scheduling).
+The ROB unit case of this order (``shift4_four_ids``) reads 0.889 beats a
+cycle with or without the limit, and the limit holds the longest wait of a
+retire part to four cycles, against ten without it.
 
 The workload run takes its R figure over the span between the points at
 which 15% and 85% of its W beats have gone out. That span holds the move
@@ -752,7 +784,7 @@ data RAM serves, in this order:
 1. full-quarter writes of the contribution that arrives (cycle 4)
 2. write-buffer drain writes
 3. write-buffer drain reads, for read-modify-writes
-4. retire reads
+4. the retire read's quarter (its retire part)
 
 A port of the write buffer chooses an entry in one cycle and takes it into
 the write register of the entry's bank in the next, provided the arrival
@@ -765,10 +797,24 @@ it writes. Port 0 serves banks 0 and 2 and port 1 banks 1 and 3, so the
 two lines of a beat drain through different ports. Each port takes at most
 one entry a cycle.
 
-A retire read takes all four data RAMs and the mask RAM in one cycle
-without a full-quarter arrival, a drain or an allocation, so ``ret_data``
-comes two cycles after the grant. The mask RAM serves allocation writes
-before retire reads. Arrivals and drains never wait for retirement, and the
+A retire read is served part by part. Each data RAM reads its quarter of
+the line, and the mask RAM the line's mask, in any cycle that leaves that
+RAM free, so the retire part comes last in each RAM's order. Parts read in
+earlier cycles are marked done, and the request keeps its row and its line
+buffer credit until the grant, which comes in the cycle of the last part.
+The row therefore cannot be allocated again before every part has been
+read. A quarter's output register loads in the cycle after its own read,
+on a clock gate of its own enabled by that part, and so does the mask's.
+``ret_data_valid`` follows the grant by two cycles, and a part of the next
+read lands in its register no earlier than the edge that takes the current
+line into the return stage. The ``failed`` bit is read from the line state
+in the cycle after the grant, on a clock gate of its own.
+
+The mask RAM serves allocation writes before mask parts. A mask part that
+lost the mask RAM to an allocation holds the bank's allocation ready low
+for the next cycle, so it waits one cycle at most. Allocations run ahead
+of the reads, so that cycle costs them nothing. Arrivals and drains never
+wait for a retire part, so the 8-cycle merge bound is untouched, and the
 buffer empties whenever arrivals stop, so the order cannot deadlock.
 
 The line state of each bank has two write buses, one for the even rows and
@@ -777,6 +823,17 @@ then the close of a line that was read for retirement, then an allocation
 that waits in one of two slots. While a close is held off, its row may
 already be allocated again. The allocation then waits behind the close, and
 a query of the row is answered from the waiting allocation.
+
+A bank holds one close at a time, whichever bus its row is on. A retire
+grant waits while that close cannot be written because an arrival's
+write-back holds its bus, and comes in the first cycle in which the close is
+written or after it, whichever bus the new line's row is on. The parts of
+the new read are served earlier, as their RAMs allow, and held until the
+grant. The bank asserts that a grant never meets a close that it cannot
+write, and the ROB unit cases ``close_behind_even`` and ``close_behind_odd``
+hold a close for two cycles of write-backs on the even-row bus and check the
+next grant (row 20 or row 21) in the third cycle, with both rows closed
+afterwards.
 
 At one line a cycle, spread over four banks, each bank takes one line every
 four cycles:
@@ -789,18 +846,31 @@ four cycles:
      - Per data RAM per 4 cycles
      - Mask RAM per 4 cycles
    * - aligned whole lines
-     - 4 writes, 4 retire reads
+     - 4 writes, 4 retire parts
      - 2
-     - 2 (allocation write, retire read)
+     - 2 (allocation write, mask part)
    * - contiguous shifted copy, halves of the split quarter met in the
        buffer
-     - 4 writes, 4 retire reads
+     - 4 writes, 4 retire parts
      - 2
      - 2
    * - contiguous shifted copy, halves drained apart
-     - 5 writes, 1 read, 4 retire reads
+     - 5 writes, 1 read, 4 retire parts
      - 2.5 on average, 4 in the RAM of the split quarter
      - 2
+
+Where the halves of a split quarter drain apart, the RAM of that quarter is
+busy in every cycle, and its retire part comes last.
+
+A data part that has waited four cycles of its request claims its RAM for
+the next cycle, as an arrival does, so no drain is taken into that RAM's
+write register and no read-modify-write is chosen for it. Arrivals keep
+first place, so from the fifth cycle of a request a data part loses its RAM
+only to a full-quarter arrival, and a mask part never waits two cycles in a
+row. The bank asserts both in every run. The limit holds drains back, so it
+costs rate where one RAM is busy in every cycle: in the ROB unit cases
+``one_ram_lockstep`` falls from 0.999 to 0.987 beats a cycle and
+``one_ram_shift4`` from 0.733 to 0.701.
 
 Covered read latency
 --------------------
@@ -853,6 +923,15 @@ cycles (from the AR handshake to the R beat at the pins), the loops are:
 At one beat a cycle the IDs in use are ``(L + 6)`` divided by the beats
 per burst, and the lines in use are ``L + 25`` times the lines written per
 cycle.
+
+The allocator grants up to two lines a cycle, so each context's allocation
+walker runs up to its window of 16 lines ahead of its own reads. By estimate
+that adds at most 14 lines a context to the lines in use, and the cap still
+holds them at every ``NS``. The reserve for the other contexts in ROB lines
+and groups does not count this lead. With one other context at work it adds
+about four groups, and no case with more contexts at work was measured. The
+deep ROB part of the limits run (one context at 450 cycles) passed on the
+trial of the change.
 
 A context alone holds at most ``4 x cap`` lines, so it covers L up to
 ``4 x cap - 25``. The other contexts, while one context is stalled at its
@@ -912,11 +991,11 @@ the burst's lines, masks and ``failed`` flags into its line buffer (three
 lines a bank) before the AW goes out, so the W beats of a burst never wait.
 A retired line takes one register stage on its way from the bank to the
 line buffer, because the banks sit in the band in the middle of the die
-and the write port on its east edge. Retire counts a line buffer entry as
-taken from the retire read on, so a line in the stage already has its
-entry.
-It holds up to eight released bursts, so later bursts are read while the
-current one is sent.
+and the write port on its east edge. Retire offers a retire read only while
+the bank has a free line buffer entry, and counts the entry as taken from
+the read's grant on, so a line in the stage already has its entry. The
+write side holds up to eight released bursts, so later bursts are read
+while the current one is sent.
 
 The AW of a burst follows its data closely. With the block otherwise idle
 (``AWREADY`` high, no other burst waiting and no other R beat arriving), the
@@ -994,7 +1073,39 @@ Read issue to return path (``rd_issue`` and ``rd_return``):
      - from ``rd_return``: the last beat of the burst has been read from the
        tag RAM, and the ID may be issued again
 
-Allocation (``line_alloc`` to ``rob``):
+Lines and accept events (``stream_ctx`` and ``line_alloc``), with one
+field per context where marked:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``line_valid``, ``line_more``
+     - 1, 1 a context
+     - from ``stream_ctx``: a line waits for the allocator, and a second
+       one waits behind it
+   * - ``line_mask``, ``line_count``, ``line_pos``, ``line_next_pos``
+     - 32, 6, 2, 2 a context
+     - from ``stream_ctx``: the first line's halfword-valid mask, number of
+       contributions and place in its group, and the second line's place;
+       a line at place 0 opens a group
+   * - ``line_ready``
+     - 1 a context
+     - from ``line_alloc``: pops the first line, one cycle after its grant
+   * - ``accept_valid``, ``accept_ctx``
+     - 2, 2 x 4
+     - from ``line_alloc``: up to two lines accepted by the ROB, event
+       ``j`` for context ``accept_ctx[4j+3:4j]``; the two events of a cycle
+       name different contexts
+   * - ``group_valid``, ``group_ctx``, ``group_row``
+     - 1, 4, 8
+     - from ``line_alloc`` to the contexts and ``retire``: a group taken
+       for the context
+
+Allocation (``line_alloc`` to ``rob``), one set per port, port 0 for banks
+0 and 2 and port 1 for banks 1 and 3:
 
 .. list-table::
    :header-rows: 1
@@ -1003,14 +1114,17 @@ Allocation (``line_alloc`` to ``rob``):
      - Width
      - Meaning
    * - ``alloc_valid``, ``alloc_line``, ``alloc_mask``, ``alloc_count``
-     - 1, 10, 32, 6
-     - open ROB line ``alloc_line`` with its halfword-valid mask and number
-       of contributions; accepted when ``alloc_ready`` is high
+     - 2 x (1, 10, 32, 6)
+     - open ROB line ``alloc_line`` of one of the port's banks with its
+       halfword-valid mask and number of contributions; accepted when the
+       port's ``alloc_ready`` is high
    * - ``alloc_ready``
-     - 1
-     - from ``rob``, combinational
+     - 2
+     - from ``rob``, combinational: the allocation ready of the bank that
+       the port's line names
 
-An allocation is accepted before any AR that covers the line is issued.
+The two ports never carry lines of one context in the same cycle. An
+allocation is accepted before any AR that covers the line is issued.
 
 Pieces and the retire walker (``desc_engine``, ``stream_ctx``, ``retire``
 and ``wr_master``), with one field per context where marked:
@@ -1063,25 +1177,31 @@ Retirement (``retire`` and ``wr_master`` with ``rob``), one set per bank:
    * - ``rdy_query_row``
      - 4 x 8
      - row asked about in each bank
+   * - ``rdy_query_next``, ``rdy_query_load``
+     - 4 x 8, 1
+     - combinational: the next value of ``rdy_query_row`` and its load, so
+       that each bank loads a copy of the row with it
    * - ``rdy_query_hit``
      - 4
      - from ``rob``, one cycle later: the line was open and its count was
        zero
    * - ``ret_valid``, ``ret_row``, ``ret_ctx``
      - 4 x (1, 8, 4)
-     - read a ready line for retirement
+     - read a ready line for retirement; held with the same row until
+       ``ret_ready``
    * - ``ret_ready``
      - 4
-     - from ``rob``, combinational: the read is granted, and the line is
-       closed
+     - from ``rob``, combinational: the read is granted with its last part,
+       and the line is closed
    * - ``ret_data_valid``, ``ret_data``, ``ret_mask``, ``ret_fail``
      - 4 x (1, 512, 32, 1)
      - from ``rob``: the line's data in destination order, its
        halfword-valid mask, and whether an R beat for it had an error; in
-       grant order within each bank, two or more cycles after the grant
-   * - ``group_free_valid``, ``group_free_row``
-     - 1, 8
-     - from ``retire`` to ``line_alloc``: the group returns to the free list
+       grant order within each bank, two cycles after the grant
+   * - ``free_valid``, ``free_row``, ``free_ctx``
+     - 1, 8, 4
+     - from ``retire`` to ``line_alloc``: the context's group returns to the
+       free list
 
 Register requests (``reg_port`` to the core's descriptor queue, on
 ``clk_core`` at the core side):
@@ -1916,20 +2036,65 @@ Changes after freeze
        62.2 ps. With all three, global route reads -42.8 ps and detailed
        routing +9.2 ps. The stage lengthens the credit loop of the line
        buffer by a cycle, so the workload's W rate falls from 0.996 to
-       0.992; four lines a bank would bring it back to 0.995 for about
-       1,900 um2 of cells (3.4 points of utilization) and was not taken.
+       0.992. A fourth line a bank was not taken. In the closure pass it
+       brought W back to 0.995, and the netlist of the pass's third flow,
+       which did not yet hold the covered quarters in registers, filled
+       62.0% of the outline at the start and placed at -36.3 ps. This row
+       first gave the fourth line about 1,900 um2 of cells (3.4 points of
+       utilization). No recorded run gave that figure, and at 766 um2 a
+       point it would be 2.5 points. On a copy of the RTL of ``4383f50``
+       the fourth line measured 1,003 um2 and placed at +14.4 ps (see The
+       return stage and the credit loop).
+   * - The line allocator grants up to two contexts a cycle, the second
+       next after the first in round-robin order, and only one of the two
+       may open a group. A queue of four lines in grant order feeds two
+       allocation ports, port 0 for banks 0 and 2 and port 1 for banks 1
+       and 3. The head goes out on its bank's port and the line behind it
+       on the other port when it belongs to another context. The ROB takes
+       each port on its own, and the contexts take up to two accept events
+       a cycle (``accept_valid[1:0]``, ``accept_ctx[7:0]``), at most one
+       for each context.
+     - The workload goals, and the run record Workload windows. On the RTL
+       of ``4383f50`` R read 0.999630, with 2 idle cycles at the move from
+       two-beat to four-beat bursts, where the allocator's one line a cycle
+       held back the longer bursts. Allocation alone (trial A in Changes
+       for full rate) took R to 1.000000 but lost W to retire reads
+       refused for allocations, so the change was made together with the
+       next one. The trial of both (A'+B2) read 1.000000 on R and W. On
+       the RTL with both changes the workload run prints 1.000000 for R
+       and W at seeds 1 to 10 (tb/README.rst).
+   * - A bank serves a retire read part by part, each data RAM reading its
+       quarter and the mask RAM the mask in any cycle that leaves that RAM
+       free, with the retire part last in each RAM's order. The request
+       keeps its row and line buffer credit until the grant, which comes
+       with the last part. A mask part that lost the mask RAM to an
+       allocation holds the bank's allocation ready low for the next cycle.
+       The ``failed`` bit is read after the grant, and each quarter's
+       output register loads in the cycle after its own read, each on a
+       clock gate of its own.
+     - The workload goals, and the run record Workload windows. On the RTL
+       of ``4383f50`` W read 0.995109 over the steady-state windows, with
+       24 idle cycles: 17 waited for a retire read that its bank refused
+       for arrivals and allocations, and 7 for the line buffer's credit
+       loop. The trial of both changes (A'+B2) read 1.000000 on R and W.
+       On the RTL with both changes the workload run prints 1.000000 for
+       R and W at seeds 1 to 10 (tb/README.rst).
 
-Planned for full rate
+Changes for full rate
 ^^^^^^^^^^^^^^^^^^^^^
 
-The whole sign-off run of ``4383f50`` leaves only the workload goals open:
-``read_lines_per_cycle`` reads 0.999 and ``write_lines_per_cycle`` 0.992,
-against at least 1 for each. The workload run now takes W over the
-steady-state window of Rates and prints exact ratios, and on the same RTL it
-reads 0.999630 and 0.999508. Three losses of the RTL account for the missing
-cycles, besides the one read that every piece start needs beyond its lines.
-The changes below remove them. They are planned and not yet made, and each
-goes into the table above with this record as its reason once it is made.
+The whole sign-off run of ``4383f50`` left only the workload goals open.
+``read_lines_per_cycle`` read 0.999 and ``write_lines_per_cycle`` 0.992,
+against at least 1 for each. The workload run then took W over the
+steady-state window of Rates and printed exact ratios, and on the same RTL
+it read 0.999630 and 0.999508. Three losses of the RTL accounted for the
+missing cycles, besides the one read that every piece start needs beyond its
+lines. This part records the changes that were tried against them, with
+their trials. Two of them are now made (A' and B2 below, two lines
+allocated a cycle over two ports and retire reads served per RAM), and the
+table above lists them. The credit change (C) and a fourth line a bank (D)
+were considered and not taken. In this part the present RTL, netlist and
+slack, and the columns headed Present, are those of ``4383f50``.
 
 We measured on scratch copies of the RTL of ``3fd2e3f`` (the RTL of
 ``4383f50``), one copy for each change or set of changes. The rates come from
@@ -1978,8 +2143,9 @@ cycles are gone with the refused reads. The one idle cycle left (7464) pays
 the ``UNPACK``'s second piece start. It shows 56 cycles after that start
 line, past the settling time, because the write side's delay varies from
 line to line on that RTL, and the count of owed cycles takes it out of the
-window. With the changes below the workload is therefore expected to read
-1.000000 on both rates.
+window. The trial therefore read 1.000000 on both rates, and the RTL with
+both changes reads 1.000000 on both at seeds 1 to 10, with its one idle
+W cycle in a window owed to a piece start.
 
 .. list-table::
    :header-rows: 1
@@ -2029,7 +2195,7 @@ window. With the changes below the workload is therefore expected to read
      - 1, 1, 21
      - 0, 0, 0
 
-On the bench of ``23cbedd`` the planned changes printed 1.000000 for
+On the bench of ``23cbedd`` the trial of the changes printed 1.000000 for
 ``read_lines_per_cycle`` but 0.999508, not 1.000000, for
 ``write_lines_per_cycle``, the same at seeds 1 to 10. The span then
 reads exactly its bound, one idle W cycle for each piece start, and the
@@ -2040,7 +2206,7 @@ but the missing lines reach W up to 24 cycles later, so both fall inside it.
 From 3335 to the window's end at 7374 W has no idle cycle. At each of the two
 the trace shows the AW waiting for one retire read: at 3314 bank 0's quarters
 0 and 1, held by arrivals in 3308 and 3309, and at 3334 bank 2's grant, held
-by the close of the read before it in 3328 and 3329. A+B2 prints 0.999753 (one
+by the close of the read before it in 3328 and 3329. A+B2 printed 0.999753 (one
 idle cycle at 3346), since its second piece's first line comes at 3323, after
 the first of the two (3322). Every trial on this bench has an idle W cycle
 within 24 cycles after its second piece's first line. On the present RTL it is
@@ -2050,33 +2216,25 @@ run record Workload windows, Causes).
 Two lines allocated a cycle
 """""""""""""""""""""""""""
 
-The R stop comes from the allocator. R has no beat in cycles 3293 and 3294
-of the span. About 200 cycles earlier the allocator grants one line in
-every cycle and the ROB takes each one at once. Context 1 has just started
-its piece of the merged shifted copy, and its first four-beat burst needs
-five accepted lines while the two contexts take turns at the allocator.
+On ``4383f50`` the R stop comes from the allocator, which opens one line a
+cycle there. R has no beat in cycles 3293 and 3294 of the span. About 200
+cycles earlier the allocator grants one line in every cycle and the ROB
+takes each one at once. Context 1 has just started its piece of the merged
+shifted copy, and its first four-beat burst needs five accepted lines while
+the two contexts take turns at the allocator.
 Context 0's four-beat bursts wait in the same way, so only one AR leaves in
 ten cycles. At one beat a cycle every line that the allocator opens is read
 as soon as it can be, so the allocator never gets ahead of the reads, and a
 move to longer bursts stops them.
 
-The allocator will grant up to two contexts a cycle, the second one next
-after the first in round-robin order. Only one of the two may open a group,
-since the free list offers one candidate a cycle. The queue to the ROB holds
-four lines in grant order and has two ports, port 0 for banks 0 and 2 and
-port 1 for banks 1 and 3, as the write buffer's drain ports do. The head
-goes out on the port of its bank, and the line behind it on the other port
-when it belongs to another context. The ROB takes each port on its own, so
-the second line may be accepted before the head. Each context's own lines
-are still accepted in order, which its count of accepted lines needs. A bank
+The allocator now grants up to two contexts a cycle into a queue of four
+lines with two ports, port 0 for banks 0 and 2 and port 1 for banks 1 and
+3, as the write buffer's drain ports are split (Units and pipeline). A bank
 takes at most one allocation a cycle, so its mask RAM still sees one write,
-and a context has at most one line accepted a cycle, since the line beside the head always belongs to another context.
-
-Each context's allocation walker then runs up to its window of 16 lines
-ahead of its own reads. By estimate that adds at most 14 lines a context to
-the lines in use of Covered read latency, which the cap holds at every
-``NS``. The deep ROB part of the limits run (one context at 450 cycles)
-still passes.
+and a context has at most one line accepted a cycle, since the line beside
+the head always belongs to another context. Each context's allocation
+walker then runs up to its window of 16 lines ahead of its own reads, which
+Covered read latency counts.
 
 .. list-table::
    :header-rows: 1
@@ -2105,42 +2263,35 @@ still passes.
      - +24.4 ps
      - A'+B2: +121.7 ps placed, +73.1 ps routed
 
-A alone takes R to 1.000000 but costs W, since allocations now come in pairs
-and run ahead, and a retire read refused for an allocation costs a W cycle
-(see below). The change is therefore planned only together with the next one.
-The bench will show it fixed when the workload run prints 1.000000 for
-``read_lines_per_cycle``, as A'+B2 does. The RTL will assert that the second
-grant names another context, that the queue never holds more than four lines,
-and that a port carries only lines of its own banks.
+A alone took R to 1.000000 but cost W, since allocations come in pairs and
+run ahead, and on ``4383f50`` a retire read refused for an allocation costs
+a W cycle (see below). The change was therefore made only together with the
+next one. The bench shows it fixed when the workload run prints 1.000000
+for ``read_lines_per_cycle``, as A'+B2 did. The RTL asserts that the second
+grant names another context, that the queue never holds more than four
+lines, that a port carries only lines of its own banks, and that no context
+has two lines accepted in a cycle.
 
 Retire reads served per RAM
 """""""""""""""""""""""""""
 
-On the present RTL every idle W cycle of the span and of the steady-state
-window waits for a line of a released burst whose retire read its bank
-refused. A retire read needs all four data RAMs and the mask RAM in one cycle
+On ``4383f50`` every idle W cycle of the span and of the steady-state window
+waits for a line of a released burst whose retire read its bank refused.
+There a retire read needs all four data RAMs and the mask RAM in one cycle
 without an arrival, a drain or an allocation. On the merged shifted copy (a
 shift of 16 halfwords) each line takes two arrivals, one for each half, and
 one allocation. A bank that holds lines of both contexts is then busy in six
 of every eight cycles, and its two retire reads need exactly the other two.
-From cycle 3283 bank 0 refused a read five times in a row, for an arrival, the
-two contexts' allocations and two more arrivals, and W stopped for three
-cycles. Over the run the delay from a burst's release to its AW spreads from 4
-to 18 cycles.
+From cycle 3283 bank 0 refused a read five times in a row, for an arrival,
+the two contexts' allocations and two more arrivals, and W stopped for three
+cycles. Over the run the delay from a burst's release to its AW spreads from
+4 to 18 cycles.
 
-A retire read will be served part by part. Each data RAM reads its quarter
-of the line, and the mask RAM the line's mask, in any cycle that leaves that
-RAM free, so each RAM keeps the order of Bank scheduling with the retire read
-last. The request keeps its row and its line buffer credit until the grant,
-which comes in the cycle of the last part and closes the line as now. The row
-therefore cannot be allocated again before every part has been read. A
-quarter's output register loads in the cycle after its own read, and
-``ret_data_valid`` still follows the grant by two cycles. A part of the next
-read lands in its register no earlier than the edge that takes the line into
-the return stage. The failed bit is read after the grant as now, on a gate of
-its own. A mask part that lost the mask RAM to an allocation holds the bank's
-allocation ready low for the next cycle, so it waits one cycle at most.
-Allocations run ahead of the reads with the change above, so that cycle
+A retire read is now served part by part, each RAM reading its part in any
+cycle that leaves it free, and the mask RAM taking a waiting mask part
+ahead of the next allocation (Bank scheduling). The grant comes with the
+last part and closes the line as before. Allocations run ahead of the reads
+with the change above, so the cycle that a mask part may take from them
 costs them nothing.
 
 On the shifted copy each data RAM then takes one write and one read for each
@@ -2179,16 +2330,16 @@ half of each RAM's cycles at one line a cycle.
      - +134.1 ps
      - A'+B2: +120.3 ps placed, +86.7 ps routed
 
-B2 alone loses R cycles, because the mask RAM's rule takes cycles from an
-allocator that has none to spare. With A it leaves the four piece starts as
-the only idle W cycles. The bench will show it fixed when the changed workload
-run prints ``write_lines_per_cycle_span`` equal to its bound and lists in the
-steady-state window no idle cycle but those of the piece starts.
-``write_lines_per_cycle`` then stays at 0.999508, as above. The RTL will
-assert that no RAM is given two accesses in a cycle, with the retire parts
-counted, and that the row of a request does not change while its parts are
-read. The 8-cycle merge bound is untouched, since arrivals and drains never
-wait for a retire part.
+B2 alone lost R cycles, because the mask RAM's rule takes cycles from an
+allocator that has none to spare. With A it left the four piece starts as
+the only idle W cycles. The bench shows it fixed when the workload run
+prints ``write_lines_per_cycle_span`` equal to its bound and lists no idle
+cycle in the steady-state windows but those that piece starts owe. On the
+bench of ``23cbedd`` ``write_lines_per_cycle`` stayed at 0.999508, as
+above. The RTL asserts that no RAM is given two accesses in a cycle, with
+the retire parts counted, and that the row of a request does not change
+while its parts are read. The 8-cycle merge bound is untouched, since
+arrivals and drains never wait for a retire part.
 
 The return stage and the credit loop
 """"""""""""""""""""""""""""""""""""
@@ -2202,35 +2353,38 @@ bank 0 could not take in a free cycle for want of a credit, and none in the
 steady-state window do. The span's cycles with a read queued and no credit
 rise from 1,128 without the stage to 2,332 with it.
 
-We keep the stage and three lines a bank, and plan no change of the credit.
-Once reads are served per RAM the retire path keeps ahead of W, and the
-stage no longer costs a cycle. A+B2 reads the same with and without the
+We kept the stage and three lines a bank, and made no change of the
+credit. With reads served per RAM the retire path keeps ahead of W, and the
+stage no longer costs a cycle. A+B2 read the same with and without the
 stage (R 1.000000, W 0.999753 with one idle cycle, span W at its bound), and
 its span's cycles with a read queued and no credit fall to 258, all in bank
 3. Two other fixes were tried:
 
 - C took the present RTL's span W to 0.995371 (25 idle cycles), left W at
-  0.999508, and gave nothing on top of A+B2 (A+B2+C reads as A+B2). It adds a
+  0.999508, and gave nothing on top of A+B2 (A+B2+C read as A+B2). It added a
   path from the write master's ``line_credit`` through the bank's grant back
   into retire, out to the band and back in one cycle (+27.6 ps placed with
   A+B2, against +91.7 ps for that group on the present placement). It also
   drew the ``line_credit`` flops towards the band, where ``axw_wready``
   reached them at -4.2 ps placed (+89.4 ps on the present layout).
-- D took the present RTL's span W to 0.996478 (19 idle cycles) and left W at
-  0.999508, for 1,003 um2 more (2,180 flops, 62.0% at the start, 1.31 points),
-  and placed at +14.4 ps. The table above gives about 1,900 um2, and the
-  closure pass records -36.3 ps at the placement of its third flow, whose
-  netlist did not yet hold the covered quarters in registers.
+- D, on a copy of the RTL of ``4383f50`` with the bench of ``23cbedd``,
+  took the span W to 0.996478 (19 idle cycles) and left W at 0.999508, for
+  1,003 um2 more (2,180 flops, 62.0% at the start, 1.31 points), and placed
+  at +14.4 ps. The earlier figures for a fourth line came from the closure
+  pass, before the covered quarters were held in registers. Its third flow
+  (100,211 cells) placed at -36.3 ps with 62.0% at the start, and the row of
+  the register stage in the table above gave about 1,900 um2, which no
+  recorded run measured.
 
-The plan does better than the fourth line because it removes the cause of
-the late lines, the refused reads, where the fourth line only absorbs a part
-of their delay. It takes the span to its bound where D leaves 19 idle
-cycles, and in the steady-state window it removes the refused read at 3580,
-which D keeps (D idles at 3339 and 3580). Both keep the idle cycles of the
-piece starts there. B2 costs 46 um2 where D costs 1,003 um2 of flops in the
-east region beside the write port. The bench shows this part fixed with the
-one before, by the same figures, with the stage and three lines a bank in
-the RTL.
+Serving reads per RAM does better than the fourth line because it removes
+the cause of the late lines, the refused reads, where the fourth line only
+absorbs a part of their delay. It takes the span to its bound where D leaves
+19 idle cycles, and in the steady-state window it removes the refused read
+at 3580, which D keeps (D idles at 3339 and 3580). Both keep the idle cycles
+of the piece starts there. B2 costs 46 um2 where D costs 1,003 um2 of flops
+in the east region beside the write port. The bench shows this part fixed
+with the one before, by the same figures, with the stage and three lines a
+bank in the RTL.
 
 Combined trials
 """""""""""""""
@@ -2278,7 +2432,7 @@ eco, finish and sign-off stages were not run on them.
      - +8.9 ps, 0
      - -9.6 ps, 0
 
-We plan A' rather than A for the allocation ports. Each bank then takes one
+We made A' rather than A for the allocation ports. Each bank then takes one
 port without a mux, so each port's lines run to two banks instead of four,
 and global route overflows at 357 places with no gcell edge short of tracks.
 The worst routed path of A'+B2 runs from bank 2's register of covered
@@ -2294,10 +2448,8 @@ cycle in the descriptors' runs at seeds 1 to 5. With the bench of ``23cbedd``
 A'+B2 passed all twelve runs at seeds 1 to 3 in Verilator, and its workload
 run printed the figures above at seeds 1 to 10 and in the simulator at its
 seed 1. A+B2 printed its figures at seeds 1 to 10 (the workload run alone).
-When the changes are made, Units and pipeline, Rates (the paragraph on the
-line allocator), Bank scheduling (retire reads and the mask RAM's order),
-Covered read latency and Unit interfaces (two allocation ports and two accept
-events) change with them.
+Units and pipeline, Rates, Bank scheduling, Covered read latency and Unit
+interfaces describe the changes as made.
 
 Neither was measured:
 
@@ -2310,15 +2462,17 @@ Neither was measured:
 ID share and short descriptors
 """"""""""""""""""""""""""""""
 
-Two limits stated above remain once the other changes for full rate are
-in. A context whose reads stall can take every AXI ID (Covered read
-latency, finding H3 in the design review), and reads fall below one beat a
-cycle on descriptors shorter than about 16 KB (Rates, finding H4). We
-costed a change for each on copies of the RTL of ``4383f50``, with the
-bench of ``3fd2e3f`` and runs added to a copy of it, at NS = 2. Neither
-change is in the RTL. The added runs return reads after a fixed 200
-cycles, and take R between the points at which 15% and 85% of the W beats
-have gone out, as the workload run does.
+Two limits stated above remain with the changes for full rate made, and they
+stay stated limits in this release. A context whose reads stall can take
+every AXI ID (Covered read latency, finding H3 in the design review), and
+reads fall below one beat a cycle on descriptors shorter than about 16 KB
+(Rates, finding H4). We costed a change for each, for a later release, on
+copies of the RTL of ``4383f50``, with the bench of ``3fd2e3f`` and runs
+added to a copy of it, at NS = 2. Neither change is in the RTL, and in this
+costing now and present mean the RTL and release layout of ``4383f50``. The
+added runs return reads after a fixed 200 cycles, and take R between the
+points at which 15% and 85% of the W beats have gone out, as the workload
+run does.
 
 None of the changes for full rate touches the choice of ID in read issue,
 so a stalled context still takes every ID. In a run that splits 128 KB of
@@ -2541,14 +2695,15 @@ We tried three changes, alone and together:
      - +500
 
 16 KB rows read 1.000 in every trial, and all twelve bench runs pass on
-each, with the workload at 0.999 on R and 0.992 on W as now. Trial A is
-enough for 8 KB. At 4 KB the limits come in turn. Four owed pieces and six
-trackers without the shift read 0.56 on rows, C is held by its four
-trackers (the engine waited for one in 1,685 cycles of the run), and in B
-each context still owes four pieces in about 90% of the cycles of its
-reads. A pending entry costs about 160 flops and 59 um2 for each context,
-so the owed pieces grow with NS (trial A adds about 810 um2 at NS = 12,
-estimate). Two more trackers cost about 47 um2, and the shift about 15 um2.
+each, with the workload at 0.999 on R and 0.992 on W as on ``4383f50``.
+Trial A is enough for 8 KB. At 4 KB the limits come in turn. Four owed
+pieces and six trackers without the shift read 0.56 on rows, C is held by
+its four trackers (the engine waited for one in 1,685 cycles of the run),
+and in B each context still owes four pieces in about 90% of the cycles of
+its reads. A pending entry costs about 160 flops and 59 um2 for each
+context, so the owed pieces grow with NS (trial A adds about 810 um2 at
+NS = 12, estimate). Two more trackers cost about 47 um2, and the shift
+about 15 um2.
 
 Giving a short descriptor a single context was not built as a rule. The
 4 KB copies stand in for it, since each is one piece. With the settings of

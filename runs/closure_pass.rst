@@ -92,9 +92,17 @@ clock 82 ps late::
 
 A register stage now takes the retired lines on their way. Its cost is a
 cycle in the line buffer's credit loop, which took the workload's W rate
-from 0.996 to 0.992. Four lines a bank brought it back to 0.995 but filled
-62.0% of the outline at the start and placed at -36.3 ps, so it was not
-kept. Run 2 then missed on a mask bit placed with data RAM 2's quarter,
+from 0.996 to 0.992. Four lines a bank brought it back to 0.995 on the RTL
+of run 3, but run 3's netlist filled 62.0% of the outline at the start and
+placed at -36.3 ps, so it was not kept. That netlist did not yet hold the
+covered quarters in registers, which came with run 6. The specification's
+row for the stage also gave the fourth line about 1,900 um2 of cells, and
+no run of this pass measured that figure. The fourth line was costed again
+later, on a copy of the RTL of ``4383f50`` with the bench of ``23cbedd``,
+at 1,003 um2 more and +14.4 ps placed (specification, Changes for full
+rate).
+
+Run 2 then missed on a mask bit placed with data RAM 2's quarter,
 387 ps of wire from its mask RAM, so the mask and ``failed`` bits got a
 gate of their own. Run 5 missed on the AND of ``arr_valid`` and the
 covered quarters, which fans out to every RAM's address and data selects,
@@ -133,8 +141,18 @@ made, each judged in the workload run at the fixed 200-cycle latency:
      - 13 W
      - no gain
    * - with the register stage before the line buffer (kept for timing)
-     - 2 / 18
+     - 2 / 31
      - 0.999 / 0.992
+
+The idle counts of the other rows were taken over the window of the bench
+of their time, which held 3,958 cycles for the ``walk_done`` row. Those of
+the register stage come from the run record Workload windows (the first
+column of its figures), where a scratch copy of the bench took the same
+span of the same workload on the RTL of ``4383f50``: 2 idle R and 31 idle
+W cycles of 3,974 (0.999497 and 0.992199). This record first gave 18 idle
+W cycles there, which no recorded run gives for this window. The
+specification's row for ``walk_done`` gives 18 as W's idle cycles over the
+whole run, before the stage.
 
 The two R cycles come from the line allocator, which opens one line a
 cycle: when reads move from two-beat to four-beat bursts each burst waits

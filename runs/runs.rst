@@ -197,10 +197,12 @@ One row per run that decided something. Slack in ps at the slow corner
      - 0
      - 99,104 cells (synthesis)
      - closure_pass
-   * - run 3: mask gate, four lines a bank
+   * - run 3: mask gate, four lines a bank, covered quarters not yet
+       registered
      - scratch tree on 1799c99
      - placement, stopped
-     - -36.3
+     - -36.3 for this netlist, while the fourth line on the RTL of 4383f50
+       placed at +14.4 for 1,003 um2 (specification, Changes for full rate)
      - not recorded
      - not run
      - not run
