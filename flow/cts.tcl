@@ -99,6 +99,59 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins: [llength $detached] taken off shared nets, $own_gate behind a gate of their own"
 
+# SRAM CLOCK GATES
+# Each SRAM's clock pin lies at its row's outer edge, and its own gate was placed there. The
+# tree then reached the gates from the band's middle down to the die's edge, apart from the
+# registers in the band that write the SRAMs after the first level, and at SS the writes into
+# far SRAM pins lost about 45 ps to the early capture (routed -9.6 ps on the RTL of 7aa2076).
+# The gates now stand at the channel's mouth, held there through repair, so that their branch
+# stays in the band and only the gated net runs down the channel: global route -2.5 ps and
+# routed +13.3 ps on the same netlist.
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set moved_gates 0
+set band_gates {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set clock_pin [$inst findITerm clk]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set gate ""
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "GCLK"} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set ram_box [$inst getBBox]
+  set pin_box [$clock_pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set gate_width [[$gate getMaster] getWidth]
+  if {$pin_x > ([$ram_box xMin] + [$ram_box xMax]) / 2} {
+    set x [expr {$pin_x + round(1.0 * $dbu)}]
+  } else {
+    set x [expr {$pin_x - round(1.0 * $dbu) - $gate_width}]
+  }
+  if {[$ram_box yMin] > $core_middle} {
+    set y [expr {[$ram_box yMin] - round(2.0 * $dbu)}]
+  } else {
+    set y [expr {[$ram_box yMax] + round(1.0 * $dbu)}]
+  }
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  lappend band_gates $gate
+  incr moved_gates
+}
+detailed_placement
+foreach gate $band_gates {
+  $gate setPlacementStatus FIRM
+}
+puts "SRAM clock gates: $moved_gates moved to the band"
+
 # CLOCK TREE
 clock_tree_synthesis -root_buf $root_buffer -buf_list $clock_buffers -max_skew $max_skew \
   -max_sink_slew $max_sink_slew -max_slew $leaf_slew -no_gate_clones
