@@ -2079,6 +2079,17 @@ Changes after freeze
        loop. The trial of both changes (A'+B2) read 1.000000 on R and W.
        On the RTL with both changes the workload run prints 1.000000 for
        R and W at seeds 1 to 10 (tb/README.rst).
+   * - A data part of a retire read that has waited four cycles of its
+       request claims its RAM for the next cycle, so the write buffer takes
+       no drain into that RAM and chooses no read-modify-write for it.
+       Arrivals keep first place.
+     - Review finding F3 (design review, Review of the full-rate plan):
+       behind split-quarter drains a retire part had no bound, and the
+       bank's later lines and their AWs waited behind it. In the ROB unit
+       case of a four-halfword shift at four interleaved IDs the longest
+       wait falls from 10 to 4 cycles at the same rate (0.889). The
+       workload run prints the same figures as without the limit at seeds 1
+       to 10.
 
 Changes for full rate
 ^^^^^^^^^^^^^^^^^^^^^

@@ -229,3 +229,53 @@ One row per run that decided something. Slack in ps at the slow corner
      - 0
      - 96,394 cells (synthesis), 64.5% of the core
      - closure_pass
+   * - full-rate RTL, flow as at release 1.0
+     - 7aa2076
+     - eco
+     - +5.7 after eco (routed -9.6, global route -69.1)
+     - 0
+     - +4.4
+     - 357 places
+     - 0
+     - 97,575 cells (synthesis), 60.9% at the start
+     - full_rate_layout
+   * - same, retire registers fenced at the band's east end
+     - 7aa2076, scratch flow
+     - global route
+     - -54.1 (placed -10.0)
+     - -1,424.3
+     - +3.7
+     - 4,581 places
+     - not run
+     - as above
+     - full_rate_layout
+   * - same, SRAM clock gates moved to the band
+     - 7aa2076, scratch flow
+     - eco
+     - +7.5 after eco (routed -7.8, global route -34.8)
+     - 0
+     - +5.1
+     - 464 places
+     - 0
+     - as above
+     - full_rate_layout
+   * - same, gates held in the band
+     - 7aa2076, scratch flow
+     - eco
+     - +13.3 after eco (routed +13.3, global route -2.5)
+     - 0
+     - +6.6
+     - 768 places
+     - 0
+     - as above
+     - full_rate_layout
+   * - age limit, gates held in the band
+     - c38f1e0 (RTL of 2216ed5)
+     - GDS
+     - +9.3 after eco (routed -11.8, global route -28.0, placed -3.0)
+     - 0
+     - +6.9
+     - 25 places
+     - 0
+     - 98,060 cells (synthesis), 64.5% of the core
+     - full_rate_layout

@@ -663,6 +663,41 @@ line, and it was the only idle cycle of that ``UNPACK``'s window. The settling
 time therefore does not keep every piece start out of the windows on this
 RTL, and W stayed below 1.0 there by one cycle.
 
+Full-rate RTL
+-------------
+
+The changes for full rate are now in the RTL: two lines allocated a cycle
+and retire reads served per RAM (``7aa2076``), then the age limit of a
+waiting retire part (``2216ed5``). On ``2216ed5`` the workload run of the
+locked bench prints, at every seed from 1 to 10 in Verilator and at seed 1
+in the simulator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Seeds 1, 3, 5, 7, 9 and the simulator
+     - Seeds 2, 4, 6, 8, 10
+   * - ``read_lines_per_cycle`` (idle cycles)
+     - 1.000000 (0 of 5,380)
+     - 1.000000 (0 of 5,380)
+   * - ``write_lines_per_cycle`` (idle, owed)
+     - 1.000000 (1 of 4,904 at 7464, owed)
+     - 1.000000 (1 of 4,904 at 7442, owed)
+   * - ``write_lines_per_cycle_span``, its bound
+     - 0.999257 (idle at 3314, 3334, 7420, 7464), 0.999257
+     - 0.999257 (idle at 3292, 3312, 7398, 7442), 0.999257
+   * - windows
+     - 3349 to 7336 and 7447 to 8362
+     - 3327 to 7314 and 7425 to 8340
+
+These are the trial's cycles above: the shifted copy's window has no idle
+cycle, and the only idle cycle in a window pays the ``UNPACK``'s second
+piece start, so the count of owed cycles takes it out. The four idle cycles
+of the span are the four piece starts' own, and R has none. The age limit
+changes none of these figures (the RTL of ``7aa2076`` printed the same at
+seeds 1 to 10).
+
 Owed cycles
 -----------
 
