@@ -10,24 +10,26 @@ cross the block on every fourth M6 and M7 track, and the chip feeds its
 supplies from bumps onto the block's M9 straps.
 
 These notes give what the chip needs to place, route, power, clock, time
-and test the block. The figures are from the layout of commit ``4383f50``,
+and test the block. The figures are from the layout of commit ``c38f1e0``,
 built with the flow of that commit on the frozen outline. Each figure
 names its source:
 
-- *sign-off*: the whole ``signoff`` run on the layout of ``4383f50``,
-  recorded in ``runs/closure_pass.rst`` and ``runs/signoff.csv``;
-- *check-clock*: ``make check-clock`` on the layout of ``4383f50``;
+- *sign-off*: the whole ``signoff`` run on the layout of ``4383f50``
+  (release 1.0), recorded in ``runs/closure_pass.rst`` and
+  ``runs/signoff.csv``. No sign-off run on the layout of ``c38f1e0`` had
+  finished when these notes were updated, so the few figures of this source
+  are still those of ``4383f50`` and are marked as such;
+- *check-clock*: ``make check-clock`` on the layout of ``c38f1e0``;
 - *hand-off*: ``make handoff`` and ``make check-handoff`` on the layout of
-  ``4383f50`` (reports in ``build/bowdene_dma/handoff/reports/``).
+  ``c38f1e0`` (reports in ``build/bowdene_dma/handoff/reports/``).
 
 Views
 -----
 
 ``make handoff`` builds every view from the final database into
 ``build/bowdene_dma/handoff/``, and ``make check-handoff`` checks them.
-``make signoff`` runs both. On the layout of ``7bfe7eb`` the views took
-about 1.5 minutes and the checks about 20 s. The build on the layout of
-``4383f50`` did not log its times.
+``make signoff`` runs both. On the layout of ``c38f1e0``, with four
+threads on a shared machine, the views took 2 min 20 s and the checks 27 s.
 
 .. list-table::
    :header-rows: 1
@@ -58,8 +60,8 @@ written by ``flow/handoff_sdc.tcl``, which evaluates the helper on the
 final layout with SS, TT and FF loaded and writes the register clock pin
 that it picks, with the mean arrivals as a comment. The script then reads
 the written SDC alone and requires the same worst setup and hold slack as
-the project's SDC. On the layout of ``4383f50`` both give +9.206 and
-+8.407 ps in functional mode over the three corners (hand-off,
+the project's SDC. On the layout of ``c38f1e0`` both give +9.345 and
++6.851 ps in functional mode over the three corners (hand-off,
 ``reports/sdc_func.txt``).
 
 Each timing model is written in a session with only its own corner loaded,
@@ -90,13 +92,13 @@ case, so we advise R0 placement.
 
 The specification freezes the outline at 355.840 x 222.464 um (plan,
 RTL freeze). The flow fixes the die at that outline, and the layout of
-``4383f50`` has exactly that size in its final DEF and in the abstract.
+``c38f1e0`` has exactly that size in its final DEF and in the abstract.
 
 Pins
 ----
 
 The table counts the signal pins by edge, interface and layer. It is
-printed by ``scripts/pin_table.py`` from the final DEF of ``4383f50``
+printed by ``scripts/pin_table.py`` from the final DEF of ``c38f1e0``
 (``--buses`` gives a row for each bus). Positions run from the die origin
 along the edge.
 
@@ -112,18 +114,18 @@ along the edge.
      - Along the edge (um)
    * - west
      - AXI read
-     - 450
+     - 446
      - 0
-     - 157
+     - 161
      - 0
-     - 56.208 to 148.236
+     - 50.988 to 136.140
    * - south
      - register port
      - 0
      - 62
      - 0
      - 15
-     - 47.340 to 64.044
+     - 45.804 to 63.180
    * - south
      - scan
      - 0
@@ -137,19 +139,19 @@ along the edge.
      - 5
      - 0
      - 0
-     - 65.388 to 171.996
+     - 61.164 to 171.996
    * - east
      - AXI write
-     - 534
+     - 532
      - 0
-     - 139
+     - 141
      - 0
      - 0.780 to 221.580
 
 Pin shapes reach from the die edge into the block: 0.084 x 0.024 um on M4,
 0.069 x 0.032 um on M6, 0.024 um wide and 0.084 or 0.096 um deep on M5,
 and 0.032 x 0.069 um on M7. ``clk_core`` enters on M5 at x = 170.460 um
-and ``clk_reg`` at x = 65.388 um. Both are ``USE SIGNAL`` in the abstract,
+and ``clk_reg`` at x = 61.164 um. Both are ``USE SIGNAL`` in the abstract,
 as in the DEF. ``scan_en`` (x = 171.468 um) and ``test_mode``
 (x = 171.996 um) sit beside ``clk_core``.
 
@@ -180,7 +182,7 @@ the outline is not cleared against the block's own V6 cuts.
 size, every signal pin's name, direction, layer and shapes, the supply
 pins on M8 and M9, no obstruction or pin shape within a reserved track's
 keep-out, and obstructions that cover M1 to M7 elsewhere. On the layout of
-``4383f50`` it passes, with 1,427 signal pins and 3,092 obstruction
+``c38f1e0`` it passes, with 1,427 signal pins and 3,098 obstruction
 rectangles (hand-off).
 
 Power
@@ -189,7 +191,7 @@ Power
 The block's supply pins are its M8 and M9 straps, 1.6 um wide, ``VDD`` and
 ``VSS`` alternating at 2.8 um, so 5.6 um for each rail. M8 runs east-west
 (39 straps a rail) and M9 north-south (63 straps a rail) on the layout of
-``4383f50``. Both are ``VDD`` and ``VSS`` pins in the abstract.
+``c38f1e0``. Both are ``VDD`` and ``VSS`` pins in the abstract.
 
 Sign-off assumes the chip's bumps on a 40 um grid over the block, ``VDD``
 and ``VSS`` in a checkerboard, at ``x = 20 + 40 i``, ``y = 20 + 40 j`` um
@@ -203,7 +205,8 @@ the outline.
 The static drop may be 3% of 0.63 V (18.9 mV) on each rail, shared between
 the block and the chip grid, since their drops add. The block's own drop
 below is from the whole sign-off run on the layout of ``4383f50``, and so
-is the split that follows from it.
+is the split that follows from it. No run has measured the drop on the
+layout of ``c38f1e0`` yet.
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +221,8 @@ is the split that follows from it.
      - 1.21% (7.6 mV)
      - 1.79% (11.3 mV)
 
-The block draws 172.7 mW on the sign-off workload at SS (sign-off). The
+The block drew 172.7 mW on the sign-off workload at SS on the layout of
+``4383f50`` (sign-off). No run has measured the power of ``c38f1e0``. The
 SRAM power is what their views and the specification's macro figures
 state, so the drop and the power are estimates.
 The drop holds only with the bumps as assumed: with fewer bumps over the
@@ -231,7 +235,7 @@ The neighbours' port flops are balanced against the mean clock arrival at
 the block's port registers, which is also where the port budgets count
 from. The table gives the arrival at the register clock pins behind each
 clock pin, midway between early and late, in functional mode, on the
-layout of ``4383f50`` (hand-off, ``reports/clock_CORNER.txt``). It leaves
+layout of ``c38f1e0`` (hand-off, ``reports/clock_CORNER.txt``). It leaves
 out the SDC's port driver, which the chip's own clock driver replaces.
 
 .. list-table::
@@ -244,46 +248,47 @@ out the SDC's port driver, which the chip's own clock driver replaces.
      - Port skew (largest offset from the mean)
    * - ``clk_core``
      - SS
-     - 290.9 ps
-     - 1,341, 279.8 to 306.1 ps
-     - 15.2 ps
+     - 274.7 ps
+     - 1,342, 261.9 to 296.2 ps
+     - 21.4 ps
    * - ``clk_core``
      - TT
-     - 231.1 ps
-     - 221.5 to 242.0 ps
-     - 10.9 ps
+     - 219.2 ps
+     - 209.1 to 238.5 ps
+     - 19.3 ps
    * - ``clk_core``
      - FF
-     - 199.8 ps
-     - 190.1 to 209.2 ps
-     - 9.7 ps
+     - 190.6 ps
+     - 181.0 to 209.1 ps
+     - 18.4 ps
    * - ``clk_reg``
      - SS
-     - 116.7 ps
-     - 84, 115.3 to 117.8 ps
-     - 1.3 ps
+     - 126.8 ps
+     - 85, 122.6 to 128.8 ps
+     - 4.2 ps
    * - ``clk_reg``
      - TT
-     - 90.5 ps
-     - 88.9 to 91.7 ps
-     - 1.6 ps
+     - 98.7 ps
+     - 94.8 to 100.1 ps
+     - 3.9 ps
    * - ``clk_reg``
      - FF
-     - 76.9 ps
-     - 74.8 to 78.0 ps
-     - 2.2 ps
+     - 84.0 ps
+     - 80.0 to 85.3 ps
+     - 4.0 ps
 
-Sign-off measures the same port skew at SS in functional mode: 13.6 ps
-against a limit of 35.7 ps, with a mean of 305.4 ps that includes the
-SDC's port driver (sign-off). Its skew over every ``clk_core`` pin is
-38.7 ps against 60. The timing models of ``4383f50`` carry the tree as
+Sign-off measures the same port skew at SS in functional mode. On the
+layout of ``4383f50`` it read 13.6 ps against a limit of 35.7 ps, with a
+mean of 305.4 ps that includes the SDC's port driver, and 38.7 ps against
+60 over every ``clk_core`` pin (sign-off). No sign-off run has given these
+for ``c38f1e0``. The timing models of ``c38f1e0`` carry the tree as
 clock-tree-path arcs, earliest and latest at zero input slew: ``clk_core``
-267.5 to 321.6 ps at SS, 213.5 to 252.6 ps at TT and 185.5 to 219.8 ps at
-FF; ``clk_reg`` 110.5 to 124.4, 85.8 to 95.9 and 72.6 to 81.5 ps
+253.4 to 306.0 ps at SS, 200.4 to 246.0 ps at TT and 168.5 to 215.1 ps at
+FF; ``clk_reg`` 119.8 to 134.9, 93.2 to 104.2 and 78.7 to 88.4 ps
 (hand-off).
 
 The latest sink and the skew over every sink, SRAM clock pins included,
-with the late derate in, on the layout of ``4383f50`` (check-clock; limits
+with the late derate in, on the layout of ``c38f1e0`` (check-clock; limits
 380 and 60 ps):
 
 .. list-table::
@@ -296,28 +301,28 @@ with the late derate in, on the layout of ``4383f50`` (check-clock; limits
      - FF
    * - func
      - ``clk_core``
-     - 354.6 ps, skew 41.7 ps
-     - 276.3 ps, 30.2 ps
-     - 238.5 ps, 29.3 ps
+     - 338.8 ps, skew 39.7 ps
+     - 269.8 ps, 37.4 ps
+     - 233.8 ps, 41.2 ps
    * - func
      - ``clk_reg``
-     - 159.1 ps, 7.0 ps
-     - 118.5 ps, 5.2 ps
-     - 97.5 ps, 5.0 ps
+     - 171.1 ps, 10.8 ps
+     - 127.6 ps, 8.3 ps
+     - 105.1 ps, 7.7 ps
    * - shift
      - ``clk_core``
-     - 345.7 ps, 25.6 ps
-     - 272.0 ps, 21.0 ps
-     - 234.0 ps, 20.1 ps
+     - 336.6 ps, 32.3 ps
+     - 265.9 ps, 26.8 ps
+     - 228.7 ps, 26.5 ps
    * - shift
      - ``clk_reg``
-     - 153.8 ps, 1.7 ps
-     - 114.7 ps, 1.2 ps
-     - 93.9 ps, 1.0 ps
+     - 165.1 ps, 4.8 ps
+     - 123.6 ps, 4.3 ps
+     - 101.6 ps, 4.1 ps
 
 In shift mode the timer passes no edge through a clock gate whose test
 enable is held at 1, so the shift figures cover only the registers with no
-gate above them (527 on ``clk_core``, 22 on ``clk_reg``). ``clk_core``
+gate above them (578 on ``clk_core``, 22 on ``clk_reg``). ``clk_core``
 and ``clk_reg`` are asynchronous, and every path between them is held
 inside the block.
 
@@ -341,28 +346,29 @@ of 0 on both sides.
    * - AXI read (``axr_``)
      - ``clk_core``
      - 300 ps
-     - +23.4, +8.4 ps
-     - +99.1, +34.4 ps
+     - +35.1, +17.8 ps
+     - +144.0, +29.8 ps
    * - AXI write (``axw_``)
      - ``clk_core``
      - 370 ps
-     - +22.1, +21.9 ps
-     - +23.9, +22.7 ps
+     - +13.2, +13.7 ps
+     - +20.4, +30.1 ps
    * - register port (``reg_``)
      - ``clk_reg``
      - 1.8 ns
-     - +1,885.1, +14.2 ps
-     - +1,879.7, +41.6 ps
+     - +1,882.3, +17.0 ps
+     - +1,875.5, +42.6 ps
    * - scan, in functional mode
      - its chain's clock
      - 300 ps (1.8 ns on chains 30 and 31)
-     - +86.9, +14.9 ps
-     - +23.3, +27.6 ps
+     - +46.6, +13.4 ps
+     - +78.5, +30.1 ps
 
 The slack is the worst over SS, TT and FF with the hand-off SDC on the
-layout of ``4383f50`` (hand-off, ``reports/ports_func.txt``). The whole
-sign-off run reads +17.3 ps of setup and +7.4 ps of hold over every path,
-mode and corner (sign-off). In shift mode every port has 3.0 ns of the 10 ns period.
+layout of ``c38f1e0`` (hand-off, ``reports/ports_func.txt``). Over every
+path, mode and corner the whole sign-off run read +17.3 ps of setup and
++7.4 ps of hold on the layout of ``4383f50`` (sign-off). No sign-off run has
+given the slack of ``c38f1e0``. In shift mode every port has 3.0 ns of the 10 ns period.
 
 The timing models give each port's arcs at each corner: setup and hold
 from the capturing clock at every input, and clock-to-output at every
@@ -379,8 +385,8 @@ are constant (listed in the sign-off configuration) have no arcs.
 with that corner's SPEF and compares every setup, hold and clock-to-output
 arc of the model with it. It fails on a difference over 1% or 0.5 ps,
 whichever is larger, and on an arc that either side lacks. On the layout of
-``4383f50`` all 5,536 arcs of each corner agree, the largest difference
-0.61 ps (SS), 0.45 ps (TT) and 0.36 ps (FF), all on clock-to-output
+``c38f1e0`` all 5,536 arcs of each corner agree, the largest difference
+0.60 ps (SS), 0.45 ps (TT) and 0.35 ps (FF), all on clock-to-output
 (hand-off). On the layout of ``7bfe7eb``, set against the FF timing, the
 SS model missed on 5,437 of them.
 
@@ -422,7 +428,7 @@ Scan
 
 The block has full scan with mux-D flops, 32 chains that never mix clocks.
 The lengths are those that the scan stitch step printed for the layout of
-``4383f50``.
+``c38f1e0``.
 
 .. list-table::
    :header-rows: 1
@@ -434,7 +440,7 @@ The lengths are those that the scan stitch step printed for the layout of
    * - 0 to 29
      - ``scan_in[29:0]``, ``scan_out[29:0]``
      - ``clk_core``
-     - 1,232 or 1,233 (36,981 in all)
+     - 1,236 or 1,237 (37,095 in all)
    * - 30, 31
      - ``scan_in[31:30]``, ``scan_out[31:30]``
      - ``clk_reg``
@@ -456,7 +462,7 @@ The lengths are those that the scan stitch step printed for the layout of
      - 1
      - both 10 ns (100 MHz)
 
-A load of the longest chain takes 12.3 us at 100 MHz. The scan flops have
+A load of the longest chain takes 12.4 us at 100 MHz. The scan flops have
 only an inverted output, so a chain may invert; ``make scan-sim`` traces
 each chain's length and polarity from the netlist and shifts through all
 32. The reset synchronizer flops are outside the chains. ``scan_en`` and
@@ -481,7 +487,7 @@ in place of 5%. The following figures rest on them and are estimates:
 
 No port path reached an SRAM in a hand-off session at SS on the layout of
 ``7bfe7eb``, so the models' port arcs rest on the SRAM views only through
-the clock tree's load. The hand-off logs of ``4383f50`` do not report this
+the clock tree's load. The hand-off logs of ``c38f1e0`` do not report this
 check.
 
 Open items

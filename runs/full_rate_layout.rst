@@ -51,7 +51,10 @@ with ideal clocks.
 
 The first row repeats the trial of the plan exactly (global route -69.1 ps
 with 357 overflowed places, detailed route -9.6 ps with no marker). The
-last row is the layout that the release is built from.
+last row is the layout of release 1.1. Three runs of that flow from empty
+build folders (a working clone of ``c38f1e0`` and two clean checkouts of
+``5903722``) gave the same synthesized netlist and the same final DEF, byte
+for byte.
 
 Where the overflow sits
 -----------------------
