@@ -14,11 +14,10 @@ and test the block. The figures are from the layout of commit ``c38f1e0``,
 built with the flow of that commit on the frozen outline. Each figure
 names its source:
 
-- *sign-off*: the whole ``signoff`` run on the layout of ``4383f50``
-  (release 1.0), recorded in ``runs/closure_pass.rst`` and
-  ``runs/signoff.csv``. No sign-off run on the layout of ``c38f1e0`` had
-  finished when these notes were updated, so the few figures of this source
-  are still those of ``4383f50`` and are marked as such;
+- *sign-off*: the whole ``signoff`` run (``make signoff`` with
+  ``SIGNOFF_ARGS=--record``) on a clean checkout of ``5903722``, whose
+  flow inputs are those of ``c38f1e0`` and whose layout is the same, byte
+  for byte, recorded in ``runs/signoff.csv``;
 - *check-clock*: ``make check-clock`` on the layout of ``c38f1e0``;
 - *hand-off*: ``make handoff`` and ``make check-handoff`` on the layout of
   ``c38f1e0`` (reports in ``build/bowdene_dma/handoff/reports/``).
@@ -204,26 +203,24 @@ the outline.
 
 The static drop may be 3% of 0.63 V (18.9 mV) on each rail, shared between
 the block and the chip grid, since their drops add. The block's own drop
-below is from the whole sign-off run on the layout of ``4383f50``, and so
-is the split that follows from it. No run has measured the drop on the
-layout of ``c38f1e0`` yet.
+below is from the whole sign-off run, and so is the split that follows
+from it.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block's own drop (sign-off, layout of ``4383f50``)
+     - Block's own drop (sign-off)
      - Left for the chip grid
    * - ``VDD``
-     - 1.25% (7.9 mV)
-     - 1.75% (11.0 mV)
+     - 1.31% (8.2 mV)
+     - 1.69% (10.7 mV)
    * - ``VSS``
-     - 1.21% (7.6 mV)
-     - 1.79% (11.3 mV)
+     - 1.24% (7.8 mV)
+     - 1.76% (11.1 mV)
 
-The block drew 172.7 mW on the sign-off workload at SS on the layout of
-``4383f50`` (sign-off). No run has measured the power of ``c38f1e0``. The
-SRAM power is what their views and the specification's macro figures
+The block draws 177.8 mW on the sign-off workload at SS, 124.1 mW of it in
+the SRAMs (sign-off). The SRAM power is what their views and the specification's macro figures
 state, so the drop and the power are estimates.
 The drop holds only with the bumps as assumed: with fewer bumps over the
 block, or bumps off the straps, the block's share grows.
@@ -277,11 +274,10 @@ out the SDC's port driver, which the chip's own clock driver replaces.
      - 80.0 to 85.3 ps
      - 4.0 ps
 
-Sign-off measures the same port skew at SS in functional mode. On the
-layout of ``4383f50`` it read 13.6 ps against a limit of 35.7 ps, with a
-mean of 305.4 ps that includes the SDC's port driver, and 38.7 ps against
-60 over every ``clk_core`` pin (sign-off). No sign-off run has given these
-for ``c38f1e0``. The timing models of ``c38f1e0`` carry the tree as
+Sign-off measures the same port skew at SS in functional mode. It reads
+19.6 ps against a limit of 35.7 ps, with a mean of 290.5 ps that includes
+the SDC's port driver, and 42.1 ps against 60 over every ``clk_core`` pin
+(sign-off). The timing models of ``c38f1e0`` carry the tree as
 clock-tree-path arcs, earliest and latest at zero input slew: ``clk_core``
 253.4 to 306.0 ps at SS, 200.4 to 246.0 ps at TT and 168.5 to 215.1 ps at
 FF; ``clk_reg`` 119.8 to 134.9, 93.2 to 104.2 and 78.7 to 88.4 ps
@@ -366,9 +362,8 @@ of 0 on both sides.
 
 The slack is the worst over SS, TT and FF with the hand-off SDC on the
 layout of ``c38f1e0`` (hand-off, ``reports/ports_func.txt``). Over every
-path, mode and corner the whole sign-off run read +17.3 ps of setup and
-+7.4 ps of hold on the layout of ``4383f50`` (sign-off). No sign-off run has
-given the slack of ``c38f1e0``. In shift mode every port has 3.0 ns of the 10 ns period.
+path, mode and corner the whole sign-off run reads +14.8 ps of setup and
++6.5 ps of hold (sign-off). In shift mode every port has 3.0 ns of the 10 ns period.
 
 The timing models give each port's arcs at each corner: setup and hold
 from the capturing clock at every input, and clock-to-output at every
