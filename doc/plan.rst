@@ -930,8 +930,8 @@ that adds at most 14 lines a context to the lines in use, and the cap still
 holds them at every ``NS``. The reserve for the other contexts in ROB lines
 and groups does not count this lead. With one other context at work it adds
 about four groups, and no case with more contexts at work was measured. The
-deep ROB part of the limits run (one context at 450 cycles) passed on the
-trial of the change.
+deep ROB part of the limits run (one context at 450 cycles) passes on the
+changed RTL at seeds 1 to 10.
 
 A context alone holds at most ``4 x cap`` lines, so it covers L up to
 ``4 x cap - 25``. The other contexts, while one context is stalled at its
