@@ -279,3 +279,13 @@ One row per run that decided something. Slack in ps at the slow corner
      - 0
      - 98,060 cells (synthesis), 64.5% of the core
      - full_rate_layout
+   * - whole sign-off, recorded (release 1.1)
+     - 5903722, clean checkout
+     - GDS and whole sign-off, SIGNOFF PASS
+     - +14.8 (sign-off, every mode and corner)
+     - 0
+     - +6.5
+     - 25 places
+     - 0
+     - 98,037 cells (sign-off count), 64.9% utilization (sign-off)
+     - signoff_1_1

@@ -82,3 +82,45 @@ Items of the run's report (``report.json``) behind the README's figures:
    lvs        ports                        0 of 1429 ports lack their label on their pin
    lvs        shorts                       0 shorts
    lvs        opens                        0 of 133752 nets open
+
+The release run, ``make signoff`` with ``SIGNOFF_ARGS=--release`` on a clean
+checkout of ``d837dcb`` (the record of the run above added), sign-off at 14
+cores:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 52 s
+   PASS  structure    7 of 7 items passed, 92 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 106 s
+   PASS  bench        16 of 16 items passed, 206 s
+   PASS  coverage     3 of 3 items passed, 214 s
+   PASS  equiv        6 of 6 items passed, 231 s
+   PASS  crossings    7 of 7 items passed, 508 s
+   PASS  gatesim      24 of 24 items passed, 755 s
+   PASS  rtl          6 of 6 items passed, 808 s
+   PASS  mutants      2 of 2 items passed, 879 s
+   PASS  lvs          7 of 7 items passed, 1627 s
+   PASS  placement    4 of 4 items passed, 1701 s
+   PASS  drc          3 of 3 items passed, 1985 s
+   PASS  electrical   13 of 13 items passed, 3297 s
+   PASS  parasitics   3 of 3 items passed, 3300 s
+   PASS  slack        39 of 39 items passed, 3306 s
+   PASS  corners      11 of 11 items passed, 3306 s
+   PASS  grid         7 of 7 items passed, 3370 s
+   PASS  power        4 of 4 items passed, 3684 s
+   PASS  exceptions   3 of 3 items passed, 7690 s
+   PASS  clocks       16 of 16 items passed, 7692 s
+   PASS  sdc          23 of 23 items passed, 7695 s
+   PASS  constrained  19 of 19 items passed, 7699 s
+   PASS  ir           2 of 2 items passed, 7966 s
+   PASS  macros       19 of 19 items passed, 7966 s
+   PASS  routing      6 of 6 items passed, 8591 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS bowdene_dma: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
