@@ -277,7 +277,7 @@ One row per run that decided something. Slack in ps at the slow corner
      - +6.9
      - 25 places
      - 0
-     - 98,060 cells (synthesis), 64.5% of the core
+     - 98,060 cells (synthesis: 98,037 standard cells and the 23 SRAM macros), 64.5% of the core
      - full_rate_layout
    * - whole sign-off, recorded (release 1.1)
      - 5903722, clean checkout
