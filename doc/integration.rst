@@ -390,8 +390,11 @@ Resets
 
 ``rst_core_n`` and ``rst_reg_n`` are asynchronous and active low. Each
 must be held low for at least 32 ns (eight ``clk_reg`` cycles, 45
-``clk_core`` cycles) with both clocks running. The block needs 12 ns, and
-the rest is margin for deeper reset trees (plan, Reset lengths).
+``clk_core`` cycles) with both clocks running. After power-up both must be
+low together for at least 32 ns, because only the combined reset clears
+the AXI port layers. The combined reset counts the overlap of the two
+resets in ``clk_core`` cycles and needs nearly all of the 32 ns, so the
+margin for deeper reset trees is a few nanoseconds (plan, Reset lengths).
 
 .. list-table::
    :header-rows: 1
@@ -402,15 +405,18 @@ the rest is margin for deeper reset trees (plan, Reset lengths).
      - Abandons every queued and active descriptor. The AXI port layers
        stay out of it: an offered AR, AW or W stays offered until accepted,
        an open W burst is finished with all strobes low, and every R beat
-       and B response still owed is accepted and dropped. New AR and AW
-       wait until nothing is owed. The register port answers ``PUSH``,
-       ``QUEUED``, ``CPL`` and ``POP`` with ``reg_err`` meanwhile.
+       and B response still owed is accepted and dropped. A new AR waits
+       only for the read side's drain and a new AW only for the write
+       side's. The register port answers ``PUSH``, ``QUEUED``, ``CPL`` and
+       ``POP`` with ``reg_err`` while ``STATUS`` bit 0 is 1.
    * - ``rst_reg_n`` alone
      - Returns the registers to their reset values and lowers ``reg_irq``.
        The core goes on with the queued descriptors.
    * - both together
      - Resets the whole block, the AXI port layers included. The HBM and
-       scratchpad fabric ports must be reset at the same time.
+       scratchpad fabric ports must be reset while both resets are low
+       together, so that they owe and offer nothing when the port layers
+       leave their reset.
 
 Both count as together when both are low at once for at least 32 ns, and
 as two separate resets when they overlap by at most 26 ns; an overlap in

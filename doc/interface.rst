@@ -118,21 +118,31 @@ Register port
 A request is a single-cycle pulse of ``reg_req`` with ``reg_we``,
 ``reg_addr`` and ``reg_wdata`` valid in that cycle. The block answers each
 request with exactly one single-cycle pulse of ``reg_ack`` or ``reg_err``,
-some cycles later, with ``reg_rdata`` valid in that cycle (zero for a write
-or an error). The requester sends no new request before the answer. A
-request that arrives while the register domain is in reset is dropped and
+with ``reg_rdata`` valid in that cycle (zero for a write or an error). The
+requester sends no new request before the answer. At the clock rates above,
+the answer comes in the third ``clk_reg`` cycle after the request when the
+register port serves it alone, and in the seventh to ninth when it takes a
+round trip to the core. The first request after a register reset waits
+while the port reloads its count of queued descriptors from the core, and
+is answered by the eighth cycle, or by the sixteenth if it takes a round
+trip.
+
+A request that arrives while the register domain is in reset is dropped and
 gets no answer. The register domain leaves reset on the fourth or fifth
 rising edge of ``clk_reg`` after ``rst_reg_n`` rises, depending on where the
 synchronizer resolves. A request sampled on the fifth edge or later is
 served, and that fifth edge is the first cycle after the register reset
-ends. Likewise ``PUSH``, ``QUEUED``, ``CPL`` and ``POP`` answer with
-``reg_err`` until ``STATUS`` bit 0 reads 0 after a core reset.
+ends. ``STATUS`` bit 0 rises as ``rst_core_n`` falls, and a read sampled on
+the third ``clk_reg`` edge after ``rst_core_n`` rises, or later, finds it at
+0. An answer already on ``reg_ack`` or ``reg_err`` when either reset falls is
+still seen at the next ``clk_reg`` edge, and its access has taken effect as
+answered (a ``POP`` has removed its record, and a ``PUSH`` is counted in
+``FLUSHED`` by a core reset).
 
 Registers that hold core state (``PUSH``, ``QUEUED``, ``CPL``, ``POP``) are
 served by a round trip to the core, and are answered only after the core has
-taken the action. While the core is in reset, or if a core reset cuts off a
-round trip, these registers answer with ``reg_err`` and nothing happens in
-the core.
+taken the action. While ``STATUS`` bit 0 is 1, or if a core reset cuts off a
+round trip, they answer with ``reg_err`` and nothing happens in the core.
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +185,7 @@ the core.
      - \-
      - a write queues the staged descriptor; ``reg_rdata`` with the
        ``reg_ack`` holds its sequence number in bits 7:0; ``reg_err`` if 64
-       descriptors are queued and not popped, or the core is in reset
+       descriptors are queued and not popped
    * - 0x034
      - ``QUEUED``
      - R
@@ -196,7 +206,11 @@ the core.
 
 Any other offset answers with ``reg_err``. A read of a write-only register
 returns zero with ``reg_ack``, and a write of a read-only register is
-ignored with ``reg_ack``, except ``FLUSHED``.
+ignored with ``reg_ack``, except ``FLUSHED``. Reads of ``PUSH`` and ``POP``
+and writes of ``QUEUED`` and ``CPL`` are among these and take no round trip,
+so they answer with ``reg_ack`` at all times. Bits that the table does not
+name read as zero and ignore writes, and ``CPL`` reads as zero when there is
+no record.
 
 ``reg_irq`` is high while ``CTRL`` bit 0 is set and a completion record is
 waiting.
@@ -323,8 +337,9 @@ of the destination is token ``seq_offset + t`` of the source. Tokens
 ``seq_len`` to ``pad_len - 1`` of the destination are written as zeros. B,
 S and the order codes are not used.
 
-Only bytes of the destination tensor are written; every other byte of
-memory keeps its value.
+Only bytes of the destination tensor are written, and every other byte of
+memory keeps its value. The source and destination of a descriptor must not
+overlap.
 
 A descriptor is invalid, and completes with status 2 without any AXI
 traffic, when any of these holds:
@@ -334,7 +349,10 @@ traffic, when any of these holds:
 - B, S, H or D is zero (``CONVERT``, ``DEINTERLEAVE``), or H, D or ``pad_len``
   is zero, or ``seq_len`` exceeds ``pad_len`` (``UNPACK``)
 - ``src_base`` or ``dst_base`` is not a multiple of the element size
-- the source or destination extent runs past 2^48
+- the source or destination range runs past 2^48, which a range of n bytes
+  from address a does when a + n > 2^48, n = 0 included (the source range
+  of an ``UNPACK`` with ``seq_len`` 0 is empty and lies at token
+  ``seq_offset``)
 
 Completion
 ----------
@@ -363,11 +381,18 @@ only acknowledged pushes.
    * - 3
      - reserved
 
-A descriptor completes when all its writes have their B responses. Every
-destination line that receives data from an R beat with an error response is
-written with all strobes low, so that line keeps its old contents; other
-lines are written normally. A B response with an error leaves the outcome of
-that burst to the fabric.
+A descriptor completes when all its writes have their B responses. If it
+is then the oldest descriptor not popped, its record is in ``CPL``,
+``STATUS`` bit 1 reads 1 and ``reg_irq`` is high (with ``CTRL`` bit 0 set)
+at most eight ``clk_core`` cycles and four ``clk_reg`` cycles (under 22 ns)
+after its last B response.
+
+Each context writes its own part of a destination line (see Ordering). The
+part that a context writes is written with all strobes low, and keeps its
+old contents, when it receives data from an R beat with an error response.
+Other parts, that of another context in the same line included, are written
+normally. A B response with an error leaves the outcome of that burst to
+the fabric.
 
 AXI read master
 ---------------
@@ -385,20 +410,22 @@ AXI write master
 
 Every write burst is ``INCR`` of 64-byte beats with ``awlen`` 0 to 3, starts
 on a 64-byte boundary, and never crosses a 4 KB boundary. ``awid`` is the
-descriptor's queue slot (0 to 63). ``wstrb`` marks exactly the destination
-bytes of the descriptor in that line; a line that receives data from an R
-beat with an error response has all strobes low. W beats follow their AW in
-order, and a W beat never precedes its AW. ``bready`` is high whenever the
-block is not in a combined reset.
+descriptor's queue slot (0 to 63). Slots are taken in push order, from 0
+after every core reset, while the sequence number runs on. ``wstrb`` marks
+exactly the bytes of the line that the beat's context writes, and is all
+low for a part that received error data (see Completion). W beats follow
+their AW in order, and a W beat never precedes its AW. ``bready`` is high
+whenever the block is not in a combined reset.
 
 Ordering
 --------
 
 - Descriptors run in queue order as far as their starts go, and several can
-  be active at once. Without ``fence``, a descriptor may read data that an
-  earlier descriptor has not yet written: the outcome is then free (either
-  value per byte). With ``fence``, the descriptor starts only after every
-  earlier descriptor has all its B responses, so it reads their results.
+  be active at once. Without ``fence``, a descriptor may read bytes that an
+  earlier descriptor has not yet written, and may write bytes that an
+  earlier descriptor still reads. The reader then gets either value per
+  byte. With ``fence``, the descriptor starts only after every earlier
+  descriptor has all its B responses, so it reads their results.
 - Two contexts of one descriptor write disjoint bytes; where their ranges
   meet inside one line, both write that line with disjoint strobes, in
   either order.
@@ -412,21 +439,31 @@ Resets
 
 ``rst_core_n`` and ``rst_reg_n`` are asynchronous, active low, and must each
 be held low for at least 32 ns (eight ``clk_reg`` cycles, 45 ``clk_core``
-cycles) with both clocks running.
+cycles) with both clocks running. After power-up both must be low together
+for at least 32 ns, because only the combined reset clears the AXI port
+layer, whose counts and offers are random until then.
 
 - Core reset alone: every queued and active descriptor is abandoned and
   produces no completion record. ``FLUSHED`` grows by the number of
   descriptors that had been pushed and not popped. The AXI port layer keeps
   running: every AR or AW that was offered stays offered until it is
   accepted, an open W burst is finished with all strobes low, and every R
-  beat and B response still owed is accepted and dropped. New AR and AW wait
-  until all of that is done. ``PUSH``, ``QUEUED``, ``CPL`` and ``POP`` answer
-  with ``reg_err`` until the core is out of reset.
-- Register reset alone: the registers return to their reset values and
-  ``reg_irq`` falls. The core goes on with the queued descriptors and keeps
-  their completion records and the queued count. A register access cut off
-  by the reset has no answer; software finds its outcome from ``QUEUED`` and
-  from the sequence number in ``CPL``.
+  beat and B response still owed is accepted and dropped. Each side waits
+  only for itself, because stale R beats, W beats and B responses stay on
+  their own side. A new AR waits until the offered AR is accepted and no R
+  beat is owed, and a new AW waits until the offered AW is accepted and no W
+  beat or B response is owed. ``PUSH``, ``QUEUED``, ``CPL`` and ``POP``
+  answer with ``reg_err`` while ``STATUS`` bit 0 is 1.
+- Register reset alone: the registers return to their reset values, and
+  ``reg_irq`` falls at the first ``clk_reg`` edge after ``rst_reg_n``
+  falls. The core goes on with the queued descriptors and keeps their
+  completion records and the queued count. A register access cut off by the
+  reset has no answer, and software finds its outcome from ``QUEUED`` and
+  from the sequence number in ``CPL``. A core reset that falls while the
+  register domain is in reset, or before the eleventh ``clk_reg`` edge after
+  ``rst_reg_n`` rises, may be left out of ``FLUSHED``, because the register
+  port first reloads its count of queued descriptors. One that falls later
+  is counted.
 - Both resets count as together when both are low at once for at least
   32 ns, and as two separate resets when they overlap for at most 26 ns.
   An overlap between the two must not be used. The combined reset of the AXI
@@ -434,4 +471,6 @@ cycles) with both clocks running.
   ``clk_core`` cycles, and the synchronizers move that count by up to four
   cycles either way.
 - Both resets together reset the whole block, including the AXI port layer
-  and the sequence number. The fabric ports must be reset at the same time.
+  and the sequence number. The fabric ports must be reset while both resets
+  are low together, so that the fabric owes and offers nothing when the port
+  layer leaves its reset.

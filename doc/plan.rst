@@ -102,11 +102,11 @@ Two rows are larger than in the reviewed plan:
   built size (two rings of 128 groups). That row is therefore about 9,000
   flops rather than 6,300.
 
-``NUM_STREAMS`` sets the size most. It is planned at 8 (the RTL default)
-and accepted from 2 to 12. The first synthesis sets it to the value that
-brings the block nearest to 80,000 cells. The table adds up to about
-110,000 at 8 and falls by about 4,000 a context, so it points to 2 (about
-86,000 cells and 36,000 flops). Hold buffers on the SRAM inputs (up to
+``NUM_STREAMS`` sets the size most. It is accepted from 2 to 12, and the
+first synthesis sets it to the value that brings the block nearest to
+80,000 cells. The table adds up to about 110,000 at 8 and falls by about
+4,000 a context, so it points to 2 (about 86,000 cells and 36,000 flops).
+The RTL default is 2, the built size. Hold buffers on the SRAM inputs (up to
 about five on each of some 2,800 pins) come later in the flow and are
 counted apart.
 
@@ -1242,8 +1242,8 @@ a round trip over the register-request signals above. The register side
 answers only after ``cresp_valid``, so an acknowledged ``PUSH`` or ``POP``
 has taken effect in the core.
 
-- While the core is in reset, the register side answers these four with
-  ``reg_err`` and sends nothing to the core.
+- While ``core_in_reset_reg`` is high (``STATUS`` bit 0), the register side
+  answers these four with ``reg_err`` and sends nothing to the core.
 - When the core's reset asserts with a request pending, both sides drop it
   and the register side answers with ``reg_err``.
 - When the register reset asserts with a request pending, the register side
@@ -1379,14 +1379,20 @@ Reset lengths
 Each synchronizer asserts its output as soon as its reset pin falls, and a
 tree carries the output to the domain's synchronous resets. The tree may be
 pipelined by up to two register stages on ``clk_core`` and one on
-``clk_reg``, and the figures below allow for that. Valid and
-ready outputs that offer or accept a transfer (at the register port, and
-from the core into the AXI port layers) are forced low straight from the
-synchronizer output, so nothing is offered or taken while the tree is
-still clearing the logic behind them. A reset is long enough when every flop that it must
-clear, on both sides of every crossing, has seen it at a clock edge. We do
-not count the three-clock release of the synchronizer, which only lengthens
-the reset that the logic sees.
+``clk_reg``, and the figures below allow for that. The AXI port layers'
+readies toward the core and the register port's request capture are forced
+low straight from the synchronizer output, so nothing is taken while the
+tree is still clearing the logic behind them. The register port's answer
+(``reg_ack``, ``reg_err``, ``reg_rdata``) is held in flops that the register
+reset clears at the next ``clk_reg`` edge and a core reset leaves alone, so
+an answer loaded at the edge before either reset falls is still seen at the
+next edge, and its access has taken effect.
+
+A reset is long enough when every flop that it must clear, on both sides of
+every crossing, has seen it at a clock edge. We do not count the
+three-clock release of the synchronizer, which only lengthens the reset
+that the logic sees, except in the combined reset, whose count includes
+it.
 
 .. list-table::
    :header-rows: 1
@@ -1412,23 +1418,31 @@ the reset that the logic sees.
      - 1 + 2 + 1 of ``clk_core``
      - 2.9 ns
    * - both together
-     - AXI port layers and the sequence counter, through
+     - AXI port layers and the sequence counter, through the count of
        ``rst_core & reg_in_reset_core``
-     - 1 + 2 + 1 of ``clk_core``
-     - 2.9 ns
+     - 43 edges of ``clk_core`` (``BOTH_EDGES``), 40 of them in the overlap
+     - 28.6 ns of overlap
 
 A handshake in flight needs no more. A value that one side launched before
 it was cleared can still sit in the other side's two-stage synchronizer,
 but those stages are reset as well, so it is gone at the first edge at
 which their reset is seen. A register request in flight is dropped on both
-sides by the same clears. The longest need is therefore 12 ns (three
-``clk_reg`` cycles).
+sides by the same clears. The separate resets therefore need 12 ns at
+most (three ``clk_reg`` cycles).
+
+The combined reset needs far more. It is asserted once both synchronized
+resets have been high at 43 ``clk_core`` edges in a row, and the last three
+of those edges come from the release of the synchronizer whose pin rises
+first. The pins must therefore overlap for 40 ``clk_core`` cycles, which
+28.6 ns guarantees (39 cycles, about 28 ns, when that synchronizer resolves
+a cycle late).
 
 The interface specification asks for each reset to be held low for at
 least 32 ns (eight ``clk_reg`` cycles, 45 ``clk_core`` cycles) with both
-clocks running. That covers the 12 ns with room for deeper reset trees, and
-we keep it. Both resets count as together when they are low at the same
-time for at least that long. In shift mode ``test_mode`` holds every
+clocks running, and counts both resets as together when they are low at
+the same time for at least that long. That leaves 3.4 ns over the combined
+reset's need, which is all the room there is for skew between the two
+resets in the chip's reset trees. In shift mode ``test_mode`` holds every
 synchronizer output off.
 
 A core reset alone
@@ -1450,14 +1464,18 @@ reset alone:
   owed (one for each AW handshake, one off for each B handshake), and the
   length of every W burst whose AW was accepted and whose beats are not all
   sent.
-- They drain from the start of the reset until nothing is owed, which
+- Each drains from the start of the reset until it owes nothing, which
   usually runs on after the reset ends. Every R beat and B response still
   owed is accepted and dropped (``rbeat_valid`` stays low, and ``bready``
   stays high as the interface specification requires), and every W burst
   still owed is finished with all strobes low and ``wlast`` on its last
   beat.
-- New AR and AW wait until the core is out of reset and nothing is owed.
-  By then every AXI ID is free, so the ID free list starts full.
+- Each side waits only for its own drain. A new AR waits until the core is
+  out of reset, the offered AR is accepted and no R beat is owed, and a new
+  AW until the core is out of reset, the offered AW is accepted and no W
+  beat or B response is owed. Stale R beats, W beats and B responses stay
+  on their own side, so nothing can mix. When the first new AR goes out
+  every read ID is free, so the ID free list starts full.
 
 The counters are as wide as the most that the block can owe (256 read
 bursts, and the write side's own limit on bursts in flight). During the
@@ -1467,7 +1485,8 @@ not in reset, so no port accepts a transfer for logic that is in reset.
 The register domain sees the core in reset through ``core_in_reset_reg``.
 It shows this in ``STATUS``, answers ``PUSH``, ``QUEUED``, ``CPL`` and
 ``POP`` with ``reg_err``, and adds the descriptors that had been pushed and
-not popped to ``FLUSHED``.
+not popped to ``FLUSHED`` (the interface specification, Resets, gives the
+exception right after a register reset).
 
 A register reset alone, and both together
 -----------------------------------------
@@ -1479,7 +1498,8 @@ domain is back (see Register requests across resets).
 
 Both resets together reset the whole block, including the AXI port layers
 and the sequence counter. The port layers' own reset holds their valid and
-ready outputs low, and the fabric ports must be reset at the same time.
+ready outputs low, and the fabric ports are reset with them as the
+interface specification (Resets) requires.
 
 Scan
 ----
