@@ -452,8 +452,9 @@ layer, whose counts and offers are random until then.
   only for itself, because stale R beats, W beats and B responses stay on
   their own side. A new AR waits until the offered AR is accepted and no R
   beat is owed, and a new AW waits until the offered AW is accepted and no W
-  beat or B response is owed. ``PUSH``, ``QUEUED``, ``CPL`` and ``POP``
-  answer with ``reg_err`` while ``STATUS`` bit 0 is 1.
+  beat or B response is owed, so a fenced descriptor is not ordered after
+  abandoned writes. ``PUSH``, ``QUEUED``, ``CPL`` and ``POP`` answer with
+  ``reg_err`` while ``STATUS`` bit 0 is 1.
 - Register reset alone: the registers return to their reset values, and
   ``reg_irq`` falls at the first ``clk_reg`` edge after ``rst_reg_n``
   falls. The core goes on with the queued descriptors and keeps their

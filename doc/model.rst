@@ -91,7 +91,10 @@ the core (queue, contexts, IDs, tags and the beat in the port flops), and
 leaves the AXI port layer running. The port then drains as the interface
 states, holding its offers, dropping every R beat and B response still owed,
 and finishing every W beat owed with zero strobes. New AR and AW wait until
-the drain is done.
+the whole drain is done. That is stricter than the block, whose read port
+waits only for the read side's drain and whose write port only for the
+write side's (interface specification, Resets), so the model does not
+cover a new AR that goes out while abandoned B responses are still owed.
 
 Every burst carries its address (descriptor slot and line) as its data, and a
 ghost bit marks the bursts cut off by a reset. The checks are:
@@ -368,9 +371,11 @@ place.
   WLAST, for the open burst and for every AW taken or still offered.
 - AWID is the queue slot and the sequence number runs on through a core
   reset, so a new descriptor can get the slot of an abandoned one whose B is
-  still owed. Holding new AW until the drain is done is what keeps their B
-  responses apart. It also orders a fenced descriptor after every abandoned
-  write.
+  still owed. Holding new AW until the write side's drain is done is what
+  keeps their B responses apart. The model also holds new AR until then,
+  which orders a fenced descriptor after every abandoned write. The block's
+  read port does not wait for the write side, so there a fenced descriptor
+  is not ordered after abandoned writes.
 - An ID is released after the tag read of its last beat, not at the RLAST
   handshake.
 - A W beat is sent only after its AW has been taken.
