@@ -4,6 +4,7 @@ module axi_rd_port (
   input  wire         rst,          // both resets together
   input  wire         rst_next,     // rst in the next cycle
   input  wire         core_reset,   // core reset level, from its synchronizer
+  output reg          core_reset_seen,
   input  wire         scan_en,
 
   // AR from read issue
@@ -52,6 +53,18 @@ module axi_rd_port (
   assign axr_arsize  = 3'd6;
   assign axr_arburst = 2'b01;
 
+  // CORE RESET LEVEL
+  // The synchronizer's output rises at any point of the cycle, so the drain,
+  // the AR slice and the R capture read it through two flops of this clock,
+  // and every flop and clock gate among them sees it from the same edge. The
+  // units behind this port take their reset from the same flop.
+  reg core_reset_meta;
+
+  always @(posedge clk) begin
+    core_reset_meta <= core_reset;
+    core_reset_seen <= core_reset_meta;
+  end
+
   // HANDSHAKES AT THE PINS
   wire ar_fire = axr_arvalid & axr_arready;
   wire r_fire  = axr_rvalid & axr_rready;
@@ -76,12 +89,12 @@ module axi_rd_port (
     end
   end
 
-  wire drain_done = ~core_reset & ~ar_offer & ~ar_fire_seen & (outstanding == 9'd0);
+  wire drain_done = ~core_reset_seen & ~ar_offer & ~ar_fire_seen & (outstanding == 9'd0);
 
   always @(posedge clk) begin
     if (rst)
       drain <= 1'b0;
-    else if (core_reset)
+    else if (core_reset_seen)
       drain <= 1'b1;
     else if (drain_done)
       drain <= 1'b0;
@@ -103,11 +116,11 @@ module axi_rd_port (
   // The input side sees only flops, so arready never reaches read issue.
   // A core reset drops the skid entry, which was never offered at the pins,
   // and keeps the offered AR until the fabric takes it.
-  assign ar_in_ready = ~skid_valid & ~drain & ~core_reset;
+  assign ar_in_ready = ~skid_valid & ~drain & ~core_reset_seen;
 
   wire in_fire    = ar_in_valid & ar_in_ready;
   wire out_free   = ~ar_offer | ar_fire;
-  wire load_skid  = out_free & skid_valid & ~core_reset;
+  wire load_skid  = out_free & skid_valid & ~core_reset_seen;
   wire load_in    = out_free & in_fire & ~skid_valid;
   wire fill_skid  = in_fire & ~out_free;
 
@@ -125,7 +138,7 @@ module axi_rd_port (
   end
 
   always @(posedge clk) begin
-    if (rst | core_reset)
+    if (rst | core_reset_seen)
       skid_valid <= 1'b0;
     else if (fill_skid)
       skid_valid <= 1'b1;
@@ -175,14 +188,14 @@ module axi_rd_port (
     if (rst | rst_next)
       r_take <= 1'b0;
     else
-      r_take <= drain | core_reset | r_credit_ok;
+      r_take <= drain | core_reset_seen | r_credit_ok;
   end
 
   always @(posedge clk) begin
     if (rst)
       rbeat_valid <= 1'b0;
     else
-      rbeat_valid <= r_fire & ~drain & ~core_reset;
+      rbeat_valid <= r_fire & ~drain & ~core_reset_seen;
   end
 
   wire r_clk;

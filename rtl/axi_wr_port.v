@@ -4,6 +4,7 @@ module axi_wr_port (
   input  wire         rst,          // both resets together
   input  wire         rst_next,     // rst in the next cycle
   input  wire         core_reset,   // core reset level, from its synchronizer
+  output reg          core_reset_seen,
   input  wire         scan_en,
 
   // AW from the write master
@@ -61,6 +62,18 @@ module axi_wr_port (
 
   assign axw_awsize  = 3'd6;
   assign axw_awburst = 2'b01;
+
+  // CORE RESET LEVEL
+  // The synchronizer's output rises at any point of the cycle, so the drain,
+  // both slices and the B capture read it through two flops of this clock,
+  // and every flop and clock gate among them sees it from the same edge. The
+  // units behind this port take their reset from the same flop.
+  reg core_reset_meta;
+
+  always @(posedge clk) begin
+    core_reset_meta <= core_reset;
+    core_reset_seen <= core_reset_meta;
+  end
 
   // HANDSHAKES AT THE PINS
   wire aw_fire = axw_awvalid & axw_awready;
@@ -142,13 +155,13 @@ module axi_wr_port (
   reg aw_skid_valid;
   reg w_full;          // a beat sits in the W output flops, offered or not
 
-  wire drain_done = ~core_reset & ~aw_offer & ~w_full & queue_empty & ~aw_fire_seen &
+  wire drain_done = ~core_reset_seen & ~aw_offer & ~w_full & queue_empty & ~aw_fire_seen &
                     (outstanding == 10'd0);
 
   always @(posedge clk) begin
     if (rst)
       drain <= 1'b0;
-    else if (core_reset)
+    else if (core_reset_seen)
       drain <= 1'b1;
     else if (drain_done)
       drain <= 1'b0;
@@ -158,7 +171,7 @@ module axi_wr_port (
   // The length queue must take every AW that can still reach the pins.
   wire aw_room = (queue_count < 4'd6) & (outstanding < 10'd1020);
 
-  assign aw_in_ready = ~aw_skid_valid & ~drain & ~core_reset & aw_room;
+  assign aw_in_ready = ~aw_skid_valid & ~drain & ~core_reset_seen & aw_room;
 
   wire aw_in_fire = aw_in_valid & aw_in_ready;
 
@@ -171,10 +184,10 @@ module axi_wr_port (
 
   // The output register loads from the skid or the input whenever it is
   // free, and the skid fills only while an offer waits.
-  wire aw_next_word = (aw_skid_valid & ~core_reset) | (aw_in_fire & ~aw_skid_valid);
+  wire aw_next_word = (aw_skid_valid & ~core_reset_seen) | (aw_in_fire & ~aw_skid_valid);
   wire aw_offer_idle = ~(rst | rst_next) & (aw_offer | aw_next_word);
   wire aw_offer_ready = ~(rst | rst_next) & aw_next_word;
-  wire aw_skid_idle = ~(rst | core_reset) & aw_offer & (aw_skid_valid | aw_in_fire);
+  wire aw_skid_idle = ~(rst | core_reset_seen) & aw_offer & (aw_skid_valid | aw_in_fire);
 
   always @(posedge clk) begin
     aw_offer      <= axw_awready ? aw_offer_ready : aw_offer_idle;
@@ -223,7 +236,7 @@ module axi_wr_port (
   // beat queue. The oldest beat is offered only once the fabric has taken
   // its AW, so no W beat precedes its AW. A beat that was never offered is
   // dropped by a core reset.
-  wire w_open = ~drain & ~core_reset;
+  wire w_open = ~drain & ~core_reset_seen;
 
   assign w_in_ready = (~w_full & w_open) | (w_offer & w_open & axw_wready);
 
@@ -237,7 +250,7 @@ module axi_wr_port (
   // in this cycle or before.
   wire w_load_idle = w_in_valid & ~w_full & w_open;
   wire w_load_ready = w_in_valid & (~w_full | w_offer) & w_open;
-  wire w_hold = w_full & ~(core_reset & ~w_offer);
+  wire w_hold = w_full & ~(core_reset_seen & ~w_offer);
   wire w_full_idle = ~rst & (w_full ? w_hold : (w_load_idle | w_fill_zero));
   wire w_full_ready = ~rst & ((~w_full | w_offer) ? (w_load_ready | w_fill_zero) : w_hold);
   wire w_owner_idle = ~queue_empty;
@@ -309,7 +322,7 @@ module axi_wr_port (
     if (rst)
       b_out_valid <= 1'b0;
     else
-      b_out_valid <= b_fire & ~drain & ~core_reset;
+      b_out_valid <= b_fire & ~drain & ~core_reset_seen;
   end
 
   wire b_clk;

@@ -136,8 +136,21 @@ module bowdene_dma #(
 
   // RESET TREE
   // One register stage per unit on the core clock, so no reset net spans the
-  // block in one cycle. The port layers take the core reset straight from
-  // its synchronizer, to stop new transfers at once.
+  // block in one cycle. Each port layer registers the core reset itself, and
+  // the units behind it take their stage from that register, so a port has
+  // stopped taking and offering transfers by the edge at which they reset.
+  // The read side serves read issue and the ROB, the write side the rest.
+  //
+  // At power-up both resets are low before the first edge, while the port
+  // registers are still unknown, so the stage also takes both_low. The units'
+  // checks rely on their reset being known from the first falling edge. With
+  // both resets low the port may stop one edge after the units reset, which
+  // its drain covers.
+  wire core_reset_read;
+  wire core_reset_write;
+  wire unit_reset_read  = core_reset_read | both_low;
+  wire unit_reset_write = core_reset_write | both_low;
+
   reg rst_engine;
   reg rst_alloc;
   reg rst_issue;
@@ -147,13 +160,13 @@ module bowdene_dma #(
   reg [NS-1:0] rst_ctx;
 
   always @(posedge clk_core) begin
-    rst_engine     <= rst_core;
-    rst_alloc      <= rst_core;
-    rst_issue      <= rst_core;
-    rst_retire     <= rst_core;
-    rst_write      <= rst_core;
-    rst_rob        <= rst_core;
-    rst_ctx        <= {NS{rst_core}};
+    rst_engine     <= unit_reset_write;
+    rst_alloc      <= unit_reset_write;
+    rst_issue      <= unit_reset_read;
+    rst_retire     <= unit_reset_write;
+    rst_write      <= unit_reset_write;
+    rst_rob        <= unit_reset_read;
+    rst_ctx        <= {NS{unit_reset_write}};
   end
 
   // REGISTER REQUESTS
@@ -461,6 +474,7 @@ module bowdene_dma #(
     .rst         (rst_both),
     .rst_next    (both_next),
     .core_reset  (rst_core),
+    .core_reset_seen (core_reset_read),
     .scan_en     (scan_en),
     .ar_in_valid (ar_valid),
     .ar_in_ready (ar_ready),
@@ -674,6 +688,7 @@ module bowdene_dma #(
     .rst         (rst_both),
     .rst_next    (both_next),
     .core_reset  (rst_core),
+    .core_reset_seen (core_reset_write),
     .scan_en     (scan_en),
     .aw_in_valid (aw_valid),
     .aw_in_ready (aw_ready),
