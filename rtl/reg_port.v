@@ -42,6 +42,18 @@ module reg_port (
   localparam [1:0] OP_QUEUED = 2'd2;
   localparam [1:0] OP_CPL    = 2'd3;
 
+  // CORE RESET LEVEL
+  // core_in_reset_reg rises at any point of the cycle. The sequencer, the
+  // crossing's source side, STATUS, the mirror and FLUSHED read two flops of
+  // this clock instead, so that all of them see the core reset on one edge.
+  reg core_reset_meta;
+  reg core_reset_seen;
+
+  always @(posedge clk_reg) begin
+    core_reset_meta <= core_in_reset_reg;
+    core_reset_seen <= core_reset_meta;
+  end
+
   // PORT INPUTS
   reg        request;
   reg        write;
@@ -110,15 +122,15 @@ module reg_port (
 
   wire serve            = pending & ~reload & ~cross_active;
   wire serve_local      = serve & ~core_access;
-  wire serve_core_error = serve & core_access & core_in_reset_reg;
-  wire start_software   = serve & core_access & ~core_in_reset_reg & cross_ready;
-  wire start_reload     = reload & ~cross_active & ~core_in_reset_reg & cross_ready;
+  wire serve_core_error = serve & core_access & core_reset_seen;
+  wire start_software   = serve & core_access & ~core_reset_seen & cross_ready;
+  wire start_reload     = reload & ~cross_active & ~core_reset_seen & cross_ready;
   wire cross_start      = start_software | start_reload;
-  wire cross_end        = cross_active & (cross_done | core_in_reset_reg);
+  wire cross_end        = cross_active & (cross_done | core_reset_seen);
   // A core reset seen at any point of the round trip, the cycle of the answer
   // included, turns the answer into reg_err and leaves the mirror alone. The
   // mirror then adds only what software was acknowledged to FLUSHED.
-  wire cross_error      = core_in_reset_reg | cross_answer[32];
+  wire cross_error      = core_reset_seen | cross_answer[32];
   wire cross_success    = cross_active & cross_done & ~cross_error;
   wire cross_answered   = cross_end & ~reload;
 
@@ -134,7 +146,7 @@ module reg_port (
   always @(posedge clk_reg) begin
     if (rst_reg)
       reload <= 1'b1;
-    else if (core_in_reset_reg | cross_end)
+    else if (core_reset_seen | cross_end)
       reload <= 1'b0;
   end
 
@@ -193,7 +205,7 @@ module reg_port (
     .scan_en          (scan_en),
     .src_clk          (clk_reg),
     .src_rst          (rst_reg),
-    .src_clear        (core_in_reset_reg),
+    .src_clear        (core_reset_seen),
     .src_start        (cross_start),
     .src_request      ({start_reload ? OP_QUEUED : access_op, descriptor}),
     .src_ready        (cross_ready),
@@ -237,13 +249,13 @@ module reg_port (
 
   clock_gate u_mirror_gate (
     .clk         (clk_reg),
-    .enable      (rst_reg | core_in_reset_reg | cross_success),
+    .enable      (rst_reg | core_reset_seen | cross_success),
     .test_enable (scan_en),
     .gated_clk   (mirror_clk)
   );
 
   always @(posedge mirror_clk) begin
-    if (rst_reg | core_in_reset_reg)
+    if (rst_reg | core_reset_seen)
       mirror <= 7'd0;
     else begin
       case (cross_op)
@@ -260,11 +272,11 @@ module reg_port (
   wire       flushed_clk;
   wire       flushed_clear = serve_local & write & address == WORD_FLUSHED;
   wire [31:0] flushed_base = flushed_clear ? 32'd0 : flushed;
-  wire [31:0] flushed_add  = core_in_reset_reg ? {25'd0, mirror} : 32'd0;
+  wire [31:0] flushed_add  = core_reset_seen ? {25'd0, mirror} : 32'd0;
 
   clock_gate u_flushed_gate (
     .clk         (clk_reg),
-    .enable      (rst_reg | flushed_clear | core_in_reset_reg),
+    .enable      (rst_reg | flushed_clear | core_reset_seen),
     .test_enable (scan_en),
     .gated_clk   (flushed_clk)
   );
@@ -284,7 +296,7 @@ module reg_port (
     case (address)
       WORD_ID:      local_data = BLOCK_ID;
       WORD_CTRL:    local_data = {31'd0, interrupt_enable};
-      WORD_STATUS:  local_data = {30'd0, completion_waiting, core_in_reset_reg};
+      WORD_STATUS:  local_data = {30'd0, completion_waiting, core_reset_seen};
       WORD_FLUSHED: local_data = flushed;
       default:      if (desc_word) local_data = descriptor[desc_index*32 +: 32];
     endcase
