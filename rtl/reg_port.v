@@ -128,8 +128,7 @@ module reg_port (
   wire cross_start      = start_software | start_reload;
   wire cross_end        = cross_active & (cross_done | core_reset_seen);
   // A core reset seen at any point of the round trip, the cycle of the answer
-  // included, turns the answer into reg_err and leaves the mirror alone. The
-  // mirror then adds only what software was acknowledged to FLUSHED.
+  // included, turns the answer into reg_err and leaves the mirror alone.
   wire cross_error      = core_reset_seen | cross_answer[32];
   wire cross_success    = cross_active & cross_done & ~cross_error;
   wire cross_answered   = cross_end & ~reload;
@@ -242,20 +241,23 @@ module reg_port (
   end
 
   // QUEUED MIRROR
-  // Tracks pushed and unpopped descriptors as software has seen them
-  // answered, so that a core reset can add them to FLUSHED.
+  // Tracks pushed and unpopped descriptors from the core's answers, so that a
+  // core reset can add them to FLUSHED. The core keeps its queue through a
+  // register reset, so the mirror does too and is only cleared by a core
+  // reset. The reload after a register reset corrects it for an access that
+  // the reset cut off.
   reg [6:0] mirror;
   wire      mirror_clk;
 
   clock_gate u_mirror_gate (
     .clk         (clk_reg),
-    .enable      (rst_reg | core_reset_seen | cross_success),
+    .enable      (core_reset_seen | cross_success),
     .test_enable (scan_en),
     .gated_clk   (mirror_clk)
   );
 
   always @(posedge mirror_clk) begin
-    if (rst_reg | core_reset_seen)
+    if (core_reset_seen)
       mirror <= 7'd0;
     else begin
       case (cross_op)
