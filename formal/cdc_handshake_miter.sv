@@ -50,6 +50,16 @@ module cdc_handshake_miter (
   );
 `endif
 
+  // The register port reads the core reset through two flops of clk_reg, and
+  // so does the crossing's source side.
+  reg core_reset_meta;
+  reg core_reset_seen;
+
+  always @(posedge clk_reg) begin
+    core_reset_meta <= core_in_reset_reg;
+    core_reset_seen <= core_reset_meta;
+  end
+
   // BOTH UNITS
   wire       ready;
   wire       done;
@@ -70,7 +80,7 @@ module cdc_handshake_miter (
     .scan_en          (1'b0),
     .src_clk          (clk_reg),
     .src_rst          (rst_reg),
-    .src_clear        (core_in_reset_reg),
+    .src_clear        (core_reset_seen),
     .src_start        (start & ready),
     .src_request      (request),
     .src_ready        (ready),
@@ -92,7 +102,7 @@ module cdc_handshake_miter (
     .scan_en          (1'b0),
     .src_clk          (clk_reg),
     .src_rst          (rst_reg),
-    .src_clear        (core_in_reset_reg),
+    .src_clear        (core_reset_seen),
     .src_start        (start & ready),
     .src_request      (request),
     .src_ready        (ready_mutant),
@@ -108,15 +118,18 @@ module cdc_handshake_miter (
   );
 
   // CORE ANSWER
-  // The descriptor engine's answer timing: its reset is the core reset one cycle later, it
+  // The descriptor engine's answer timing: its reset is the core reset three cycles later
+  // (the write port's two flops and the tree), or one cycle after both resets are low, it
   // answers one cycle after the request, and a CPL read with a record waits one more cycle
   // for the RAM.
-  reg engine_reset;
-  reg answer_now;
-  reg answer_next;
+  reg [1:0] port_reset;
+  reg       engine_reset;
+  reg       answer_now;
+  reg       answer_next;
 
   always @(posedge clk_core) begin
-    engine_reset <= rst_core;
+    port_reset <= {port_reset[0], rst_core};
+    engine_reset <= port_reset[1] | (rst_core & reg_in_reset_core);
     if (engine_reset) begin
       answer_now  <= 1'b0;
       answer_next <= 1'b0;

@@ -8,7 +8,7 @@ module cdc_handshake #(
   // SOURCE SIDE
   input  wire                     src_clk,
   input  wire                     src_rst,
-  input  wire                     src_clear,          // destination reset seen in src_clk
+  input  wire                     src_clear,          // destination reset, registered in src_clk
   input  wire                     src_start,
   input  wire [REQUEST_WIDTH-1:0] src_request,
   output wire                     src_ready,
@@ -18,7 +18,7 @@ module cdc_handshake #(
   // DESTINATION SIDE
   input  wire                     dst_clk,
   input  wire                     dst_rst,
-  input  wire                     dst_clear,          // source reset seen in dst_clk
+  input  wire                     dst_clear,          // source reset from its synchronizer in dst_clk
   output reg                      dst_valid,
   output reg  [REQUEST_WIDTH-1:0] dst_request,
   input  wire                     dst_answer_valid,
@@ -31,6 +31,8 @@ module cdc_handshake #(
   wire                    src_load;
   wire                    src_capture;
 
+  reg                     dst_clear_meta;
+  reg                     dst_clear_seen;
   reg                     dst_ack;
   reg                     dst_owner;                  // the pending answer belongs to the source
   reg                     dst_outstanding;            // the destination owes an answer
@@ -88,8 +90,17 @@ module cdc_handshake #(
   always @(posedge src_answer_clk)
     src_answer <= dst_answer_hold;
 
+  // DESTINATION CLEAR
+  // dst_clear rises at any point of the cycle, and one edge of it decides
+  // the start, the owner, the owed answer and the capture gate together, so
+  // the destination reads two flops of its own clock instead.
+  always @(posedge dst_clk) begin
+    dst_clear_meta <= dst_clear;
+    dst_clear_seen <= dst_clear_meta;
+  end
+
   // DESTINATION CONTROL
-  assign dst_start       = dst_req_seen & ~dst_ack & ~dst_owner & ~dst_outstanding & ~dst_clear;
+  assign dst_start       = dst_req_seen & ~dst_ack & ~dst_owner & ~dst_outstanding & ~dst_clear_seen;
   assign dst_answer_load = dst_answer_valid & dst_owner;
 
   always @(posedge dst_clk) begin
@@ -111,7 +122,7 @@ module cdc_handshake #(
   end
 
   always @(posedge dst_clk) begin
-    if (dst_rst | dst_clear)
+    if (dst_rst | dst_clear_seen)
       dst_owner <= 1'b0;
     else if (dst_start)
       dst_owner <= 1'b1;
@@ -120,7 +131,7 @@ module cdc_handshake #(
   end
 
   always @(posedge dst_clk) begin
-    if (dst_rst | dst_clear)
+    if (dst_rst | dst_clear_seen)
       dst_ack <= 1'b0;
     else if (dst_answer_load & dst_req_seen)
       dst_ack <= 1'b1;
