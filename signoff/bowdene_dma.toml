@@ -81,6 +81,11 @@ stage = "layout"
 reason = "scan flops replace the plain flops and the chains are stitched after placement"
 
 # CROSSINGS
+# The AXI port layers, the register port and the destination side of the register
+# crossing read a reset synchronizer's output through two flops of the same clock
+# (core_reset_meta and dst_clear_meta, then core_reset_seen and dst_clear_seen). The
+# search ends paths at the synchronizer's last stage, a register of that clock, so these
+# pairs are not crossings to it, and an entry naming them fails as matching nothing.
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
