@@ -216,6 +216,15 @@ check-vt: $(BUILD)/6_final.def
 test-checks:
 	TIMER=$(TIMER) tests/run_checks.sh
 
+# Reset levels seen late or early at each endpoint, and FLUSHED after a register reset.
+# RTL_DIR=DIR runs both on other RTL.
+.PHONY: test-resets
+test-resets:
+	@status=0; \
+	tests/reset_split/run.sh || status=1; \
+	tests/flushed/run.sh || status=1; \
+	exit $$status
+
 # SIGN-OFF
 # The early check takes the placed DEF, or any netlist or DEF given as EARLY_INPUT.
 EARLY_INPUT ?= $(BUILD)/3_place.def
