@@ -446,9 +446,13 @@ layer, whose counts and offers are random until then.
 - Core reset alone: every queued and active descriptor is abandoned and
   produces no completion record. ``FLUSHED`` grows by the number of
   descriptors that had been pushed and not popped. The AXI port layer keeps
-  running: every AR or AW that was offered stays offered until it is
-  accepted, an open W burst is finished with all strobes low, and every R
-  beat and B response still owed is accepted and dropped. Each side waits
+  running and acts on the reset at the third ``clk_core`` edge after
+  ``rst_core_n`` falls, or the fourth when its synchronizer resolves late.
+  An AR, AW or W beat first offered before that edge is a normal transfer,
+  and a W beat keeps its strobes. From that edge on every AR or AW offered
+  stays offered until it is accepted, an open W burst is finished with all
+  strobes low, and every R beat and B response still owed is accepted and
+  dropped. Each side waits
   only for itself, because stale R beats, W beats and B responses stay on
   their own side. A new AR waits until the offered AR is accepted and no R
   beat is owed, and a new AW waits until the offered AW is accepted and no W
