@@ -32,6 +32,7 @@ MODEL
 # name, module, bench and the module's raw reset levels
 benches=(
   "wr_port axi_wr_port wr_port_tb core_reset"
+  "rd_port axi_rd_port rd_port_tb core_reset"
   "handshake cdc_handshake handshake_tb dst_clear"
   "reg_port reg_port reg_port_tb core_in_reset_reg,reg_in_reset_core"
 )
