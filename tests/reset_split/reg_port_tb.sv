@@ -26,7 +26,8 @@ module reg_port_tb;
   end
 
   // RESETS
-  // The core reset's level in the register domain is split; the others come as in the block.
+  // The core reset's level in the register domain and the register reset's level in the
+  // core domain are split; the others come as in the block.
   reg  rst_core_n = 1'b0;
   reg  rst_reg_n = 1'b0;
   wire rst_core;
@@ -44,7 +45,7 @@ module reg_port_tb;
                                   .rst_out(reg_in_reset_core));
 
   assign #(SKEW) core_in_reset_reg_late = core_in_reset_reg;
-  assign reg_in_reset_core_late = reg_in_reset_core;
+  assign #(SKEW) reg_in_reset_core_late = reg_in_reset_core;
 
   reg [WIDTH-1:0] split_select = '0;
 
@@ -102,11 +103,13 @@ module reg_port_tb;
 
   // CORE MODEL
   // Holds the queued count, answers each request four cycles after taking it, and loses
-  // both in a core reset.
+  // both in a core reset. A push whose first descriptor word is not zero carries a tag
+  // that must reach the core once.
   integer queued = 0;
   integer core_wait = 0;
   reg     core_busy = 1'b0;
   reg [1:0] core_op;
+  integer tags_taken [$];
 
   always @(posedge clk_core) begin
     cresp_valid <= 1'b0;
@@ -117,6 +120,12 @@ module reg_port_tb;
     end else if (creq_valid) begin
       if (core_busy)
         fail("core request taken while an answer is owed");
+      if (creq_op == 2'd0 && creq_desc[31:0] != 0) begin
+        foreach (tags_taken[i])
+          if (tags_taken[i] == creq_desc[31:0])
+            fail($sformatf("core took the push tagged %0d twice", creq_desc[31:0]));
+        tags_taken.push_back(creq_desc[31:0]);
+      end
       core_busy <= 1'b1;
       core_op <= creq_op;
       core_wait <= 4;
@@ -225,10 +234,25 @@ module reg_port_tb;
     if (core_in_reset_reg !== core_in_reset_reg_late)
       split_edges++;
 
+  integer core_split_edges = 0;
+
+  always @(posedge clk_core)
+    if (reg_in_reset_core !== reg_in_reset_core_late)
+      core_split_edges++;
+
   task automatic core_reset_at(input integer offset);
     repeat (offset + 1) @(posedge clk_reg);
     #(REG_PERIOD - AHEAD) rst_core_n = 1'b0;
     #32 rst_core_n = 1'b1;
+  endtask
+
+  // The cut request is owed no answer, so any answer after the reset is one too many.
+  task automatic register_reset_at(input integer offset);
+    @(posedge clk_reg);
+    repeat (offset + 1) @(posedge clk_core);
+    #(CORE_PERIOD - AHEAD) rst_reg_n = 1'b0;
+    owed = 0;
+    #32 rst_reg_n = 1'b1;
   endtask
 
   // TRIALS
@@ -242,6 +266,7 @@ module reg_port_tb;
     rst_reg_n = 1'b1;
     repeat (12) @(posedge clk_reg);
     owed = 0;
+    tags_taken.delete();
     expect_read(WORD_ID, 32'hB0DE0001, "ID");
     expect_read(WORD_QUEUED, 0, "QUEUED");
   endtask
@@ -298,6 +323,42 @@ module reg_port_tb;
       fail($sformatf("the level was split at %0d edges, not one", split_edges));
   endtask
 
+  // A register reset alone at a core edge near the one that takes a tagged push.
+  task automatic register_trial(input integer offset);
+    integer pushed = 0;
+    reg error;
+    reg [31:0] value;
+    reg [31:0] queued_then;
+    trial_name = $sformatf("register reset %0d core cycles into a push", offset);
+    start_clean();
+    split_edges = 0;
+    core_split_edges = 0;
+    for (int tag = 1; tag <= 2; tag++) begin
+      access(1'b1, WORD_DESC0, tag, error, value);
+      push(pushed);
+    end
+    access(1'b1, WORD_DESC0, 3, error, value);
+
+    fork
+      send(1'b1, WORD_PUSH, 0);
+      register_reset_at(offset);
+    join
+    repeat (12) @(posedge clk_reg);
+
+    // The cut push counts once or not at all, and the next one is served.
+    access(1'b0, WORD_QUEUED, 0, error, queued_then);
+    if (error || queued_then < 2 || queued_then > 3)
+      fail($sformatf("QUEUED reads %0d (error %0d) after the cut push, not 2 or 3", queued_then, error));
+    access(1'b1, WORD_DESC0, 4, error, value);
+    access(1'b1, WORD_PUSH, 0, error, value);
+    if (error)
+      fail("the push after the register reset was refused");
+    expect_read(WORD_QUEUED, queued_then + 1, "QUEUED after the next push");
+    if (split_edges != 0 || core_split_edges != 1)
+      fail($sformatf("the levels were split at %0d register and %0d core edges, not 0 and 1",
+                     split_edges, core_split_edges));
+  endtask
+
   initial begin
     integer split;
     string  mode;
@@ -315,6 +376,8 @@ module reg_port_tb;
     for (int kind = 0; kind < 4; kind++)
       for (int offset = 0; offset < 12; offset++)
         served_trial(offset, kind);
+    for (int offset = 14; offset < 26; offset++)
+      register_trial(offset);
 
     if (errors == 0)
       $display("SPLIT PASS");
@@ -324,7 +387,7 @@ module reg_port_tb;
   end
 
   initial begin
-    #200000;
+    #300000;
     $display("SPLIT FAIL watchdog");
     $finish;
   end
