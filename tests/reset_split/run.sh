@@ -84,7 +84,8 @@ run_bench() {
     else
       failed=$((failed + 1))
       echo "FAIL $name $label (exit $status, $log)"
-      grep -m 3 -e "^ERROR" -e "^SPLIT FAIL" "$log" | sed 's/^/    /'
+      # A bench that did not build or start leaves no ERROR line, so show its last lines.
+      grep -m 3 -e "^ERROR" -e "^SPLIT FAIL" "$log" | sed 's/^/    /' | grep . || tail -n 2 "$log" | sed 's/^/    /'
     fi
   done
   echo "$name: ${#runs[@]} runs over $width endpoints of ${levels//,/ and }"
