@@ -87,8 +87,7 @@ module axi_read_slave (
         desc.block_beats[block] += beats;
       end
     end
-    if (ar_offered && ar_offered_address == address && ar_offered_id == arid)
-      ar_offered = 0;
+    drop_offer(ar_offered, address, arid);
 
     burst = new();
     burst.id = arid;
@@ -225,11 +224,10 @@ module axi_read_slave (
     end else begin
       if (ar_waiting && !(arvalid && ar_payload() == ar_held))
         fail("AR changed or dropped before arready");
-      if (ar_snapshot_pending) begin
-        ar_offered = arvalid;
-        ar_offered_address = araddr;
-        ar_offered_id = arid;
-        ar_snapshot_pending = 0;
+      if (ar_snapshot_edges > 0) begin
+        if (arvalid)
+          note_offer(ar_offered, araddr, arid);
+        ar_snapshot_edges--;
       end
 
       if (arvalid && arready)

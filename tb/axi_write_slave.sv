@@ -94,8 +94,7 @@ module axi_write_slave (
       desc.w_beats_owed += beats;
       desc.b_owed++;
     end
-    if (aw_offered && aw_offered_address == address && aw_offered_id == awid)
-      aw_offered = 0;
+    drop_offer(aw_offered, address, awid);
 
     burst = new();
     burst.id = awid;
@@ -114,6 +113,7 @@ module axi_write_slave (
   function automatic void take_w();
     write_burst burst;
     longint unsigned line_address;
+    bit in_window;
     if (record_times)
       w_times.push_back(core_cycle);
     if (open_bursts.size() == 0) begin
@@ -131,16 +131,14 @@ module axi_write_slave (
     if (wlast != (burst.received == burst.beats - 1))
       fail($sformatf("W beat %0d of %0d of the burst at 0x%012h has wlast %0d", burst.received + 1, burst.beats,
                      burst.address, wlast));
+    // W beats leave in order, so those first offered in the reset's window come first.
+    in_window = w_taken_since_reset < w_offered;
+    w_taken_since_reset++;
     if (burst.desc != null) begin
       burst.desc.w_beats_owed--;
-      if (burst.desc.state == ABANDONED && wstrb != 0) begin
-        abandoned_strobed_beats++;
-        if (abandoned_strobed_beats > w_offered)
-          fail($sformatf("W beat at 0x%012h of %s carries strobes, yet it was not on offer at the core reset",
-                         line_address, burst.desc.describe()));
-      end
-      if (burst.desc.state == ABANDONED)
-        w_offered = 0;
+      if (burst.desc.state == ABANDONED && wstrb != 0 && !in_window)
+        fail($sformatf("W beat at 0x%012h of %s carries strobes, yet it was not on offer by core edge %0d after the reset",
+                       line_address, burst.desc.describe(), RESET_OFFER_EDGES));
       burst.desc.check_w_beat(line_address, wdata, wstrb);
     end
     if (!burst.dropped)
@@ -217,12 +215,12 @@ module axi_write_slave (
         fail($sformatf("W beat %0d of %0d of the burst at 0x%012h is not offered in the cycle after beat %0d",
                        w_continued.received + 1, w_continued.beats, w_continued.address, w_continued.received));
       w_continued = null;
-      if (aw_snapshot_pending) begin
-        aw_offered = awvalid;
-        aw_offered_address = awaddr;
-        aw_offered_id = awid;
-        w_offered = wvalid;
-        aw_snapshot_pending = 0;
+      if (aw_snapshot_edges > 0) begin
+        if (awvalid)
+          note_offer(aw_offered, awaddr, awid);
+        if (wvalid && (aw_snapshot_edges == RESET_OFFER_EDGES || !w_waiting))
+          w_offered++;
+        aw_snapshot_edges--;
       end
 
       if (awvalid && awready)

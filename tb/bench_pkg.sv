@@ -708,21 +708,26 @@ package bench_pkg;
   int unsigned core_epoch = 0;
   int unsigned full_resets = 0;
 
-  // AR and AW on the pins when a core reset asserted; they may still complete.
-  bit ar_offered = 0;
-  longint unsigned ar_offered_address = 0;
-  int ar_offered_id = 0;
-  bit aw_offered = 0;
-  longint unsigned aw_offered_address = 0;
-  int aw_offered_id = 0;
-  bit w_offered = 0;
-  int abandoned_strobed_beats = 0;
+  // AR, AW and W first offered in the first edges after a core reset alone fell; they go
+  // out as normal transfers. The port acts at the third edge, or at the fourth when its
+  // synchronizer resolves late, and the pins cannot show which, so the fourth is taken.
+  localparam int RESET_OFFER_EDGES = 4;
+
+  typedef struct {
+    longint unsigned address;
+    int id;
+  } address_offer;
+
+  address_offer ar_offered [$];
+  address_offer aw_offered [$];
+  int w_offered = 0;           // W beats, counted in pin order from the reset
+  int w_taken_since_reset = 0;
 
   int ar_outstanding_peak = 0;
   int r_beats_outstanding = 0;
   int r_beats_peak = 0;
-  bit ar_snapshot_pending = 0;
-  bit aw_snapshot_pending = 0;
+  int ar_snapshot_edges = 0;   // edges of the window still to come
+  int aw_snapshot_edges = 0;
 
   function automatic void add_desc(dma_desc desc);
     desc.index = descs.size();
@@ -776,11 +781,37 @@ package bench_pkg;
   // AXI traffic still owed for descriptors abandoned by a core reset.
   function automatic int drain_owed();
     int owed;
-    owed = ar_offered + aw_offered;
+    owed = ar_offered.size() + aw_offered.size();
     foreach (descs[i])
       if (descs[i].state == ABANDONED)
         owed += descs[i].ar_beats_owed + descs[i].w_beats_owed + descs[i].b_owed;
     return owed;
+  endfunction
+
+  // OFFERS AT A CORE RESET
+
+  function automatic bit find_offer(address_offer offers [$], longint unsigned address, int id);
+    foreach (offers[i])
+      if (offers[i].address == address && offers[i].id == id)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void note_offer(ref address_offer offers [$], input longint unsigned address, input int id);
+    address_offer offer;
+    if (find_offer(offers, address, id))
+      return;
+    offer.address = address;
+    offer.id = id;
+    offers.push_back(offer);
+  endfunction
+
+  function automatic void drop_offer(ref address_offer offers [$], input longint unsigned address, input int id);
+    foreach (offers[i])
+      if (offers[i].address == address && offers[i].id == id) begin
+        offers.delete(i);
+        return;
+      end
   endfunction
 
   // Common checks on a new AR or AW that belongs to desc.
@@ -796,12 +827,9 @@ package bench_pkg;
                          address, desc.describe(), drain_owed()));
       end
       ABANDONED: begin
-        if (is_read && !(ar_offered && ar_offered_address == address && ar_offered_id == id))
-          fail($sformatf("AR 0x%012h for %s, abandoned by the core reset, was not on offer at the reset", address,
-                         desc.describe()));
-        if (!is_read && !(aw_offered && aw_offered_address == address && aw_offered_id == id))
-          fail($sformatf("AW 0x%012h for %s, abandoned by the core reset, was not on offer at the reset", address,
-                         desc.describe()));
+        if (!find_offer(is_read ? ar_offered : aw_offered, address, id))
+          fail($sformatf("%s 0x%012h for %s, abandoned by the core reset, was not on offer by core edge %0d after the reset",
+                         channel, address, desc.describe(), RESET_OFFER_EDGES));
       end
       default: fail($sformatf("%s 0x%012h for %s, which is %s", channel, address, desc.describe(), desc.state.name()));
     endcase
@@ -831,9 +859,12 @@ package bench_pkg;
         descs[i].state = POPPED;
     end
     records.delete();
-    ar_snapshot_pending = 1;
-    aw_snapshot_pending = 1;
-    abandoned_strobed_beats = 0;
+    ar_offered.delete();
+    aw_offered.delete();
+    w_offered = 0;
+    w_taken_since_reset = 0;
+    ar_snapshot_edges = RESET_OFFER_EDGES;
+    aw_snapshot_edges = RESET_OFFER_EDGES;
   endfunction
 
   // Both resets together have asserted; the fabric models are reset with the block.
@@ -851,10 +882,11 @@ package bench_pkg;
     end
     records.delete();
     next_seq = 0;
-    ar_snapshot_pending = 0;
-    aw_snapshot_pending = 0;
-    ar_offered = 0;
-    aw_offered = 0;
+    ar_snapshot_edges = 0;
+    aw_snapshot_edges = 0;
+    ar_offered.delete();
+    aw_offered.delete();
+    w_offered = 0;
   endfunction
 
 endpackage
