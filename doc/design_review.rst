@@ -284,11 +284,19 @@ what was changed.
      - Push 5, register reset, core reset: the register side has lost its
        count.
      - moderate
-     - After a register reset the register port first reloads its count
-       with an internal ``QUEUED`` read. A core reset that lands before
-       that reload ends still loses the count; this window is listed as
-       open.
+     - The register port keeps its mirror of the queued count through a
+       register reset, and only a core reset clears it. An internal
+       ``QUEUED`` read after the register reset corrects the mirror for an
+       access that the reset cut off. A core reset that falls after the
+       second ``clk_reg`` edge after ``rst_reg_n`` rises is counted. The
+       one window left is a ``PUSH`` or ``POP`` cut off by the register
+       reset followed by a core reset before the ninth edge (interface,
+       Resets).
      - Register-port unit bench (reload); ``+test=reg_reset``.
+       ``tests/flushed`` (``make test-resets``): core resets 20 to 60 ns
+       after a 32 ns register reset, with two to six descriptors queued.
+       With the mirror cleared by the register reset it read ``FLUSHED``
+       as 0 from 20.0 to 29.1 ns.
    * - S6
      - The cycle in which a reset ends is not stated
      - A request sent one cycle after ``rst_reg_n`` rises is dropped, and

@@ -392,9 +392,10 @@ Resets
 must be held low for at least 32 ns (eight ``clk_reg`` cycles, 45
 ``clk_core`` cycles) with both clocks running. After power-up both must be
 low together for at least 32 ns, because only the combined reset clears
-the AXI port layers. The combined reset counts the overlap of the two
-resets in ``clk_core`` cycles and needs nearly all of the 32 ns, so the
-margin for deeper reset trees is a few nanoseconds (plan, Reset lengths).
+the AXI port layers. A reset alone needs 16 ns to reach every flop that
+it clears. The combined reset counts the overlap of the two resets in
+``clk_core`` cycles and needs nearly all of the 32 ns, so the margin for
+deeper reset trees is a few nanoseconds (plan, Reset lengths).
 
 .. list-table::
    :header-rows: 1
@@ -403,9 +404,12 @@ margin for deeper reset trees is a few nanoseconds (plan, Reset lengths).
      - What it does
    * - ``rst_core_n`` alone
      - Abandons every queued and active descriptor. The AXI port layers
-       stay out of it: an offered AR, AW or W stays offered until accepted,
-       an open W burst is finished with all strobes low, and every R beat
-       and B response still owed is accepted and dropped. A new AR waits
+       keep running and act on it at the third ``clk_core`` edge after
+       ``rst_core_n`` falls, or the fourth when late. AR, AW and W beats
+       first offered before that edge are sent as normal transfers. From
+       that edge an offered AR, AW or W stays offered until accepted, an
+       open W burst is finished with all strobes low, and every R beat and
+       B response still owed is accepted and dropped. A new AR waits
        only for the read side's drain and a new AW only for the write
        side's. The register port answers ``PUSH``, ``QUEUED``, ``CPL`` and
        ``POP`` with ``reg_err`` while ``STATUS`` bit 0 is 1.

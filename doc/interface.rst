@@ -132,12 +132,13 @@ gets no answer. The register domain leaves reset on the fourth or fifth
 rising edge of ``clk_reg`` after ``rst_reg_n`` rises, depending on where the
 synchronizer resolves. A request sampled on the fifth edge or later is
 served, and that fifth edge is the first cycle after the register reset
-ends. ``STATUS`` bit 0 rises as ``rst_core_n`` falls, and a read sampled on
-the third ``clk_reg`` edge after ``rst_core_n`` rises, or later, finds it at
-0. An answer already on ``reg_ack`` or ``reg_err`` when either reset falls is
-still seen at the next ``clk_reg`` edge, and its access has taken effect as
-answered (a ``POP`` has removed its record, and a ``PUSH`` is counted in
-``FLUSHED`` by a core reset).
+ends. A read of ``STATUS`` sampled on the second ``clk_reg`` edge after
+``rst_core_n`` falls, or later, finds bit 0 at 1, and one sampled on the
+fifth edge after ``rst_core_n`` rises, or later, finds it at 0. An answer
+already on ``reg_ack`` or ``reg_err`` when either reset falls is still seen
+at the next ``clk_reg`` edge, and its access has taken effect as answered
+(a ``POP`` has removed its record, and a ``PUSH`` is counted in ``FLUSHED``
+by a core reset).
 
 Registers that hold core state (``PUSH``, ``QUEUED``, ``CPL``, ``POP``) are
 served by a round trip to the core, and are answered only after the core has
@@ -444,8 +445,11 @@ for at least 32 ns, because only the combined reset clears the AXI port
 layer, whose counts and offers are random until then.
 
 - Core reset alone: every queued and active descriptor is abandoned and
-  produces no completion record. ``FLUSHED`` grows by the number of
-  descriptors that had been pushed and not popped. The AXI port layer keeps
+  produces no completion record. The register port acts on the reset at
+  the third ``clk_reg`` edge after ``rst_core_n`` falls, or the fourth when
+  its synchronizer resolves late. An access answered before that edge has
+  taken effect as answered, and at that edge ``FLUSHED`` grows by the
+  number of descriptors pushed and not popped. The AXI port layer keeps
   running and acts on the reset at the third ``clk_core`` edge after
   ``rst_core_n`` falls, or the fourth when its synchronizer resolves late.
   An AR, AW or W beat first offered before that edge is a normal transfer,
@@ -461,14 +465,19 @@ layer, whose counts and offers are random until then.
   ``reg_err`` while ``STATUS`` bit 0 is 1.
 - Register reset alone: the registers return to their reset values, and
   ``reg_irq`` falls at the first ``clk_reg`` edge after ``rst_reg_n``
-  falls. The core goes on with the queued descriptors and keeps their
-  completion records and the queued count. A register access cut off by the
-  reset has no answer, and software finds its outcome from ``QUEUED`` and
-  from the sequence number in ``CPL``. A core reset that falls while the
-  register domain is in reset, or before the eleventh ``clk_reg`` edge after
-  ``rst_reg_n`` rises, may be left out of ``FLUSHED``, because the register
-  port first reloads its count of queued descriptors. One that falls later
-  is counted.
+  falls, or the second when the fall comes just before the first. The core
+  goes on with the queued descriptors and keeps their completion records
+  and the queued count. A register access cut off by the reset has no
+  answer, and software finds its outcome from ``QUEUED`` and from the
+  sequence number in ``CPL``. The register port keeps its count of queued
+  descriptors through the reset and then reloads it from the core. A core
+  reset whose ``rst_core_n`` falls after the second ``clk_reg`` edge after
+  ``rst_reg_n`` rises is counted in ``FLUSHED``. One that falls earlier,
+  while ``rst_reg_n`` is low included, may be left out. If the register
+  reset cut off a ``PUSH`` or ``POP`` that the core had taken, a core reset
+  that falls before the ninth ``clk_reg`` edge after ``rst_reg_n`` rises
+  may add one descriptor too few (``PUSH``) or one too many (``POP``),
+  because the reload has not yet corrected the count.
 - Both resets count as together when both are low at once for at least
   32 ns, and as two separate resets when they overlap for at most 26 ns.
   An overlap between the two must not be used. The combined reset of the AXI

@@ -1242,8 +1242,9 @@ a round trip over the register-request signals above. The register side
 answers only after ``cresp_valid``, so an acknowledged ``PUSH`` or ``POP``
 has taken effect in the core.
 
-- While ``core_in_reset_reg`` is high (``STATUS`` bit 0), the register side
-  answers these four with ``reg_err`` and sends nothing to the core.
+- While the register port's copy of the core reset level is high
+  (``core_reset_seen``, ``STATUS`` bit 0), the register side answers these
+  four with ``reg_err`` and sends nothing to the core.
 - When the core's reset asserts with a request pending, both sides drop it
   and the register side answers with ``reg_err``.
 - When the register reset asserts with a request pending, the register side
@@ -1373,16 +1374,57 @@ The AXI port layers are reset by ``rst_core & reg_in_reset_core`` (both
 resets together). Each side of a crossing is cleared by its own reset or by
 the other domain's reset seen in its clock.
 
+A synchronizer's output asserts at any point of the clock period. Logic
+that keeps running through a reset therefore reads its level through two
+flops of its own clock and takes every decision from the second, so that
+all of it sees the reset at the same edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logic
+     - Level
+     - Flops
+     - Acts on the fall at edge
+     - Sees the rise at edge
+   * - AXI port layers
+     - ``rst_core``
+     - ``core_reset_meta``, ``core_reset_seen`` on ``clk_core``
+     - 3rd or 4th
+     - 6th or 7th
+   * - units behind them
+     - ``rst_core``
+     - the port's ``core_reset_seen``, then the unit stage
+     - 4th or 5th
+     - 7th or 8th
+   * - register port
+     - ``core_in_reset_reg``
+     - ``core_reset_meta``, ``core_reset_seen`` on ``clk_reg``
+     - 3rd or 4th
+     - 6th or 7th
+   * - register crossing, destination
+     - ``reg_in_reset_core``
+     - ``dst_clear_meta``, ``dst_clear_seen`` on ``clk_core``
+     - 3rd or 4th
+     - 6th or 7th
+
+Edges are counted in the flops' own clock from the fall or rise of the
+reset pin, and the later one applies when a synchronizer resolves late. The
+unit stage takes the read port's flop for read issue and the ROB and the
+write port's for the rest. While both resets are low it takes ``both_low``
+instead, so that the units' resets are known from the first edge after
+power-up, and the units may then reset before their port stops.
+
 Reset lengths
 -------------
 
-Each synchronizer asserts its output as soon as its reset pin falls, and a
-tree carries the output to the domain's synchronous resets. The tree may be
-pipelined by up to two register stages on ``clk_core`` and one on
-``clk_reg``, and the figures below allow for that. The AXI port layers'
-readies toward the core and the register port's request capture are forced
-low straight from the synchronizer output, so nothing is taken while the
-tree is still clearing the logic behind them. The register port's answer
+Each synchronizer asserts its output as soon as its reset pin falls, and
+the stages of Resets at the top carry it to the synchronous resets. The
+register domain has no stage in the RTL, and its figure keeps one for a
+pipelined tree. An AXI port layer forces its valid and ready toward the
+core low from ``core_reset_seen``, so it has stopped taking and offering
+transfers by the edge at which its units reset. The register port's
+request capture is forced low straight from ``rst_reg``. Its answer
 (``reg_ack``, ``reg_err``, ``reg_rdata``) is held in flops that the register
 reset clears at the next ``clk_reg`` edge and a core reset leaves alone, so
 an answer loaded at the edge before either reset falls is still seen at the
@@ -1399,22 +1441,25 @@ it.
 
    * - Reset
      - What it must clear
-     - Clocks (edge seen, tree, flop)
+     - Clocks (edge seen, stages, flop)
      - Time
    * - ``rst_core_n``
-     - core domain, through ``rst_core``
-     - 1 + 2 + 1 of ``clk_core``
-     - 2.9 ns
+     - core domain, through ``rst_core``, the port layers' flops and the
+       unit stage
+     - 1 + 3 + 1 of ``clk_core``
+     - 3.6 ns
    * - ``rst_core_n``
-     - register side of every crossing, through ``core_in_reset_reg``
-     - 1 + 1 + 1 of ``clk_reg``
-     - 12 ns
+     - register side of every crossing, through ``core_in_reset_reg`` and
+       the register port's flops
+     - 1 + 2 + 1 of ``clk_reg``
+     - 16 ns
    * - ``rst_reg_n``
      - register domain, through ``rst_reg``
      - 1 + 1 + 1 of ``clk_reg``
      - 12 ns
    * - ``rst_reg_n``
-     - core side of every crossing, through ``reg_in_reset_core``
+     - core side of every crossing, through ``reg_in_reset_core`` and the
+       destination's flops
      - 1 + 2 + 1 of ``clk_core``
      - 2.9 ns
    * - both together
@@ -1427,8 +1472,8 @@ A handshake in flight needs no more. A value that one side launched before
 it was cleared can still sit in the other side's two-stage synchronizer,
 but those stages are reset as well, so it is gone at the first edge at
 which their reset is seen. A register request in flight is dropped on both
-sides by the same clears. The separate resets therefore need 12 ns at
-most (three ``clk_reg`` cycles).
+sides by the same clears. The separate resets therefore need 16 ns at
+most (four ``clk_reg`` cycles).
 
 The combined reset needs far more. It is asserted once both synchronized
 resets have been high at 43 ``clk_core`` edges in a row, and the last three
@@ -1456,20 +1501,23 @@ old burst, and old B responses would complete new descriptors. The AXI port
 layers (``axi_rd_port`` and ``axi_wr_port``) therefore stay out of a core
 reset alone:
 
-- An AR, AW or W beat that is offered at the pins stays offered, unchanged,
-  until it is accepted. A request inside the port layer that has not yet
-  been offered is dropped.
+- Each acts on the reset at the third ``clk_core`` edge after
+  ``rst_core_n`` falls, or the fourth when late (Resets at the top). An AR,
+  AW or W beat first offered before that edge is a normal transfer, strobes
+  included.
+- An AR, AW or W beat that is offered at the pins at that edge stays
+  offered, unchanged, until it is accepted. A request inside the port layer
+  that has not yet been offered is dropped.
 - They count only handshakes at the pins: read bursts owed (one for each
   AR handshake, one off for each R beat with ``rlast``), write responses
   owed (one for each AW handshake, one off for each B handshake), and the
   length of every W burst whose AW was accepted and whose beats are not all
   sent.
-- Each drains from the start of the reset until it owes nothing, which
-  usually runs on after the reset ends. Every R beat and B response still
-  owed is accepted and dropped (``rbeat_valid`` stays low, and ``bready``
-  stays high as the interface specification requires), and every W burst
-  still owed is finished with all strobes low and ``wlast`` on its last
-  beat.
+- Each drains from that edge until it owes nothing, which usually runs on
+  after the reset ends. Every R beat and B response still owed is accepted
+  and dropped (``rbeat_valid`` stays low, and ``bready`` stays high as the
+  interface specification requires), and every W burst still owed is
+  finished with all strobes low and ``wlast`` on its last beat.
 - Each side waits only for its own drain. A new AR waits until the core is
   out of reset, the offered AR is accepted and no R beat is owed, and a new
   AW until the core is out of reset, the offered AW is accepted and no W
@@ -1481,12 +1529,19 @@ The counters are as wide as the most that the block can owe (256 read
 bursts, and the write side's own limit on bursts in flight). During the
 drain the logic behind R and B is the port layer's own drop path, which is
 not in reset, so no port accepts a transfer for logic that is in reset.
+The exception is a core reset that falls while the register reset is low.
+The units then reset from ``both_low`` up to two edges before their port
+acts, and an R beat or B response that the port passes on in those edges
+is lost with the abandoned descriptors.
 
-The register domain sees the core in reset through ``core_in_reset_reg``.
-It shows this in ``STATUS``, answers ``PUSH``, ``QUEUED``, ``CPL`` and
-``POP`` with ``reg_err``, and adds the descriptors that had been pushed and
-not popped to ``FLUSHED`` (the interface specification, Resets, gives the
-exception right after a register reset).
+The register domain sees the core in reset through ``core_in_reset_reg``
+and the register port's two flops. It shows this in ``STATUS``, answers
+``PUSH``, ``QUEUED``, ``CPL`` and ``POP`` with ``reg_err``, and adds the
+descriptors that had been pushed and not popped to ``FLUSHED``. The count
+comes from a mirror of the queued count that the register port keeps from
+the core's answers. Only a core reset clears it, and after a register reset
+an internal ``QUEUED`` read corrects it for an access that the reset cut
+off (the interface specification, Resets, gives the window that remains).
 
 A register reset alone, and both together
 -----------------------------------------
@@ -2110,6 +2165,21 @@ Changes after freeze
        wait falls from 10 to 4 cycles at the same rate (0.889). The
        workload run prints the same figures as without the limit at seeds 1
        to 10.
+   * - The AXI port layers, the register port and the register crossing's
+       destination read the reset level that they run through over two
+       flops of their own clock and take every decision from the second.
+       The units' reset stage takes the port layer's second flop, or
+       ``both_low`` while both resets are low. The register reset no longer
+       clears the register port's mirror of the queued count.
+     - The reset split test (``tests/reset_split``, ``make test-resets``)
+       lets one endpoint at a time see a reset level 40 ps apart from the
+       others, across a clock edge. On the RTL before the change 29 of its
+       104 runs failed, with AR and AW sent twice, W beats with the wrong
+       data or strobes, register requests answered twice or never and
+       ``FLUSHED`` wrong. ``tests/flushed`` read ``FLUSHED`` as 0 for core
+       resets 20.0 to 29.1 ns after a register reset (review finding S5).
+       Both pass on the changed RTL, where the reset split test has 18
+       runs.
 
 Changes for full rate
 ^^^^^^^^^^^^^^^^^^^^^
