@@ -24,7 +24,7 @@ include tools/tools.mk
 
 SIGNOFF_THREADS ?= 4
 
-.PHONY: power-sources all synth floorplan place cts route eco finish early check model bench ci signoff clean FORCE check-floorplan flow-ci test-scripts check-rules check-clock check-vt test-checks handoff check-handoff
+.PHONY: power-sources all synth floorplan place cts route eco finish early check model bench ci signoff clean FORCE check-floorplan flow-ci test-scripts check-rules check-clock check-vt test-checks handoff check-handoff test-streams
 
 all: finish
 
@@ -241,6 +241,12 @@ test-scripts:
 	tests/run_flow_gate_checks.sh
 	TIMER=$(TIMER) tests/run_checks.sh
 	TIMER=$(TIMER) tests/run_handoff_checks.sh
+
+# The rate cases of the top-level bench, built at each size listed
+STREAMS_SIZES ?= 12
+
+test-streams:
+	tests/streams/run.sh $(STREAMS_SIZES)
 
 # The bump points follow the outline, so the grid's own list is copied into the configuration
 # before a whole run.
