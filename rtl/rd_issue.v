@@ -77,9 +77,18 @@ module rd_issue #(
   wire [6:0] even_plus  = next_even + 7'd1;
   wire [6:0] odd_plus   = next_odd + 7'd1;
 
+  // A pointer on a busy ID moves to the next ID that its RAM releases, and
+  // steps on while none is released. Stepping alone would take a full RAM's
+  // pointer past every busy ID, one a cycle, before it reached the free one.
+  wire even_jump = ~next_even_free & rel_even;
+  wire odd_jump  = ~next_odd_free & rel_odd;
+
+  wire [6:0] even_step = even_jump ? id_release_id[7:1] : even_plus;
+  wire [6:0] odd_step  = odd_jump ? id_release_id[7:1] : odd_plus;
+
   // A pointer that stays points at a free ID that was not taken.
-  wire even_plus_free = free_even[even_plus] | (rel_even & (id_release_id[7:1] == even_plus));
-  wire odd_plus_free  = free_odd[odd_plus] | (rel_odd & (id_release_id[7:1] == odd_plus));
+  wire even_step_free = even_jump | free_even[even_plus] | (rel_even & (id_release_id[7:1] == even_plus));
+  wire odd_step_free  = odd_jump | free_odd[odd_plus] | (rel_odd & (id_release_id[7:1] == odd_plus));
 
   wire map_clk;
 
@@ -109,12 +118,12 @@ module rd_issue #(
       last_odd       <= 1'b0;
     end else begin
       if (even_move) begin
-        next_even      <= even_plus;
-        next_even_free <= even_plus_free;
+        next_even      <= even_step;
+        next_even_free <= even_step_free;
       end
       if (odd_move) begin
-        next_odd      <= odd_plus;
-        next_odd_free <= odd_plus_free;
+        next_odd      <= odd_step;
+        next_odd_free <= odd_step_free;
       end
       if (issue)
         last_odd <= use_odd;
