@@ -5,8 +5,8 @@ set -u
 cd "$(dirname "$0")/../.."
 sizes=("$@")
 [ ${#sizes[@]} -eq 0 ] && sizes=(12)
-cases=(rows line_rows small short_rows latency)
-jobs=${STREAMS_JOBS:-5}
+cases=(rows line_rows every_context small short_rows latency)
+jobs=${STREAMS_JOBS:-6}
 seed=${STREAMS_SEED:-1}
 case_timeout=${STREAMS_TIMEOUT:-900}
 out=build/streams
@@ -52,7 +52,7 @@ for size in "${sizes[@]}"; do
         --Mdir "$dir/obj" -o bench "${sources[@]}" "$out/icg_model.v" > "$dir/build.log" 2>&1; then
       echo "streams: NUM_STREAMS $size: build failed, see $dir/build.log"
       failed=$((failed + 1))
-      summary+=("$(printf '%-3s %-11s build failed' "$size" all)")
+      summary+=("$(printf '%-3s %-13s build failed' "$size" all)")
       continue
     fi
   fi
@@ -98,10 +98,10 @@ for size in "${sizes[@]}"; do
         failed=$((failed + 1))
       fi
       [ "$judged" = 1 ] && w_text="$w ($w_idle idle, bound $w_bound, $starts piece starts)" || w_text="$w ($w_idle idle, not judged)"
-      summary+=("$(printf '%-3s %-11s %-4s L %-4s span %-6s R %s (%s idle, bound %s)  W %s' "$size" "$name" "$verdict" \
+      summary+=("$(printf '%-3s %-13s %-4s L %-4s span %-6s R %s (%s idle, bound %s)  W %s' "$size" "$name" "$verdict" \
         "$latency" "$cycles" "$r" "$r_idle" "$r_bound" "$w_text")")
     else
-      summary+=("$(printf '%-3s %-11s %-4s exit %s, no RATE line: %s' "$size" "$name" "$verdict" "$status" \
+      summary+=("$(printf '%-3s %-13s %-4s exit %s, no RATE line: %s' "$size" "$name" "$verdict" "$status" \
         "$(grep -m1 'BENCH FAIL\|rror' "$log")")")
     fi
     if [ "$verdict" = FAIL ]; then

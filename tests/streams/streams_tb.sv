@@ -437,13 +437,23 @@ module streams_tb #(
   // Piece starts among the W beats, as the specification defines them (Rates). A start line takes
   // data from a source line that its descriptor fetched more than once; a piece start is a start
   // line with two or more source lines at the head of its chain of consecutive W lines.
+  int chains [int];                   // chains of W lines by descriptor, about one for each piece
+  longint unsigned chain_begin [$];   // cycles of the first and last W beat of each chain
+  longint unsigned chain_end [$];
+
   function automatic bit find_piece_starts(output bit piece_start [$]);
     int fetches [longint unsigned];
-    bit chain_next [longint unsigned];
+    int chain_at [longint unsigned];  // chain whose next line this is
+    int chain;
     longint unsigned sources [$];
     longint unsigned key;
     bit start;
     piece_start.delete();
+    chains.delete();
+    chain_begin.delete();
+    chain_end.delete();
+    foreach (descs[i])
+      chains[i] = 0;
     if (w_lines.size() != w_times.size() || r_lines.size() != r_times.size()) begin
       fail($sformatf("%0d W beats with %0d lines, %0d R beats with %0d lines recorded", w_times.size(),
                      w_lines.size(), r_times.size(), r_lines.size()));
@@ -474,10 +484,18 @@ module streams_tb #(
         if (fetches[key] > 1 || sources[j] < w_owners[i].src_lo || sources[j] + 64 > w_owners[i].src_hi)
           start = 1;
       end
-      piece_start.push_back(!chain_next.exists(w_lines[i]) && start && sources.size() >= 2);
-      if (chain_next.exists(w_lines[i]))
-        chain_next.delete(w_lines[i]);
-      chain_next[w_lines[i] + 64] = 1;
+      piece_start.push_back(!chain_at.exists(w_lines[i]) && start && sources.size() >= 2);
+      if (chain_at.exists(w_lines[i])) begin
+        chain = chain_at[w_lines[i]];
+        chain_at.delete(w_lines[i]);
+        chain_end[chain] = w_times[i];
+      end else begin
+        chain = chain_begin.size();
+        chain_begin.push_back(w_times[i]);
+        chain_end.push_back(w_times[i]);
+        chains[w_owners[i].index]++;
+      end
+      chain_at[w_lines[i] + 64] = chain;
     end
     return 1;
   endfunction
@@ -495,6 +513,9 @@ module streams_tb #(
     int beats;
     int lines;
     int starts;
+    int open;
+    int open_peak;
+    longint unsigned open_sum;
     fabric_fixed(latency, 20);
     ar_stall_percent = 100;
     r_held_times.delete();
@@ -537,11 +558,23 @@ module streams_tb #(
         starts += piece_start[i];
       end
     foreach (list[i])
-      $display("%s: %s, %0d bytes, stated W rate %0.6f", name, list[i].describe(), list[i].dst_size,
-               stated_rate(list[i]));
+      $display("%s: %s, %0d bytes in %0d chains of W lines, stated W rate %0.6f", name, list[i].describe(),
+               list[i].dst_size, chains[list[i].index], stated_rate(list[i]));
     $display("%s: NUM_STREAMS %0d, read latency %0d, span cycles %0d to %0d (W beats %0d to %0d of %0d)", name,
              NUM_STREAMS, latency, first, last - 1, w_times.size() * 15 / 100, w_times.size() * 85 / 100 - 1,
              w_times.size());
+    open_peak = 0;
+    open_sum = 0;
+    for (longint unsigned cycle = first; cycle < last; cycle += 10) begin
+      open = 0;
+      foreach (chain_begin[c])
+        open += chain_begin[c] <= cycle && cycle <= chain_end[c];
+      open_sum += open;
+      if (open > open_peak)
+        open_peak = open;
+    end
+    $display("%s: chains of W lines open in the span: %0d at most, %0.1f on average", name, open_peak,
+             real'(open_sum) / real'((cycles + 9) / 10));
     $display("%s: R idle cycles in the span:%s", name, idle_cycles(r_times, first, last));
     $display("%s: R beats offered and not taken in the span: %0d", name, count_in(r_held_times, first, last));
     $display("%s: W idle cycles in the span:%s", name, idle_cycles(w_times, first, last));
@@ -583,6 +616,17 @@ module streams_tb #(
     dma_desc list [$];
     aligned_rows(list, 1, 0);
     rate_case("line_rows", list, 200, 1);
+  endtask
+
+  // Outer dimension S = 64 in the destination, so the first descriptor is split over every free
+  // context, where B = 2 above gives two pieces a descriptor at any size
+  task automatic test_every_context();
+    dma_desc list [$];
+    list.push_back(make_convert("aligned rows, S outermost", OP_CONVERT, 0, 1, 0, 1, 64, 16, 64, 0));
+    list.push_back(make_convert("aligned rows, S outermost, deinterleaved", OP_DEINTERLEAVE, 0, 1, 0, 1, 64, 16, 64,
+                                0));
+    list.push_back(make_convert("aligned FP32 rows, S outermost", OP_CONVERT, 1, 1, 0, 1, 64, 16, 32, 0));
+    rate_case("every_context", list, 200, 1);
   endtask
 
   // 16 KB and 32 KB in turn, rows of two lines
@@ -642,6 +686,7 @@ module streams_tb #(
     case (test)
       "rows": test_rows();
       "line_rows": test_line_rows();
+      "every_context": test_every_context();
       "small": test_small();
       "short_rows": test_short_rows();
       "latency": test_latency();
