@@ -22,7 +22,7 @@ if [ ${#sources[@]} -lt 3 ] || [ -z "$period" ]; then
   exit 1
 fi
 
-# The kit has no simulation view of its clock gate; this stand-in stays in the build folder.
+# The kit has no simulation view of its clock gate, so this stand-in is written to the build folder.
 cat > "$out/icg_model.v" <<'MODEL'
 module ICGx1_ASAP7_75t_L (GCLK, ENA, SE, CLK);
   output GCLK;

@@ -223,7 +223,7 @@ module streams_tb #(
     foreach (shadow[i])
       shadow[i] = 0;
 
-  // One access, with no register reset in play; answer_err is set on reg_err.
+  // One access, answered by reg_ack or reg_err
   task automatic reg_access(input bit write, input int offset, input bit [31:0] data, output bit answer_err,
                             output bit [31:0] rdata);
     int waited;
@@ -434,9 +434,7 @@ module streams_tb #(
     end
   endfunction
 
-  // Piece starts among the W beats, as the specification defines them (Rates). A start line takes
-  // data from a source line that its descriptor fetched more than once; a piece start is a start
-  // line with two or more source lines at the head of its chain of consecutive W lines.
+  // Piece starts among the W beats, as the specification defines them (Rates)
   int chains [int];                   // chains of W lines by descriptor, about one for each piece
   longint unsigned chain_begin [$];   // cycles of the first and last W beat of each chain
   longint unsigned chain_end [$];
@@ -502,9 +500,6 @@ module streams_tb #(
 
   // RATE CASES
 
-  // Every descriptor is queued before the fabric takes the first AR, so the register port's pace
-  // opens no gap between them. R is judged at one beat a cycle over the span between the 15% and
-  // 85% points of the W beats, and W on aligned rows at N / (N + p) for its N lines and p piece starts.
   task automatic rate_case(input string name, input dma_desc list [$], input int latency, input bit judge_w);
     bit piece_start [$];
     longint unsigned first;
@@ -516,6 +511,9 @@ module streams_tb #(
     int open;
     int open_peak;
     longint unsigned open_sum;
+
+    // ARREADY stays low until every descriptor is queued, so the register port's pace opens no gap
+    // between them.
     fabric_fixed(latency, 20);
     ar_stall_percent = 100;
     r_held_times.delete();
@@ -592,9 +590,7 @@ module streams_tb #(
                      real'(lines) / real'(lines + starts)));
   endtask
 
-  // CONVERT, DEINTERLEAVE and FP32 CONVERT of aligned rows, B = 2, S = 32, H = 16, source order 0 and
-  // destination order 1. Rows are 128 bytes (128 KB a descriptor), one line with one_line set
-  // (S = 64) and 256 bytes with wide set (256 KB).
+  // CONVERT, DEINTERLEAVE and FP32 CONVERT of aligned rows
   function automatic void aligned_rows(output dma_desc list [$], input bit one_line, input bit wide);
     longint unsigned s;
     longint unsigned d;
@@ -618,8 +614,7 @@ module streams_tb #(
     rate_case("line_rows", list, 200, 1);
   endtask
 
-  // Outer dimension S = 64 in the destination, so the first descriptor is split over every free
-  // context, where B = 2 above gives two pieces a descriptor at any size
+  // S outermost in the destination, so the first descriptor is split over every free context
   task automatic test_every_context();
     dma_desc list [$];
     list.push_back(make_convert("aligned rows, S outermost", OP_CONVERT, 0, 1, 0, 1, 64, 16, 64, 0));
@@ -638,15 +633,15 @@ module streams_tb #(
     rate_case("small", list, 200, 1);
   endtask
 
-  // Rows of 32 bytes from 48 bytes into a source line, so every other row straddles two lines.
-  // These rows fill lines at their own rate, so only R is judged.
+  // Every other row straddles two source lines. Only R is judged, since these rows fill lines at
+  // their own rate.
   task automatic test_short_rows();
     dma_desc list [$];
     list.push_back(make_convert("32-byte rows, source +48", OP_CONVERT, 0, 1, 0, 1, 64, 64, 16, 48));
     rate_case("short_rows", list, 200, 0);
   endtask
 
-  // Four-beat bursts at a 900-cycle latency, below the 999 at which the ROB lines bind
+  // Four-beat bursts at a 900-cycle latency
   task automatic test_latency();
     dma_desc list [$];
     aligned_rows(list, 0, 1);
