@@ -186,6 +186,12 @@ module streams_tb #(
   // Cycles in which the fabric offers an R beat that the block does not take
   longint unsigned r_held_times [$];
 
+  // AR and AW handshakes with their lengths
+  longint unsigned ar_times [$];
+  int ar_lengths [$];
+  longint unsigned aw_times [$];
+  int aw_lengths [$];
+
   always @(posedge clk_core) begin
     core_cycle <= core_cycle + 1;
     if (core_cycle == WATCHDOG_CYCLES) begin
@@ -205,6 +211,14 @@ module streams_tb #(
       fail("AXI valid or ready unknown, or bready low, after reset");
     if (record_times && axr_rvalid && !axr_rready)
       r_held_times.push_back(core_cycle);
+    if (record_times && axr_arvalid && axr_arready) begin
+      ar_times.push_back(core_cycle);
+      ar_lengths.push_back(axr_arlen + 1);
+    end
+    if (record_times && axw_awvalid && axw_awready) begin
+      aw_times.push_back(core_cycle);
+      aw_lengths.push_back(axw_awlen + 1);
+    end
   end
 
   // REGISTER PORT
@@ -383,6 +397,18 @@ module streams_tb #(
     return count;
   endfunction
 
+  // Bursts of 1 to 4 beats handshaken in [first, last)
+  function automatic string burst_counts(longint unsigned times [$], int lengths [$], longint unsigned first,
+                                         longint unsigned last);
+    int count [5];
+    foreach (count[i])
+      count[i] = 0;
+    foreach (times[i])
+      if (times[i] >= first && times[i] < last)
+        count[lengths[i] > 4 ? 0 : lengths[i]]++;
+    return $sformatf("%0d, %0d, %0d and %0d of 1 to 4 beats", count[1], count[2], count[3], count[4]);
+  endfunction
+
   // Cycles of [first, last) without a handshake, as ranges
   function automatic string idle_cycles(longint unsigned times [$], longint unsigned first, longint unsigned last);
     string text;
@@ -517,6 +543,10 @@ module streams_tb #(
     fabric_fixed(latency, 20);
     ar_stall_percent = 100;
     r_held_times.delete();
+    ar_times.delete();
+    ar_lengths.delete();
+    aw_times.delete();
+    aw_lengths.delete();
     r_times.delete();
     w_times.delete();
     r_lines.delete();
@@ -576,6 +606,8 @@ module streams_tb #(
     $display("%s: R idle cycles in the span:%s", name, idle_cycles(r_times, first, last));
     $display("%s: R beats offered and not taken in the span: %0d", name, count_in(r_held_times, first, last));
     $display("%s: W idle cycles in the span:%s", name, idle_cycles(w_times, first, last));
+    $display("%s: AR bursts in the span: %s", name, burst_counts(ar_times, ar_lengths, first, last));
+    $display("%s: AW bursts in the span: %s", name, burst_counts(aw_times, aw_lengths, first, last));
     $display("RATE %s ns %0d latency %0d cycles %0d r %0.6f r_idle %0d r_bound 1.000000 w %0.6f w_idle %0d w_bound %0.6f piece_starts %0d w_judged %0d",
              name, NUM_STREAMS, latency, cycles, real'(beats) / real'(cycles), cycles - beats,
              real'(lines) / real'(cycles), cycles - lines, real'(lines) / real'(lines + starts), starts, judge_w);
