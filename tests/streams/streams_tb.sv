@@ -186,6 +186,12 @@ module streams_tb #(
   // Cycles in which the fabric offers an R beat that the block does not take
   longint unsigned r_held_times [$];
 
+  // AR and AW handshakes with their lengths
+  longint unsigned ar_times [$];
+  int ar_lengths [$];
+  longint unsigned aw_times [$];
+  int aw_lengths [$];
+
   always @(posedge clk_core) begin
     core_cycle <= core_cycle + 1;
     if (core_cycle == WATCHDOG_CYCLES) begin
@@ -205,6 +211,14 @@ module streams_tb #(
       fail("AXI valid or ready unknown, or bready low, after reset");
     if (record_times && axr_rvalid && !axr_rready)
       r_held_times.push_back(core_cycle);
+    if (record_times && axr_arvalid && axr_arready) begin
+      ar_times.push_back(core_cycle);
+      ar_lengths.push_back(axr_arlen + 1);
+    end
+    if (record_times && axw_awvalid && axw_awready) begin
+      aw_times.push_back(core_cycle);
+      aw_lengths.push_back(axw_awlen + 1);
+    end
   end
 
   // REGISTER PORT
@@ -223,7 +237,7 @@ module streams_tb #(
     foreach (shadow[i])
       shadow[i] = 0;
 
-  // One access, with no register reset in play; answer_err is set on reg_err.
+  // One access, answered by reg_ack or reg_err
   task automatic reg_access(input bit write, input int offset, input bit [31:0] data, output bit answer_err,
                             output bit [31:0] rdata);
     int waited;
@@ -383,6 +397,18 @@ module streams_tb #(
     return count;
   endfunction
 
+  // Bursts of 1 to 4 beats handshaken in [first, last)
+  function automatic string burst_counts(longint unsigned times [$], int lengths [$], longint unsigned first,
+                                         longint unsigned last);
+    int count [5];
+    foreach (count[i])
+      count[i] = 0;
+    foreach (times[i])
+      if (times[i] >= first && times[i] < last)
+        count[lengths[i] > 4 ? 0 : lengths[i]]++;
+    return $sformatf("%0d, %0d, %0d and %0d of 1 to 4 beats", count[1], count[2], count[3], count[4]);
+  endfunction
+
   // Cycles of [first, last) without a handshake, as ranges
   function automatic string idle_cycles(longint unsigned times [$], longint unsigned first, longint unsigned last);
     string text;
@@ -434,16 +460,24 @@ module streams_tb #(
     end
   endfunction
 
-  // Piece starts among the W beats, as the specification defines them (Rates). A start line takes
-  // data from a source line that its descriptor fetched more than once; a piece start is a start
-  // line with two or more source lines at the head of its chain of consecutive W lines.
+  // Piece starts among the W beats, as the specification defines them (Rates)
+  int chains [int];                   // chains of W lines by descriptor, about one for each piece
+  longint unsigned chain_begin [$];   // cycles of the first and last W beat of each chain
+  longint unsigned chain_end [$];
+
   function automatic bit find_piece_starts(output bit piece_start [$]);
     int fetches [longint unsigned];
-    bit chain_next [longint unsigned];
+    int chain_at [longint unsigned];  // chain whose next line this is
+    int chain;
     longint unsigned sources [$];
     longint unsigned key;
     bit start;
     piece_start.delete();
+    chains.delete();
+    chain_begin.delete();
+    chain_end.delete();
+    foreach (descs[i])
+      chains[i] = 0;
     if (w_lines.size() != w_times.size() || r_lines.size() != r_times.size()) begin
       fail($sformatf("%0d W beats with %0d lines, %0d R beats with %0d lines recorded", w_times.size(),
                      w_lines.size(), r_times.size(), r_lines.size()));
@@ -474,19 +508,24 @@ module streams_tb #(
         if (fetches[key] > 1 || sources[j] < w_owners[i].src_lo || sources[j] + 64 > w_owners[i].src_hi)
           start = 1;
       end
-      piece_start.push_back(!chain_next.exists(w_lines[i]) && start && sources.size() >= 2);
-      if (chain_next.exists(w_lines[i]))
-        chain_next.delete(w_lines[i]);
-      chain_next[w_lines[i] + 64] = 1;
+      piece_start.push_back(!chain_at.exists(w_lines[i]) && start && sources.size() >= 2);
+      if (chain_at.exists(w_lines[i])) begin
+        chain = chain_at[w_lines[i]];
+        chain_at.delete(w_lines[i]);
+        chain_end[chain] = w_times[i];
+      end else begin
+        chain = chain_begin.size();
+        chain_begin.push_back(w_times[i]);
+        chain_end.push_back(w_times[i]);
+        chains[w_owners[i].index]++;
+      end
+      chain_at[w_lines[i] + 64] = chain;
     end
     return 1;
   endfunction
 
   // RATE CASES
 
-  // Every descriptor is queued before the fabric takes the first AR, so the register port's pace
-  // opens no gap between them. R is judged at one beat a cycle over the span between the 15% and
-  // 85% points of the W beats, and W on aligned rows at N / (N + p) for its N lines and p piece starts.
   task automatic rate_case(input string name, input dma_desc list [$], input int latency, input bit judge_w);
     bit piece_start [$];
     longint unsigned first;
@@ -495,9 +534,19 @@ module streams_tb #(
     int beats;
     int lines;
     int starts;
+    int open;
+    int open_peak;
+    longint unsigned open_sum;
+
+    // ARREADY stays low until every descriptor is queued, so the register port's pace opens no gap
+    // between them.
     fabric_fixed(latency, 20);
     ar_stall_percent = 100;
     r_held_times.delete();
+    ar_times.delete();
+    ar_lengths.delete();
+    aw_times.delete();
+    aw_lengths.delete();
     r_times.delete();
     w_times.delete();
     r_lines.delete();
@@ -537,14 +586,28 @@ module streams_tb #(
         starts += piece_start[i];
       end
     foreach (list[i])
-      $display("%s: %s, %0d bytes, stated W rate %0.6f", name, list[i].describe(), list[i].dst_size,
-               stated_rate(list[i]));
+      $display("%s: %s, %0d bytes in %0d chains of W lines, stated W rate %0.6f", name, list[i].describe(),
+               list[i].dst_size, chains[list[i].index], stated_rate(list[i]));
     $display("%s: NUM_STREAMS %0d, read latency %0d, span cycles %0d to %0d (W beats %0d to %0d of %0d)", name,
              NUM_STREAMS, latency, first, last - 1, w_times.size() * 15 / 100, w_times.size() * 85 / 100 - 1,
              w_times.size());
+    open_peak = 0;
+    open_sum = 0;
+    for (longint unsigned cycle = first; cycle < last; cycle += 10) begin
+      open = 0;
+      foreach (chain_begin[c])
+        open += chain_begin[c] <= cycle && cycle <= chain_end[c];
+      open_sum += open;
+      if (open > open_peak)
+        open_peak = open;
+    end
+    $display("%s: chains of W lines open in the span: %0d at most, %0.1f on average", name, open_peak,
+             real'(open_sum) / real'((cycles + 9) / 10));
     $display("%s: R idle cycles in the span:%s", name, idle_cycles(r_times, first, last));
     $display("%s: R beats offered and not taken in the span: %0d", name, count_in(r_held_times, first, last));
     $display("%s: W idle cycles in the span:%s", name, idle_cycles(w_times, first, last));
+    $display("%s: AR bursts in the span: %s", name, burst_counts(ar_times, ar_lengths, first, last));
+    $display("%s: AW bursts in the span: %s", name, burst_counts(aw_times, aw_lengths, first, last));
     $display("RATE %s ns %0d latency %0d cycles %0d r %0.6f r_idle %0d r_bound 1.000000 w %0.6f w_idle %0d w_bound %0.6f piece_starts %0d w_judged %0d",
              name, NUM_STREAMS, latency, cycles, real'(beats) / real'(cycles), cycles - beats,
              real'(lines) / real'(cycles), cycles - lines, real'(lines) / real'(lines + starts), starts, judge_w);
@@ -559,9 +622,7 @@ module streams_tb #(
                      real'(lines) / real'(lines + starts)));
   endtask
 
-  // CONVERT, DEINTERLEAVE and FP32 CONVERT of aligned rows, B = 2, S = 32, H = 16, source order 0 and
-  // destination order 1. Rows are 128 bytes (128 KB a descriptor), one line with one_line set
-  // (S = 64) and 256 bytes with wide set (256 KB).
+  // CONVERT, DEINTERLEAVE and FP32 CONVERT of aligned rows
   function automatic void aligned_rows(output dma_desc list [$], input bit one_line, input bit wide);
     longint unsigned s;
     longint unsigned d;
@@ -585,6 +646,16 @@ module streams_tb #(
     rate_case("line_rows", list, 200, 1);
   endtask
 
+  // S outermost in the destination, so the first descriptor is split over every free context
+  task automatic test_every_context();
+    dma_desc list [$];
+    list.push_back(make_convert("aligned rows, S outermost", OP_CONVERT, 0, 1, 0, 1, 64, 16, 64, 0));
+    list.push_back(make_convert("aligned rows, S outermost, deinterleaved", OP_DEINTERLEAVE, 0, 1, 0, 1, 64, 16, 64,
+                                0));
+    list.push_back(make_convert("aligned FP32 rows, S outermost", OP_CONVERT, 1, 1, 0, 1, 64, 16, 32, 0));
+    rate_case("every_context", list, 200, 1);
+  endtask
+
   // 16 KB and 32 KB in turn, rows of two lines
   task automatic test_small();
     dma_desc list [$];
@@ -594,15 +665,15 @@ module streams_tb #(
     rate_case("small", list, 200, 1);
   endtask
 
-  // Rows of 32 bytes from 48 bytes into a source line, so every other row straddles two lines.
-  // These rows fill lines at their own rate, so only R is judged.
+  // Every other row straddles two source lines. Only R is judged, since these rows fill lines at
+  // their own rate.
   task automatic test_short_rows();
     dma_desc list [$];
     list.push_back(make_convert("32-byte rows, source +48", OP_CONVERT, 0, 1, 0, 1, 64, 64, 16, 48));
     rate_case("short_rows", list, 200, 0);
   endtask
 
-  // Four-beat bursts at a 900-cycle latency, below the 999 at which the ROB lines bind
+  // Four-beat bursts at a 900-cycle latency
   task automatic test_latency();
     dma_desc list [$];
     aligned_rows(list, 0, 1);
@@ -642,6 +713,7 @@ module streams_tb #(
     case (test)
       "rows": test_rows();
       "line_rows": test_line_rows();
+      "every_context": test_every_context();
       "small": test_small();
       "short_rows": test_short_rows();
       "latency": test_latency();
