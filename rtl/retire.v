@@ -1,10 +1,10 @@
 // Completion tracker: in-order retirement of each context's lines.
 module retire #(
   parameter NUM_STREAMS = 2,
-  parameter LINE_DEPTH  = 3,       // line buffer entries per bank in wr_master
+  parameter LINE_DEPTH  = 3,       // line buffer entries per bank in wr_master, at two contexts
   parameter READ_DEPTH  = 4,       // queued retire reads per bank
-  parameter BURST_DEPTH = 8,       // burst queue entries in wr_master
-  parameter FREE_DEPTH  = 4        // groups waiting to go back to the allocator, a power of two
+  parameter BURST_DEPTH = 8,       // burst queue entries in wr_master, at two contexts
+  parameter FREE_DEPTH  = 4        // groups waiting to go back to the allocator at two contexts, a power of two
 ) (
   input  wire                      clk,
   input  wire                      rst,
@@ -63,6 +63,18 @@ module retire #(
   localparam NS = NUM_STREAMS;
   localparam CB = (NS > 8) ? 4 : (NS > 4) ? 3 : (NS > 2) ? 2 : 1;   // bits of a context number
 
+  // Write side sizes, derived as in wr_master. A line buffer entry comes back six
+  // cycles after its W beat at the earliest, and about nine with the ROB's retire
+  // parts. A context's lines go round the banks, so k contexts put at most
+  // (9 + 3k) / 4 lines of one bank into nine W beats: three at two contexts, five at
+  // four. From three contexts on each bank therefore takes two entries more, and the
+  // burst and free queues, which hold the released lines on their way to W, are
+  // doubled with them.
+  localparam BANK_LINES = (NS > 2) ? LINE_DEPTH + 2 : LINE_DEPTH;
+  localparam BURSTS     = (NS > 2) ? 2 * BURST_DEPTH : BURST_DEPTH;
+  localparam GROUPS     = (NS > 2) ? 2 * FREE_DEPTH : FREE_DEPTH;
+  localparam BURST_BITS = $clog2(BURSTS + 1);
+
   // Group cap per context, as line_alloc computes it
   localparam FAIR_SHARE = (256 + NS - 1) / NS;
   localparam GROUP_CAP  = (FAIR_SHARE > 64) ? FAIR_SHARE : 64;
@@ -107,7 +119,7 @@ module retire #(
 
   // CREDITS
   reg  [2:0] bank_credit [0:3];
-  reg  [3:0] burst_credit;
+  reg  [BURST_BITS-1:0] burst_credit;
 
   // FREE QUEUE
   reg  [3:0] free_fill;
@@ -333,8 +345,8 @@ module retire #(
 
   // Write master room and free queue room are checked here, where they are
   // exact.
-  wire release_burst = p2_valid & (rel_lines != 3'd0) & (burst_credit != 4'd0) &
-                       (free_fill <= FREE_DEPTH - 2);
+  wire release_burst = p2_valid & (rel_lines != 3'd0) & (burst_credit != {BURST_BITS{1'b0}}) &
+                       (free_fill <= GROUPS - 2);
 
   // Groups passed by this release. The data lines of a context fill its
   // groups from p2_pos on, so the head group is done when they reach its end
@@ -395,12 +407,13 @@ module retire #(
   always @(posedge clk) begin
     if (rst) begin
       for (i = 0; i < 4; i = i + 1)
-        bank_credit[i] <= LINE_DEPTH;
-      burst_credit <= BURST_DEPTH;
+        bank_credit[i] <= BANK_LINES;
+      burst_credit <= BURSTS;
     end else begin
       for (i = 0; i < 4; i = i + 1)
         bank_credit[i] <= bank_credit[i] + {2'd0, line_credit[i]} - {2'd0, ret_grant[i]};
-      burst_credit <= burst_credit + {3'd0, wb_credit} - {3'd0, release_burst};
+      burst_credit <= burst_credit + {{(BURST_BITS - 1){1'b0}}, wb_credit} -
+                      {{(BURST_BITS - 1){1'b0}}, release_burst};
     end
   end
 
@@ -462,7 +475,7 @@ module retire #(
   // A passed group goes back to the allocator once every retire read queued
   // up to its release has been granted, so its rows are closed first. The
   // queue is a ring; a release writes the head group and then the next.
-  localparam FB = $clog2(FREE_DEPTH);
+  localparam FB = $clog2(GROUPS);
 
   wire        push_head = release_burst & head_passed;
   wire        push_next = release_burst & next_passed;
@@ -489,9 +502,9 @@ module retire #(
 
   reg  [FB:0]             free_write;
   reg  [FB:0]             free_read;
-  wire [8*FREE_DEPTH-1:0] free_rows;
-  wire [CB*FREE_DEPTH-1:0] free_ctxs;
-  wire [FREE_DEPTH-1:0]   free_owed;      // grants still owed
+  wire [8*GROUPS-1:0]     free_rows;
+  wire [CB*GROUPS-1:0]    free_ctxs;
+  wire [GROUPS-1:0]       free_owed;      // grants still owed
 
   wire [FB-1:0] write_at   = free_write[FB-1:0];
   wire [FB-1:0] write_next = write_at + 1'b1;
@@ -499,7 +512,7 @@ module retire #(
   wire          free_ready = (free_fill != 4'd0) & ~free_owed[read_at];
 
   generate
-    for (g = 0; g < FREE_DEPTH; g = g + 1) begin : g_free
+    for (g = 0; g < GROUPS; g = g + 1) begin : g_free
       reg  [7:0]    row_r;
       reg  [CB-1:0] ctx_r;
       reg  [11:0]   wait_r;

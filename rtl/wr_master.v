@@ -1,8 +1,8 @@
 // Write master: line buffers, AW and W beats with strobes, write events for completion.
 module wr_master #(
   parameter NUM_STREAMS = 2,
-  parameter LINE_DEPTH  = 3,       // line buffer entries per bank
-  parameter BURST_DEPTH = 8        // bursts held from release to their last W beat, a power of two
+  parameter LINE_DEPTH  = 3,       // line buffer entries per bank at two contexts
+  parameter BURST_DEPTH = 8        // bursts held from release to their last W beat at two contexts, a power of two
 ) (
   input  wire          clk,
   input  wire          rst,
@@ -55,10 +55,15 @@ module wr_master #(
   localparam NS    = NUM_STREAMS;
   localparam CB    = (NS > 8) ? 4 : (NS > 4) ? 3 : (NS > 2) ? 2 : 1;
   localparam ENTRY = 42 + 2 + 6 + CB + 1 + 3 + 2 + 5 + 5 + 6 + 11;
-  localparam BITS  = $clog2(BURST_DEPTH);
-  localparam LINES = 4 * LINE_DEPTH;
-  localparam EBITS = (LINE_DEPTH > 2) ? 2 : 1;
-  localparam [EBITS-1:0] LAST_ENTRY = LINE_DEPTH[EBITS-1:0] - 1'b1;
+
+  // From three contexts on, two lines a bank more and twice the bursts (see retire)
+  localparam BANK_LINES = (NS > 2) ? LINE_DEPTH + 2 : LINE_DEPTH;
+  localparam BURSTS     = (NS > 2) ? 2 * BURST_DEPTH : BURST_DEPTH;
+  localparam BITS       = $clog2(BURSTS);
+  localparam LINES      = 4 * BANK_LINES;
+  localparam EBITS      = (BANK_LINES > 4) ? 3 : (BANK_LINES > 2) ? 2 : 1;
+  localparam ABITS      = $clog2(BANK_LINES + 1);
+  localparam [EBITS-1:0] LAST_ENTRY = BANK_LINES[EBITS-1:0] - 1'b1;
 
   integer i;
   genvar  g;
@@ -66,7 +71,7 @@ module wr_master #(
   // BURST QUEUE
   // aw_ptr walks the bursts whose AW is still to go, w_ptr those whose
   // beats are still to be queued.
-  reg [ENTRY-1:0] bursts [0:BURST_DEPTH-1];
+  reg [ENTRY-1:0] bursts [0:BURSTS-1];
   reg [BITS:0]    put_ptr;
   reg [BITS:0]    aw_ptr;
   reg [BITS:0]    w_ptr;
@@ -165,8 +170,8 @@ module wr_master #(
 
   generate
     for (g = 0; g < LINES; g = g + 1) begin : g_entry
-      localparam BANK = g / LINE_DEPTH;
-      localparam SLOT = g % LINE_DEPTH;
+      localparam BANK = g / BANK_LINES;
+      localparam SLOT = g % BANK_LINES;
 
       reg  [544:0] line_r;
       wire         entry_clk;
@@ -190,7 +195,7 @@ module wr_master #(
   // The AW goes to the write port once every line of the burst is buffered
   // or arrives in this cycle, so the burst's beats never wait for the ROB.
   // avail counts the buffered lines of each bank that no AW has claimed.
-  reg [1:0] avail [0:3];
+  reg [ABITS-1:0] avail [0:3];
   reg [3:0] aw_need;
   reg       lines_soon;
 
@@ -202,7 +207,7 @@ module wr_master #(
     end
     lines_soon = 1'b1;
     for (i = 0; i < 4; i = i + 1) begin
-      if (aw_need[i] & ~ret_valid_q[i] & (avail[i] == 2'd0))
+      if (aw_need[i] & ~ret_valid_q[i] & (avail[i] == {ABITS{1'b0}}))
         lines_soon = 1'b0;
     end
   end
@@ -243,8 +248,8 @@ module wr_master #(
   always @(*) begin
     gen_select = {LINES{1'b0}};
     for (i = 0; i < LINES; i = i + 1) begin
-      if (gen_rob & ({30'd0, gen_bank} == i / LINE_DEPTH) &
-          ({{(32 - EBITS){1'b0}}, take[i / LINE_DEPTH]} == i % LINE_DEPTH))
+      if (gen_rob & ({30'd0, gen_bank} == i / BANK_LINES) &
+          ({{(32 - EBITS){1'b0}}, take[i / BANK_LINES]} == i % BANK_LINES))
         gen_select[i] = 1'b1;
     end
   end
@@ -332,7 +337,7 @@ module wr_master #(
     pop_bank = 4'd0;
     for (i = 0; i < LINES; i = i + 1) begin
       if (head_select[i])
-        pop_bank[i / LINE_DEPTH] = 1'b1;
+        pop_bank[i / BANK_LINES] = 1'b1;
     end
   end
 
@@ -376,7 +381,7 @@ module wr_master #(
       for (i = 0; i < 4; i = i + 1) begin
         put[i]   <= {EBITS{1'b0}};
         take[i]  <= {EBITS{1'b0}};
-        avail[i] <= 2'd0;
+        avail[i] <= {ABITS{1'b0}};
       end
     end else begin
       if (wb_valid)
@@ -393,7 +398,8 @@ module wr_master #(
           put[i] <= (put[i] == LAST_ENTRY) ? {EBITS{1'b0}} : put[i] + 1'b1;
         if (gen & gen_rob & (gen_bank == i[1:0]))
           take[i] <= (take[i] == LAST_ENTRY) ? {EBITS{1'b0}} : take[i] + 1'b1;
-        avail[i] <= avail[i] + {1'b0, ret_valid_q[i]} - {1'b0, aw_load & aw_need[i]};
+        avail[i] <= avail[i] + {{(ABITS - 1){1'b0}}, ret_valid_q[i]} -
+                    {{(ABITS - 1){1'b0}}, aw_load & aw_need[i]};
       end
     end
   end
