@@ -276,9 +276,10 @@ signoff: finish power-sources
 	$(MAKE) equiv || status=1; \
 	$(MAKE) scan-sim reset-sim || status=1; \
 	$(MAKE) check-handoff || status=1; \
+	$(MAKE) test-resets test-streams || status=1; \
 	exit $$status
 
-ci: test-scripts check flow-ci equiv early check-floorplan scan-sim reset-sim gatesim-test
+ci: test-scripts test-resets test-streams check flow-ci equiv early check-floorplan scan-sim reset-sim gatesim-test
 
 # MODEL AND BENCH
 ifneq ($(wildcard model/model.mk),)
