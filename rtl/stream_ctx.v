@@ -225,7 +225,7 @@ module stream_ctx #(
 
   wire [3:0] lines_needed = {2'd0, beats_m1} + {1'b0, burst_line} + 4'd1;
   wire       lines_ready  = alloc_finished | ({1'b0, accepted} > {2'd0, lines_needed});
-  wire       burst_ready  = burst_active & ~burst_line[2] & lines_ready;
+  wire       burst_ready  = burst_active & (~burst_line[2] | window_pop) & lines_ready;
 
   reg  [1:0] src_fill;
 
@@ -246,8 +246,12 @@ module stream_ctx #(
   wire [2:0] first_end  = {2'd0, dst_sum[6]} - {2'd0, row_sum[6]};
   wire [2:0] later_end  = first_end + {2'd0, row_borrow};
 
-  wire [9:0]  line0      = {window[0], burst_line[1:0] + ID[1:0]};
-  wire [2:0]  beats      = {1'b0, beats_m1} + 3'd1;
+  // A burst may leave in the cycle of a pop, so it reads the window one
+  // group on while burst_line[2] is set.
+  wire [7:0]  burst_group = burst_line[2] ? window[1] : window[0];
+  wire [7:0]  spill_group = burst_line[2] ? window[2] : window[1];
+  wire [9:0]  line0       = {burst_group, burst_line[1:0] + ID[1:0]};
+  wire [2:0]  beats       = {1'b0, beats_m1} + 3'd1;
 
   always @(posedge clk) begin
     if (rst | start)
@@ -294,7 +298,7 @@ module stream_ctx #(
   reg [41:0] spare_addr;
   reg [34:0] spare_tag;
 
-  wire [34:0] burst_tag  = {last_hw, first_hw, burst_shift, beats_m1, window[1], line0};
+  wire [34:0] burst_tag  = {last_hw, first_hw, burst_shift, beats_m1, spill_group, line0};
   wire        src_pop    = src_ready & (src_fill != 2'd0);
   wire        src_to_head  = out_load & ((src_fill == 2'd0) | ((src_fill == 2'd1) & src_pop));
   wire        src_to_spare = out_load & ~src_to_head;
@@ -522,9 +526,10 @@ module stream_ctx #(
   // WINDOW COUNTS
   assign alloc_finished = alloc_done & (line_fill == 2'd0) & (accepted == emitted);
 
-  // A pop needs burst_line[2], which holds the next burst back, so a pop and
-  // a burst step never meet and the pop only clears that bit.
+  // A pop clears burst_line[2] and a burst in the same cycle steps from
+  // the popped origin. The pop stays on the early operand of the add.
   wire burst_step     = out_load;
+  wire [2:0] burst_origin = window_pop ? {1'b0, burst_line[1:0]} : burst_line;
 
   always @(posedge clk) begin
     if (rst | start) begin
@@ -534,7 +539,7 @@ module stream_ctx #(
       emitted      <= 5'd0;
     end else begin
       window_count <= window_count + {2'd0, group_push} - {2'd0, window_pop};
-      burst_line   <= window_pop ? {1'b0, burst_line[1:0]} : burst_line + (burst_step ? line_step : 3'd0);
+      burst_line   <= burst_origin + (burst_step ? line_step : 3'd0);
       accepted     <= accepted + {4'd0, line_accept[0]} + {4'd0, line_accept[1]} - (window_pop ? 5'd4 : 5'd0);
       emitted      <= emitted + {4'd0, emit} - (window_pop ? 5'd4 : 5'd0);
     end
@@ -667,7 +672,7 @@ module stream_ctx #(
     if (!rst) begin
       assert (!(start & (walking | pend_valid)));
       assert (!(rw_load & rw_advance));
-      assert (!(window_pop & burst_step));
+      assert (!(burst_step & burst_line[2] & ~window_pop));
     end
   end
 
