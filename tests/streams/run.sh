@@ -8,6 +8,7 @@ sizes=("$@")
 cases=(rows line_rows every_context small short_rows latency)
 jobs=${STREAMS_JOBS:-6}
 seed=${STREAMS_SEED:-1}
+latency=${STREAMS_LATENCY:-900}
 case_timeout=${STREAMS_TIMEOUT:-900}
 out=build/streams
 mkdir -p "$out"
@@ -63,8 +64,8 @@ for size in "${sizes[@]}"; do
   running=0
   for name in "${cases[@]}"; do
     (
-      timeout "$case_timeout" "$dir/obj/bench" +test="$name" +seed="$seed" +verilator+rand+reset+2 \
-        +verilator+seed+"$seed" +period_ns="$period" > "$dir/logs/$name.log" 2>&1
+      timeout "$case_timeout" "$dir/obj/bench" +test="$name" +seed="$seed" +latency="$latency" \
+        +verilator+rand+reset+2 +verilator+seed+"$seed" +period_ns="$period" > "$dir/logs/$name.log" 2>&1
       echo $? > "$dir/logs/$name.status"
     ) &
     running=$((running + 1))

@@ -673,11 +673,14 @@ module streams_tb #(
     rate_case("short_rows", list, 200, 0);
   endtask
 
-  // Four-beat bursts at a 900-cycle latency
+  // Four-beat bursts at a long read latency, 900 cycles unless +latency sets it
   task automatic test_latency();
     dma_desc list [$];
+    int latency;
+    latency = 900;
+    void'($value$plusargs("latency=%d", latency));
     aligned_rows(list, 0, 1);
-    rate_case("latency", list, 900, 1);
+    rate_case("latency", list, latency, 1);
   endtask
 
   // RUN
