@@ -8,10 +8,16 @@ sizes=("$@")
 cases=(rows line_rows every_context small short_rows latency)
 jobs=${STREAMS_JOBS:-6}
 seed=${STREAMS_SEED:-1}
-latency=${STREAMS_LATENCY:-900}
+read_latency=${STREAMS_LATENCY:-900}
 case_timeout=${STREAMS_TIMEOUT:-900}
 out=build/streams
 mkdir -p "$out"
+
+if ! [[ "$read_latency" =~ ^[0-9]+$ ]] || [ "$read_latency" -eq 0 ]; then
+  echo "streams: STREAMS_LATENCY must be a whole number of cycles, not '$read_latency'" >&2
+  echo "STREAMS FAIL"
+  exit 1
+fi
 
 # The bench's packages, fabric models and SRAM models, under a top of its own that sizes the block
 period=$(jq -r '.clocks[0].period_ns' design.json)
@@ -64,7 +70,7 @@ for size in "${sizes[@]}"; do
   running=0
   for name in "${cases[@]}"; do
     (
-      timeout "$case_timeout" "$dir/obj/bench" +test="$name" +seed="$seed" +latency="$latency" \
+      timeout "$case_timeout" "$dir/obj/bench" +test="$name" +seed="$seed" +latency="$read_latency" \
         +verilator+rand+reset+2 +verilator+seed+"$seed" +period_ns="$period" > "$dir/logs/$name.log" 2>&1
       echo $? > "$dir/logs/$name.status"
     ) &
@@ -95,6 +101,11 @@ for size in "${sizes[@]}"; do
       read -r _ _ _ ns _ latency _ cycles _ r _ r_idle _ r_bound _ w _ w_idle _ w_bound _ starts _ judged <<< "$rate"
       if [ "$ns" != "$size" ] && [ "$verdict" = PASS ]; then
         echo "  $size $name: the bench ran at NUM_STREAMS $ns"
+        verdict=FAIL
+        failed=$((failed + 1))
+      fi
+      if [ "$name" = latency ] && [ "$latency" != "$read_latency" ] && [ "$verdict" = PASS ]; then
+        echo "  $size $name: the bench ran at read latency $latency, not $read_latency"
         verdict=FAIL
         failed=$((failed + 1))
       fi
