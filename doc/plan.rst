@@ -96,11 +96,12 @@ Two rows are larger than in the reviewed plan:
   ready bit, which is 8,192 flops for 1,024 lines. With per-line clock gates and the query logic this adds
   about 15,000 cells to the 18,000 reviewed for the merge pipelines, and
   line allocation with its group links adds about 3,000.
-- The write side holds three lines a bank with their strobes (12 lines,
-  6,912 flops), so that the next burst is read while the current one is
-  sent, and the completion tracker's group rings hold 2,048 flops at the
-  built size (two rings of 128 groups). That row is therefore about 9,000
-  flops rather than 6,300.
+- The write side holds three lines a bank with their strobes at the built
+  size (12 lines, 6,912 flops), so that the next burst is read while the
+  current one is sent, and the completion tracker's group rings hold 2,048
+  flops there (two rings of 128 groups). That row is therefore about 9,000
+  flops rather than 6,300. From NS = 3 on each bank holds five lines
+  (Retirement and the write side).
 
 ``NUM_STREAMS`` sets the size most. It is accepted from 2 to 12, and the
 first synthesis sets it to the value that brings the block nearest to
@@ -135,12 +136,21 @@ the second line may be accepted before the head. A context's own lines are
 still accepted in order, and at most one of them a cycle, which its count of
 accepted lines relies on. Each bank takes at most one allocation a cycle.
 
-Read issue picks a context round-robin among those with a burst ready, its
-lines allocated and a free AXI ID, and issues at most one AR a cycle.
-Bursts are ``INCR`` of 64-byte beats, 1 to 4 beats within one row, and
-never cross a 4 KB boundary. Every outstanding burst has its own ID, so
-the fabric may return bursts in any order. A per-ID beat counter sits in
-flops.
+Read issue picks a context round-robin among those with a burst ready and
+its lines allocated, holds up to two picked bursts until each has an AXI
+ID, and issues at most one AR a cycle. Bursts are ``INCR`` of 64-byte
+beats, 1 to 4 beats within one row, and never cross a 4 KB boundary. Every
+outstanding burst has its own ID, so the fabric may return bursts in any
+order. A per-ID beat counter sits in flops.
+
+The two tag RAMs hold the even and the odd IDs, 128 each, and each RAM
+hands out its IDs in rotation from a pointer. Read issue takes the ID at
+the pointer of a RAM that is not read in the next cycle, and alternates
+between the RAMs when both can be used. A pointer on a busy ID moves to the
+ID that its RAM releases in that cycle, and steps one ID a cycle while none
+is released, so a RAM whose IDs are all busy offers the first ID that it
+gets back in the next cycle. Read issue takes 2,307 cells (329.2 um2) at
+NS = 2 (``make synth`` on ``b04acfd``).
 
 The return path captures each R beat at the west edge, reads its tag and
 drives the crossbar. The crossbar has a 5-bit select for each of its 32
@@ -342,6 +352,51 @@ run at one line a cycle. The workload run therefore takes its W figure over
 steady-state windows that lie inside aligned rows or inside long shifted
 copies, since a window that spans piece starts reads ``n / (n + p)`` on W.
 
+The rate bench (``tests/streams``) takes R and W over the span from 15% to
+85% of the W beats. On aligned rows of whole lines at NS = 12 (``rows``,
+``line_rows``, ``every_context`` and ``small``, L = 200) it reads R
+1.000000 and W 1.000000 at seeds 1 to 3 (``make test-streams`` with
+``STREAMS_SEED`` 1 to 3 on ``b04acfd``). At seed 1 of the other sizes
+(``STREAMS_SIZES="2 3 4 5 6 7 8 9 10 11"``) these cases miss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - NS
+     - R
+     - W
+   * - ``line_rows``
+     - 2
+     - 0.996756 (14 idle)
+     - 0.996525 (15 idle)
+   * - ``line_rows``
+     - 3
+     - 1.000000
+     - 0.999535 (2 idle)
+   * - ``line_rows``
+     - 4
+     - 0.999535 (2 idle)
+     - 0.999535 (2 idle)
+   * - ``line_rows``
+     - 5
+     - 0.991919 (35 idle)
+     - 0.993073 (30 idle)
+   * - ``small``
+     - 3
+     - 1.000000
+     - 0.999535 (1 idle)
+   * - ``small``
+     - 9
+     - 1.000000
+     - 0.999535 (1 idle)
+   * - ``small``
+     - 10
+     - 1.000000
+     - 0.999071 (2 idle)
+
+``rows`` and ``every_context`` read 1.000000 on both at every size.
+
 A context takes its next piece as soon as its walkers are through (see
 Contexts and trackers), so the next piece reads while the old one retires,
 and the reads of consecutive pieces follow each other with no wait for
@@ -408,10 +463,10 @@ in the write side:
 
 - A ready line waits up to two cycles for its context's next retire poll,
   which comes every third cycle with two contexts.
-- A released line waits behind the lines held ahead of it. The write
-  master holds at most eight released bursts of up to four lines and two
-  queued beats, so at most 33 lines lie ahead of a line, and W sends them
-  in 33 cycles.
+- A released line waits behind the lines held ahead of it. At the built
+  size the write master holds at most eight released bursts of up to four
+  lines and two queued beats, so at most 33 lines lie ahead of a line, and
+  W sends them in 33 cycles.
 - The start line completes up to three beats after the extra read, in the
   first read burst of its piece.
 
@@ -963,8 +1018,72 @@ cap, cover L up to ``4 x (256 - cap) - 25``.
   rate up to 200 cycles and keep the other 50 IDs for the cycles in which
   the ID allocator waits for the tag RAM that is not being read, and for
   gaps in AR arbitration.
-- Four-beat bursts: the IDs cover L up to about 1,000, and the lines bind at
-  999, or at the cap of a context alone in the table above.
+- Four-beat bursts: the IDs cover L up to 1,018 and the lines up to 999,
+  less the lines that the allocation walkers hold ahead of their reads.
+  Where only one or two contexts are at work their caps bind first, at
+  ``4 x cap - 25`` for one context and ``8 x cap - 25`` for two (487 at a
+  cap of 64 groups).
+
+The rate bench's ``latency`` case measures what four-beat bursts cover.
+It cuts three descriptors of 256-byte rows, 256 KB each, into two pieces
+each, so at most six contexts are at work. We ran it at seed 1 at every L
+from 200 in steps of 10 up to the first miss and beyond it to 940
+(``STREAMS_LATENCY=L make test-streams STREAMS_SIZES=NS`` on ``b04acfd``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - NS
+     - R 1.000000 at every L up to
+     - Misses (R)
+     - Binds
+   * - 2
+     - 980
+     - 990 (0.994335)
+     - the ROB lines, held by two contexts
+   * - 3
+     - 980
+     - 990 (0.991013)
+     - the ROB lines, held by three contexts
+   * - 4
+     - 470
+     - 480 (0.998027)
+     - two contexts that read alone at the end of the span, at their cap
+       of 64 groups
+   * - 5
+     - 220
+     - 230 (0.999187)
+     - one context that reads alone at the end of the span, at its cap of
+       64 groups
+   * - 6 to 12
+     - 900
+     - 910 (0.996292) and 940 (0.994909), with 920 and 930 at 1.000000
+     - the ROB lines and the IDs, both nearly all in use (not separated)
+
+The runs at NS = 6 to 12 give the same cycles, since the case never has
+more than six contexts at work. W follows R in every run with R at
+1.000000, but for two idle W cycles at NS = 2 with L from 200 to 690
+(0.999768) and one at NS = 3 at 15 of the L values from 350 to 970
+(0.999884), where the case fails on W.
+
+What binds comes from a copy of the bench that sampled free groups, free
+IDs and contexts at their cap every 100 cycles:
+
+- At NS = 2 and 3 and L = 990 the free list held at most one group
+  through the span. Read issue waited for an ID in no cycle at NS = 3, and
+  at NS = 2 only after cycle 10,800, while R idled from cycle 3,772.
+- At NS = 4 and L = 700 only two contexts read from about cycle 9,600,
+  both at their cap, with 128 groups free.
+- At NS = 5 and L = 400 one context read alone from about cycle 10,600,
+  at its cap.
+- At NS = 12 and L = 910 and 940 the free list held at most two groups,
+  7 to 31 IDs were free, and read issue waited for an ID in some cycles.
+  Why 910 misses where 920 and 930 do not was not found.
+
+The figures at NS = 4 and 5 come from how the case's six pieces fall on
+the contexts. From NS = 4 on, a workload that leaves one or two contexts
+reading alone is covered only up to their caps' figures, 231 and 487
+cycles less the walkers' lead (220 and 470 in this case).
 
 The cap counts groups, not AXI IDs, and read issue gives IDs to any
 context with a burst ready. A context whose reads stall therefore keeps
@@ -978,7 +1097,12 @@ context 128. The reserve and the table above hold for groups, and for IDs
 only with four-beat bursts.
 
 The workload run returns reads after a fixed 200 cycles, which is the
-latency that the design covers with any burst length.
+latency that the design covers with any burst length. At L = 200 the rate
+bench reads R 1.000000 with two-beat and four-beat bursts at every size
+(``rows``, and ``latency`` with ``STREAMS_LATENCY=200``). With one-beat
+bursts ``line_rows`` misses R at NS = 2, 4 and 5 (Rates), and a copy of the
+bench with that case at L = 100 gives the same idle cycles 100 cycles
+earlier, so latency does not cost them.
 
 Retirement and the write side
 -----------------------------
@@ -987,15 +1111,45 @@ The completion tracker keeps a head pointer per context and walks the
 context's groups in order, asking each bank whether the next line is ready.
 A write burst of up to four lines, which never crosses a 4 KB destination
 boundary, is released when all its lines are ready. The write side reads
-the burst's lines, masks and ``failed`` flags into its line buffer (three
-lines a bank) before the AW goes out, so the W beats of a burst never wait.
-A retired line takes one register stage on its way from the bank to the
-line buffer, because the banks sit in the band in the middle of the die
-and the write port on its east edge. Retire offers a retire read only while
-the bank has a free line buffer entry, and counts the entry as taken from
-the read's grant on, so a line in the stage already has its entry. The
-write side holds up to eight released bursts, so later bursts are read
-while the current one is sent.
+the burst's lines, masks and ``failed`` flags into its line buffer before
+the AW goes out, so the W beats of a burst never wait. A retired line takes
+one register stage on its way from the bank to the line buffer, because
+the banks sit in the band in the middle of the die and the write port on
+its east edge. Retire offers a retire read only while the bank has a free
+line buffer entry, and counts the entry as taken from the read's grant on,
+so a line in the stage already has its entry. The
+write side's burst queue holds the released bursts, so later bursts are
+read while the current one is sent, and retire's free queue holds the
+passed groups until their retire reads are granted.
+
+The sizes depend on ``NUM_STREAMS`` (NS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - NS = 2
+     - NS = 3 to 12
+   * - line buffer, lines a bank
+     - 3
+     - 5
+   * - burst queue, released bursts
+     - 8
+     - 16
+   * - free queue, groups
+     - 4
+     - 8
+
+A line buffer entry comes back six cycles after its W beat at the
+earliest, and about nine with the ROB's retire parts. A context's lines go
+round the four banks, so k contexts put at most ``(9 + 3k) / 4`` lines of
+one bank into nine W beats, rounded down: 3 at two contexts, 4 at three and
+5 at four. Above four contexts the bound grows further, and five lines a
+bank rest on measurement. The burst and free queues hold the released
+lines on their way to W, so they are doubled with the entries, and their
+sizes also rest on measurement: the rate bench at NS = 12, which reads W
+1.000000 on aligned rows at seeds 1 to 3 (Rates). Retire's credits and the
+write master's counts of available lines are widened to match.
 
 The AW of a burst follows its data closely. With the block otherwise idle
 (``AWREADY`` high, no other burst waiting and no other R beat arriving), the
@@ -2180,6 +2334,55 @@ Changes after freeze
        resets 20.0 to 29.1 ns after a register reset (review finding S5).
        Both pass on the changed RTL, where the reset split test has 18
        runs.
+   * - A tag RAM's ID pointer that stands on a busy ID moves to the ID that
+       its RAM releases in that cycle, and steps one ID a cycle while none
+       is released (``ed864e3``). No flop is added.
+     - The rate bench at NS = 12: the pointer stepped one ID a cycle past
+       busy IDs, so once every ID of a RAM was busy it passed all of them
+       before it reached the first one released, and a burst waited while
+       IDs were free. In the synthesis of ``ed864e3`` and of the commit
+       before it, read issue grows from 2,218 to 2,283 cells (324.5 to
+       330.2 um2) at NS = 2. The figures of both rows are given below.
+   * - From NS = 3 on each bank of the write master's line buffer holds
+       five lines, the burst queue 16 bursts and retire's free queue 8
+       groups, with retire's credits and the write master's counts of
+       available lines widened (``deae683``). At NS = 2 every size and
+       width is as before.
+     - The rate bench at NS = 12: three lines a bank, the free queue's room
+       for two groups and the eight bursts each stopped W in turn on
+       aligned rows. Retirement and the write side derives the sizes.
+
+The table gives both changes together. We ran the rate bench of
+``b04acfd`` at NS = 12 and seed 1 on its RTL and on a copy with
+``rtl/rd_issue.v``, ``rtl/retire.v`` and ``rtl/wr_master.v`` as before
+``ed864e3``. At NS = 2
+the same pair of runs gives the same R and judged W in every case, and only
+the unjudged W of ``short_rows`` moves (0.333488 to 0.333566).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Before, R and W (idle cycles)
+     - After, R and W
+   * - ``rows``
+     - 1.000000, 0.991699 (36)
+     - 1.000000, 1.000000
+   * - ``line_rows``
+     - 1.000000, 0.992844 (31)
+     - 1.000000, 1.000000
+   * - ``every_context``
+     - 0.978991 (92), 0.982188 (78)
+     - 1.000000, 1.000000
+   * - ``small``
+     - 1.000000, 0.986697 (29)
+     - 1.000000, 1.000000
+   * - ``short_rows`` (W not judged)
+     - 0.963029 (165)
+     - 1.000000
+   * - ``latency`` (L = 900)
+     - 0.977715 (196), 0.977942 (194)
+     - 1.000000, 1.000000
 
 Changes for full rate
 ^^^^^^^^^^^^^^^^^^^^^
@@ -2575,8 +2778,9 @@ added runs return reads after a fixed 200 cycles, and take R between the
 points at which 15% and 85% of the W beats have gone out, as the workload
 run does.
 
-None of the changes for full rate touches the choice of ID in read issue,
-so a stalled context still takes every ID. In a run that splits 128 KB of
+Read issue keeps no count of IDs for each context, and the present ID
+pointer (Changes after freeze) does not change that, so a stalled context
+still takes every ID. In a run on ``4383f50`` that splits 128 KB of
 aligned two-line rows over both contexts and holds every read of context
 0's piece, context 0 held 244 IDs after 1,500 cycles and 255 after 2,500.
 Context 1 then received two R beats in 250 cycles. With one-line rows
@@ -2672,17 +2876,10 @@ At R = 50 a context alone keeps one-beat bursts up to L = 200, and the
 others keep 50 IDs, which cover L up to 44, 94 and 194 for bursts of one,
 two and four beats.
 
-The share alone does not keep the other context at full rate. In the
-stalled run context 1 read 0.81 to 0.88 beats a cycle with two-beat bursts,
-while it held 80 to 87 of its 128 IDs and 103 cover 200 cycles. Read issue
-had a burst waiting in about 180 of every 250 cycles and no usable ID in 60
-to 78 of them. The pointer of each tag RAM moves one ID a cycle and
-offers no ID while it stands on a busy one, so it steps past the stalled
-context's 128 IDs one a cycle. With one-line rows context 1 read 0.51,
-where its 128 IDs allow 0.62. A search for the next free ID from the
-pointer would end the stepping. Synthesized alone for one tag RAM it takes
-745 cells and 69 um2 and fills a cycle, so about 1,500 cells and 140 um2
-for both.
+On the trial the share alone did not keep the other context at full rate
+in the stalled run. That run had the earlier ID pointer, which stepped one
+ID a cycle past the stalled context's busy IDs, and it was not repeated
+with the present pointer.
 
 On short descriptors the present block reads:
 
@@ -2908,11 +3105,6 @@ is 766 um2) the changes take:
      - 0.76
      - 20,934
      - 61.5%
-   * - ID search, both tag RAMs
-     - about +140
-     - 0.18
-     - not run
-     -
 
 Whole-netlist synthesis of these small changes moves untouched units by up
 to about 500 cells between runs, so its cell counts (98,593 for the share
@@ -2923,10 +3115,10 @@ The rates, bench results, stall figures, hand-over counts and
 whole-netlist figures come from runs on copies of ``3fd2e3f``. The unit
 areas come from synthesis of the touched units alone, with the scan swap
 added at 0.0729 um2 a flop. The present slacks come from timing the
-release layout of ``4383f50``. Every slack given with a change, the ID
-search and the figures at NS = 12 beyond read issue are estimates. No
-trial was placed or routed, and none was run at another NS or seed, in
-the four-state simulator or through the equivalence and mutant checks.
+release layout of ``4383f50``. Every slack given with a change and the
+figures at NS = 12 beyond read issue are estimates. No trial was placed
+or routed, and none was run at another NS or seed, in the four-state
+simulator or through the equivalence and mutant checks.
 
 Protocol models
 ---------------
