@@ -122,7 +122,10 @@ a 48-bit address to which it adds a stride per step.
   allocation order, so no destination address is stored per line.
 
 Each walker keeps pace with one line (or one burst) a cycle, so one context
-alone can run at full rate.
+alone can run at full rate. A burst may leave in the cycle in which the
+context's window of groups pops: while the burst's line lies past the first
+group, it takes its line from the window's second group and its spill group
+from the third.
 
 The line allocator opens the lines that the allocation walkers offer. It
 grants up to two contexts a cycle, the second one next after the first in
@@ -356,8 +359,11 @@ The rate bench (``tests/streams``) takes R and W over the span from 15% to
 85% of the W beats. On aligned rows of whole lines at NS = 12 (``rows``,
 ``line_rows``, ``every_context`` and ``small``, L = 200) it reads R
 1.000000 and W 1.000000 at seeds 1 to 3 (``make test-streams`` with
-``STREAMS_SEED`` 1 to 3 on ``b04acfd``). At seed 1 of the other sizes
-(``STREAMS_SIZES="2 3 4 5 6 7 8 9 10 11"``) these cases miss:
+``STREAMS_SEED`` 1 to 3 on ``b04acfd``, whose RTL differs from the present
+one only by the burst at a window pop, which the NS = 12 runs of
+``c65d124`` repeat at seed 1). At seed 1 of the other sizes
+(``STREAMS_SIZES="2 3 4 5 6 7 8 9 10 11"`` on ``c65d124``) these cases
+miss at L = 200:
 
 .. list-table::
    :header-rows: 1
@@ -368,20 +374,16 @@ The rate bench (``tests/streams``) takes R and W over the span from 15% to
      - W
    * - ``line_rows``
      - 2
-     - 0.996756 (14 idle)
-     - 0.996525 (15 idle)
+     - 0.997449 (11 idle)
+     - 0.997449 (11 idle)
+   * - ``latency`` with ``STREAMS_LATENCY=200``
+     - 2
+     - 1.000000
+     - 0.999768 (2 idle)
    * - ``line_rows``
      - 3
      - 1.000000
      - 0.999535 (2 idle)
-   * - ``line_rows``
-     - 4
-     - 0.999535 (2 idle)
-     - 0.999535 (2 idle)
-   * - ``line_rows``
-     - 5
-     - 0.991919 (35 idle)
-     - 0.993073 (30 idle)
    * - ``small``
      - 3
      - 1.000000
@@ -395,7 +397,20 @@ The rate bench (``tests/streams``) takes R and W over the span from 15% to
      - 1.000000
      - 0.999071 (2 idle)
 
-``rows`` and ``every_context`` read 1.000000 on both at every size.
+``rows`` and ``every_context`` read 1.000000 on both at every size. The
+misses of ``line_rows`` at NS = 2 come at the changes between descriptors.
+The engine cuts each descriptor into two equal pieces nine cycles apart, so
+both contexts end their pieces within a few cycles of each other, and a
+context needs about 15 cycles from its last queued burst to the next AR
+(its queue drains through read issue, the walkers start a cycle after the
+piece, and a one-line burst waits for two accepted lines). Neither context
+then covers the other's restart, and AR stops for about seven cycles. The
+remaining idle cycles there come from the line allocator, which hides the
+free list's group for two cycles after each take while both contexts open
+groups. Overlapping a context's next allocation walk with its present
+source walk would cover the restart, at about 330 flops a context for a
+second set of piece registers. The one- and two-cycle W misses at NS = 3,
+9 and 10 were not traced.
 
 A context takes its next piece as soon as its walkers are through (see
 Contexts and trackers), so the next piece reads while the old one retires,
@@ -2351,8 +2366,17 @@ Changes after freeze
      - The rate bench at NS = 12: three lines a bank, the free queue's room
        for two groups and the eight bursts each stopped W in turn on
        aligned rows. Retirement and the write side derives the sizes.
+   * - A context's burst may leave in the cycle of its window pop
+       (``0ad6ec5``), and while its line lies past the first group it takes
+       the line from the window's second group.
+     - The rate bench: a context reading alone held its burst in every pop
+       cycle, so it issued four bursts in five cycles. ``line_rows`` read R
+       0.999535 at NS = 4 and 0.991919 at NS = 5 and reads 1.000000 at both
+       now, and at NS = 2 it went from 14 to 11 idle R cycles. The unit
+       grows by about 16 cells a context in a synthesis of the unit alone.
 
-The table gives both changes together. We ran the rate bench of
+The table below gives the ID pointer and the write side's sizes together.
+We ran the rate bench of
 ``b04acfd`` at NS = 12 and seed 1 on its RTL and on a copy with
 ``rtl/rd_issue.v``, ``rtl/retire.v`` and ``rtl/wr_master.v`` as before
 ``ed864e3``. At NS = 2
