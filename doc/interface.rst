@@ -456,12 +456,11 @@ layer, whose counts and offers are random until then.
   and a W beat keeps its strobes. From that edge on every AR or AW offered
   stays offered until it is accepted, an open W burst is finished with all
   strobes low, and every R beat and B response still owed is accepted and
-  dropped. Each side waits
-  only for itself, because stale R beats, W beats and B responses stay on
-  their own side. A new AR waits until the offered AR is accepted and no R
-  beat is owed, and a new AW waits until the offered AW is accepted and no W
-  beat or B response is owed, so a fenced descriptor is not ordered after
-  abandoned writes. ``PUSH``, ``QUEUED``, ``CPL`` and ``POP`` answer with
+  dropped. Each side waits only for itself, because stale R beats, W beats
+  and B responses stay on their own side. A new AR waits until the offered
+  AR is accepted and no R beat is owed, and a new AW waits until the
+  offered AW is accepted and no W beat or B response is owed, so a fenced
+  descriptor is not ordered after abandoned writes. ``PUSH``, ``QUEUED``, ``CPL`` and ``POP`` answer with
   ``reg_err`` while ``STATUS`` bit 0 is 1.
 - Register reset alone: the registers return to their reset values, and
   ``reg_irq`` falls at the first ``clk_reg`` edge after ``rst_reg_n``
