@@ -289,3 +289,33 @@ One row per run that decided something. Slack in ps at the slow corner
      - 0
      - 98,037 cells (sign-off count), 64.9% utilization (sign-off)
      - signoff_1_1
+   * - registered reset levels
+     - f7bea46
+     - GDS
+     - +5.5 after eco (routed -5.7, global route -102.1, placed +9.3)
+     - 0
+     - +8.6
+     - 2,228 places
+     - 0
+     - 100,231 cells (synthesis, effort 2 build)
+     - reset_rate_layout
+   * - and ID pointer, write side sizes by NUM_STREAMS
+     - e79cff6
+     - GDS
+     - +14.4 after eco (routed +14.4, global route -53.9, placed -9.1)
+     - 0
+     - +6.6
+     - 153 places
+     - 0
+     - 99,513 cells (synthesis, effort 2 build)
+     - reset_rate_layout
+   * - and the burst at a window pop
+     - ff98028
+     - GDS
+     - +8.9 after eco (routed -14.7, global route -52.3, placed -36.0)
+     - 0
+     - +9.7
+     - 553 places
+     - 0
+     - 97,716 cells (synthesis, effort 3 build)
+     - reset_rate_layout
