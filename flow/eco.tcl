@@ -171,6 +171,81 @@ if {!$memory_kept} {
     }
   }
   puts "threshold swaps: $swapped cells in all"
+
+  # SLEW BUFFERS
+  # A long net whose driver is already of the fastest flavor stays over the limit after the
+  # swaps. Each such net gets one buffer at the middle of its loads near the limit, which then
+  # drives them, and only the touched nets are routed again. On the layout of ff98028 the
+  # sign-off read 0.3232 ns on four pins of one net from a BUFx8 67 um away.
+  set slew_report $reports_dir/5_3_eco_slew_after_swaps.rpt
+  report_check_types -max_slew -max_count 500 > $slew_report
+  set stream [open $slew_report]
+  set lines [split [read $stream] \n]
+  close $stream
+  set late_loads [dict create]
+  set read_pins 0
+  foreach line $lines {
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> name limit slew slack]} {
+      continue
+    }
+    incr read_pins
+    if {$slack >= $slew_reserve} {
+      continue
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    dict lappend late_loads [get_property $net full_name] $name
+  }
+  if {$read_pins == 0} {
+    error "no pin read from $slew_report"
+  }
+  set buffered 0
+  if {[dict size $late_loads] > 0} {
+    global_route -start_incremental
+    dict for {net_name pins} $late_loads {
+      set x 0.0
+      set y 0.0
+      foreach name $pins {
+        set db_pin [sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $name]]]
+        set box [[$db_pin getInst] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+      }
+      set units [[ord::get_db_block] getDbUnitsPerMicron]
+      set count [llength $pins]
+      set location [list [expr {$x / $count / $units}] [expr {$y / $count / $units}]]
+      set load_pins [get_pins [lmap name $pins {string map {[ \\[ ] \\]} $name}]]
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net [get_nets [string map {[ \\[ ] \\]} $net_name]] \
+        -load_pins $load_pins -location $location -buffer_name eco_slew -net_name eco_slew_net
+      puts "slew buffer: $net_name, [llength $pins] loads, at $location um"
+      incr buffered
+    }
+    detailed_placement
+    check_placement
+    global_route -end_incremental -allow_congestion
+    set drc_file $reports_dir/5_3_eco_drc_buffers.rpt
+    file delete -force $drc_file
+    detailed_route -output_drc $drc_file -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+    file delete -force $kept_drc
+    if {[file exists $drc_file]} {
+      file copy $drc_file $kept_drc
+    }
+    puts "slew buffers: [marker_count $kept_drc] markers after routing them"
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $reports_dir/5_3_eco.spef
+    foreach corner {slow fast} {
+      read_spef -corner $corner $reports_dir/5_3_eco.spef
+    }
+    read_flow_sdc
+    report_check_types -max_slew -max_count 500 > $reports_dir/5_3_eco_slew_after_buffers.rpt
+  }
+  puts "slew buffers: $buffered"
   report_slack 5_3_eco
   write_stage 5_3_eco
 }
