@@ -319,3 +319,23 @@ One row per run that decided something. Slack in ps at the slow corner
      - 0
      - 97,716 cells (synthesis, effort 3 build)
      - reset_rate_layout
+   * - whole sign-off, recorded
+     - c65d124 (layout of ff98028), clean checkout
+     - GDS and whole sign-off, SIGNOFF FAIL (electrical: 4 pins 0.3232 ns of slew at SS)
+     - +17.3 (sign-off, every mode and corner)
+     - 0
+     - +7.8
+     - 553 places
+     - 0
+     - 97,354 cells (sign-off count), 65.2% utilization (sign-off)
+     - signoff_reset_rates
+   * - eco stage with the slew buffer
+     - 342a584 (layout of ff98028 with one buffer)
+     - GDS; signoff --only electrical,slack: pass
+     - +8.9 after eco (flow); +17.1 (sign-off slack)
+     - 0
+     - +9.7 (flow); +7.8 (sign-off)
+     - 553 places
+     - 0
+     - as above and one buffer
+     - signoff_reset_rates
