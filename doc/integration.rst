@@ -10,25 +10,36 @@ cross the block on every fourth M6 and M7 track, and the chip feeds its
 supplies from bumps onto the block's M9 straps.
 
 These notes give what the chip needs to place, route, power, clock, time
-and test the block. The figures are from the layout of commit ``c38f1e0``,
+and test the block. The figures are from the layout of commit ``ff98028``,
 built with the flow of that commit on the frozen outline. Each figure
 names its source:
 
+- *flow*: the final DEF of that layout and the logs of its flow.
 - *sign-off*: the whole ``signoff`` run (``make signoff`` with
-  ``SIGNOFF_ARGS=--record``) on a clean checkout of ``5903722``, whose
-  flow inputs are those of ``c38f1e0`` and whose layout is the same, byte
-  for byte, recorded in ``runs/signoff.csv``;
-- *check-clock*: ``make check-clock`` on the layout of ``c38f1e0``;
-- *hand-off*: ``make handoff`` and ``make check-handoff`` on the layout of
-  ``c38f1e0`` (reports in ``build/bowdene_dma/handoff/reports/``).
+  ``SIGNOFF_ARGS=--record``) on a clean checkout of ``c65d124``, whose
+  flow inputs are those of ``ff98028`` and whose layout is the same.
+- *check-clock*: ``make check-clock`` on that layout, as the same
+  ``make signoff`` ran it.
+- *hand-off*: ``make handoff`` and ``make check-handoff`` on that layout,
+  as the same ``make signoff`` ran them (reports in
+  ``build/bowdene_dma/handoff/reports/``).
+
+That ``make signoff`` had not finished when these notes were last updated.
+The sign-off command had passed its power, slack and corner checks and was
+still in the IR drop check, and neither check-clock nor the hand-off had
+run. Its electrical check failed at SS in both modes, with four pins over
+the slew limit of 0.32 ns inside ``u_rob.g_bank[1].u_bank.g_ram[3].u_ram``
+(0.3232 ns at ``_319_/A2`` and ``_319_/A3``). Every figure below that waits
+for this run says so, and no figure of an earlier layout stands in for it.
+
 
 Views
 -----
 
 ``make handoff`` builds every view from the final database into
 ``build/bowdene_dma/handoff/``, and ``make check-handoff`` checks them.
-``make signoff`` runs both. On the layout of ``c38f1e0``, with four
-threads on a shared machine, the views took 2 min 20 s and the checks 27 s.
+``make signoff`` runs both. Their build and check times on the layout of
+``ff98028`` wait for the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -59,9 +70,8 @@ written by ``flow/handoff_sdc.tcl``, which evaluates the helper on the
 final layout with SS, TT and FF loaded and writes the register clock pin
 that it picks, with the mean arrivals as a comment. The script then reads
 the written SDC alone and requires the same worst setup and hold slack as
-the project's SDC. On the layout of ``c38f1e0`` both give +9.345 and
-+6.851 ps in functional mode over the three corners (hand-off,
-``reports/sdc_func.txt``).
+the project's SDC, and writes both to ``reports/sdc_func.txt``. The slack
+of the layout of ``ff98028`` waits for the hand-off.
 
 Each timing model is written in a session with only its own corner loaded,
 from the hand-off SDC without ``set_driving_cell``, so that no arc counts
@@ -91,13 +101,14 @@ case, so we advise R0 placement.
 
 The specification freezes the outline at 355.840 x 222.464 um (plan,
 RTL freeze). The flow fixes the die at that outline, and the layout of
-``c38f1e0`` has exactly that size in its final DEF and in the abstract.
+``ff98028`` has exactly that size in its final DEF (flow). The abstract's
+size is checked by the hand-off.
 
 Pins
 ----
 
 The table counts the signal pins by edge, interface and layer. It is
-printed by ``scripts/pin_table.py`` from the final DEF of ``c38f1e0``
+printed by ``scripts/pin_table.py`` from the final DEF of ``ff98028``
 (``--buses`` gives a row for each bus). Positions run from the die origin
 along the edge.
 
@@ -113,24 +124,24 @@ along the edge.
      - Along the edge (um)
    * - west
      - AXI read
-     - 446
+     - 450
      - 0
-     - 161
+     - 157
      - 0
-     - 50.988 to 136.140
+     - 64.908 to 185.196
    * - south
      - register port
      - 0
-     - 62
+     - 63
      - 0
-     - 15
-     - 45.804 to 63.180
+     - 14
+     - 44.556 to 62.028
    * - south
      - scan
      - 0
-     - 64
+     - 63
      - 0
-     - 1
+     - 2
      - 36.492 to 350.220
    * - south
      - clocks, resets, test
@@ -138,19 +149,19 @@ along the edge.
      - 5
      - 0
      - 0
-     - 61.164 to 171.996
+     - 58.956 to 171.996
    * - east
      - AXI write
-     - 532
+     - 529
      - 0
-     - 141
+     - 144
      - 0
      - 0.780 to 221.580
 
 Pin shapes reach from the die edge into the block: 0.084 x 0.024 um on M4,
 0.069 x 0.032 um on M6, 0.024 um wide and 0.084 or 0.096 um deep on M5,
 and 0.032 x 0.069 um on M7. ``clk_core`` enters on M5 at x = 170.460 um
-and ``clk_reg`` at x = 61.164 um. Both are ``USE SIGNAL`` in the abstract,
+and ``clk_reg`` at x = 58.956 um. Both are ``USE SIGNAL`` in the abstract,
 as in the DEF. ``scan_en`` (x = 171.468 um) and ``test_mode``
 (x = 171.996 um) sit beside ``clk_core``.
 
@@ -180,17 +191,17 @@ the outline is not cleared against the block's own V6 cuts.
 ``scripts/check_lef.py`` checks the abstract against the final DEF: the
 size, every signal pin's name, direction, layer and shapes, the supply
 pins on M8 and M9, no obstruction or pin shape within a reserved track's
-keep-out, and obstructions that cover M1 to M7 elsewhere. On the layout of
-``c38f1e0`` it passes, with 1,427 signal pins and 3,098 obstruction
-rectangles (hand-off).
+keep-out, and obstructions that cover M1 to M7 elsewhere. The final DEF of
+``ff98028`` has 1,427 signal pins (flow). The check of its abstract, and
+the count of obstruction rectangles, wait for the hand-off.
 
 Power
 -----
 
 The block's supply pins are its M8 and M9 straps, 1.6 um wide, ``VDD`` and
 ``VSS`` alternating at 2.8 um, so 5.6 um for each rail. M8 runs east-west
-(39 straps a rail) and M9 north-south (63 straps a rail) on the layout of
-``c38f1e0``. Both are ``VDD`` and ``VSS`` pins in the abstract.
+(39 straps a rail) and M9 north-south (63 straps a rail) in the final DEF
+of ``ff98028`` (flow). Both are ``VDD`` and ``VSS`` pins in the abstract.
 
 Sign-off assumes the chip's bumps on a 40 um grid over the block, ``VDD``
 and ``VSS`` in a checkerboard, at ``x = 20 + 40 i``, ``y = 20 + 40 j`` um
@@ -202,26 +213,16 @@ written by the power grid stage and copied into
 the outline.
 
 The static drop may be 3% of 0.63 V (18.9 mV) on each rail, shared between
-the block and the chip grid, since their drops add. The block's own drop
-below is from the whole sign-off run, and so is the split that follows
-from it.
+the block and the chip grid, since their drops add. The chip grid may take
+what the block's own drop leaves of it. The block's own drop on the layout
+of ``ff98028`` waits for the IR drop check of the sign-off run, which had
+not finished, and so does the split between block and chip grid.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Rail
-     - Block's own drop (sign-off)
-     - Left for the chip grid
-   * - ``VDD``
-     - 1.31% (8.2 mV)
-     - 1.69% (10.7 mV)
-   * - ``VSS``
-     - 1.24% (7.8 mV)
-     - 1.76% (11.1 mV)
-
-The block draws 177.8 mW on the sign-off workload at SS, 124.1 mW of it in
-the SRAMs (sign-off). The SRAM power is what their views and the specification's macro figures
-state, so the drop and the power are estimates.
+The sign-off run's power check passed on the sign-off workload at SS, but
+its figures (the block's power and the SRAMs' share of it) are written only
+with the run's report, which did not yet exist. The SRAM power is what
+their views and the specification's macro figures state, so the drop and
+the power are estimates.
 The drop holds only with the bumps as assumed: with fewer bumps over the
 block, or bumps off the straps, the block's share grows.
 
@@ -230,95 +231,28 @@ Clocks
 
 The neighbours' port flops are balanced against the mean clock arrival at
 the block's port registers, which is also where the port budgets count
-from. The table gives the arrival at the register clock pins behind each
-clock pin, midway between early and late, in functional mode, on the
-layout of ``c38f1e0`` (hand-off, ``reports/clock_CORNER.txt``). It leaves
-out the SDC's port driver, which the chip's own clock driver replaces.
+from. The hand-off writes, for each clock and corner, the mean arrival over
+all registers, the number of port registers, their spread and the largest
+offset from the mean, in functional mode (``reports/clock_CORNER.txt``).
+It takes the arrival at each register clock pin midway between early and
+late, and leaves out the SDC's port driver, which the chip's own clock
+driver replaces. These figures of the layout of ``ff98028`` wait for the
+hand-off.
 
-.. list-table::
-   :header-rows: 1
+Sign-off measures the same port skew at SS in functional mode, against a
+limit of 35.7 ps, and the skew over every ``clk_core`` pin against 60 ps.
+Its clock check had not run. The timing models carry the tree as
+clock-tree-path arcs, earliest and latest, which also wait for the
+hand-off.
 
-   * - Clock
-     - Corner
-     - Mean arrival, all registers
-     - Port registers
-     - Port skew (largest offset from the mean)
-   * - ``clk_core``
-     - SS
-     - 274.7 ps
-     - 1,342, 261.9 to 296.2 ps
-     - 21.4 ps
-   * - ``clk_core``
-     - TT
-     - 219.2 ps
-     - 209.1 to 238.5 ps
-     - 19.3 ps
-   * - ``clk_core``
-     - FF
-     - 190.6 ps
-     - 181.0 to 209.1 ps
-     - 18.4 ps
-   * - ``clk_reg``
-     - SS
-     - 126.8 ps
-     - 85, 122.6 to 128.8 ps
-     - 4.2 ps
-   * - ``clk_reg``
-     - TT
-     - 98.7 ps
-     - 94.8 to 100.1 ps
-     - 3.9 ps
-   * - ``clk_reg``
-     - FF
-     - 84.0 ps
-     - 80.0 to 85.3 ps
-     - 4.0 ps
-
-Sign-off measures the same port skew at SS in functional mode. It reads
-19.6 ps against a limit of 35.7 ps, with a mean of 290.5 ps that includes
-the SDC's port driver, and 42.1 ps against 60 over every ``clk_core`` pin
-(sign-off). The timing models of ``c38f1e0`` carry the tree as
-clock-tree-path arcs, earliest and latest at zero input slew: ``clk_core``
-253.4 to 306.0 ps at SS, 200.4 to 246.0 ps at TT and 168.5 to 215.1 ps at
-FF; ``clk_reg`` 119.8 to 134.9, 93.2 to 104.2 and 78.7 to 88.4 ps
-(hand-off).
-
-The latest sink and the skew over every sink, SRAM clock pins included,
-with the late derate in, on the layout of ``c38f1e0`` (check-clock; limits
-380 and 60 ps):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mode
-     - Clock
-     - SS
-     - TT
-     - FF
-   * - func
-     - ``clk_core``
-     - 338.8 ps, skew 39.7 ps
-     - 269.8 ps, 37.4 ps
-     - 233.8 ps, 41.2 ps
-   * - func
-     - ``clk_reg``
-     - 171.1 ps, 10.8 ps
-     - 127.6 ps, 8.3 ps
-     - 105.1 ps, 7.7 ps
-   * - shift
-     - ``clk_core``
-     - 336.6 ps, 32.3 ps
-     - 265.9 ps, 26.8 ps
-     - 228.7 ps, 26.5 ps
-   * - shift
-     - ``clk_reg``
-     - 165.1 ps, 4.8 ps
-     - 123.6 ps, 4.3 ps
-     - 101.6 ps, 4.1 ps
+``make check-clock`` gives the latest sink and the skew over every sink,
+SRAM clock pins included, with the late derate in, for each mode, clock
+and corner, against limits of 380 and 60 ps. It had not run on the layout
+of ``ff98028``.
 
 In shift mode the timer passes no edge through a clock gate whose test
 enable is held at 1, so the shift figures cover only the registers with no
-gate above them (578 on ``clk_core``, 22 on ``clk_reg``). ``clk_core``
+gate above them. ``clk_core``
 and ``clk_reg`` are asynchronous, and every path between them is held
 inside the block.
 
@@ -337,33 +271,24 @@ of 0 on both sides.
    * - Interface
      - Clock
      - Budget, in and out
-     - Worst slack in (setup, hold)
-     - Worst slack out (setup, hold)
    * - AXI read (``axr_``)
      - ``clk_core``
      - 300 ps
-     - +35.1, +17.8 ps
-     - +144.0, +29.8 ps
    * - AXI write (``axw_``)
      - ``clk_core``
      - 370 ps
-     - +13.2, +13.7 ps
-     - +20.4, +30.1 ps
    * - register port (``reg_``)
      - ``clk_reg``
      - 1.8 ns
-     - +1,882.3, +17.0 ps
-     - +1,875.5, +42.6 ps
    * - scan, in functional mode
      - its chain's clock
      - 300 ps (1.8 ns on chains 30 and 31)
-     - +46.6, +13.4 ps
-     - +78.5, +30.1 ps
 
-The slack is the worst over SS, TT and FF with the hand-off SDC on the
-layout of ``c38f1e0`` (hand-off, ``reports/ports_func.txt``). Over every
-path, mode and corner the whole sign-off run reads +14.8 ps of setup and
-+6.5 ps of hold (sign-off). In shift mode every port has 3.0 ns of the 10 ns period.
+In shift mode every port has 3.0 ns of the 10 ns period. The worst port
+slack of each interface over SS, TT and FF with the hand-off SDC
+(``reports/ports_func.txt``) waits for the hand-off. The sign-off run's
+slack check passed over every path, mode and corner, but its worst setup
+and hold slack are written only with the run's report.
 
 The timing models give each port's arcs at each corner: setup and hold
 from the capturing clock at every input, and clock-to-output at every
@@ -379,11 +304,9 @@ are constant (listed in the sign-off configuration) have no arcs.
 ``scripts/check_timing_model.tcl`` times the final database at each corner
 with that corner's SPEF and compares every setup, hold and clock-to-output
 arc of the model with it. It fails on a difference over 1% or 0.5 ps,
-whichever is larger, and on an arc that either side lacks. On the layout of
-``c38f1e0`` all 5,536 arcs of each corner agree, the largest difference
-0.60 ps (SS), 0.45 ps (TT) and 0.35 ps (FF), all on clock-to-output
-(hand-off). On the layout of ``7bfe7eb``, set against the FF timing, the
-SS model missed on 5,437 of them.
+whichever is larger, and on an arc that either side lacks. It had not run
+on the layout of ``ff98028``. On the layout of ``7bfe7eb``, where the SS
+model had been timed with the FF corner, it found 5,437 arcs off.
 
 Resets
 ------
@@ -433,7 +356,7 @@ Scan
 
 The block has full scan with mux-D flops, 32 chains that never mix clocks.
 The lengths are those that the scan stitch step printed for the layout of
-``c38f1e0``.
+``ff98028`` (flow, placement log).
 
 .. list-table::
    :header-rows: 1
@@ -445,11 +368,11 @@ The lengths are those that the scan stitch step printed for the layout of
    * - 0 to 29
      - ``scan_in[29:0]``, ``scan_out[29:0]``
      - ``clk_core``
-     - 1,236 or 1,237 (37,095 in all)
+     - 1,236 or 1,237 (37,101 in all)
    * - 30, 31
      - ``scan_in[31:30]``, ``scan_out[31:30]``
      - ``clk_reg``
-     - 338 and 337
+     - 339 and 338
 
 .. list-table::
    :header-rows: 1
@@ -492,11 +415,14 @@ in place of 5%. The following figures rest on them and are estimates:
 
 No port path reached an SRAM in a hand-off session at SS on the layout of
 ``7bfe7eb``, so the models' port arcs rest on the SRAM views only through
-the clock tree's load. The hand-off logs of ``c38f1e0`` do not report this
-check.
+the clock tree's load. The hand-off does not report this, so it is open
+for the layout of ``ff98028``.
 
 Open items
 ----------
 
 - The abstract carries no antenna data for the pins.
 - Capture mode is not timed.
+- The drop, power, clock, port slack, timing-model and abstract figures of
+  the layout of ``ff98028`` wait for its sign-off run, and its electrical
+  check failed on slew inside one ROB data RAM's wrapper.
