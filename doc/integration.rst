@@ -24,14 +24,14 @@ names its source:
   as the same ``make signoff`` ran them (reports in
   ``build/bowdene_dma/handoff/reports/``).
 
-That ``make signoff`` had not finished when these notes were last updated.
-The sign-off command had passed its power, slack and corner checks and was
-still in the IR drop check, and neither check-clock nor the hand-off had
-run. Its electrical check failed at SS in both modes, with four pins over
-the slew limit of 0.32 ns inside ``u_rob.g_bank[1].u_bank.g_ram[3].u_ram``
-(0.3232 ns at ``_319_/A2`` and ``_319_/A3``). Every figure below that waits
-for this run says so, and no figure of an earlier layout stands in for it.
-
+The sign-off command of that run ended with ``SIGNOFF FAIL`` on its
+electrical check alone. At SS in both modes four pins exceed the slew limit
+of 0.32 ns inside ``u_rob.g_bank[1].u_bank.g_ram[3].u_ram``, the worst at
+0.3232 ns (``_319_/A2`` and ``_319_/A3``). Of the project's own checks that
+``make signoff`` runs after it, ``make check-rules`` passed, and
+check-clock, the hand-off and the rest had not finished when these notes
+were last updated. Every figure below that waits for them says so, and no
+figure of an earlier layout stands in for it.
 
 Views
 -----
@@ -172,7 +172,9 @@ Every fourth M6 track (``y = 0.016 + 0.256 k`` um) and every fourth M7
 track (``x = 0.016 + 0.256 k`` um), counted from the block origin, belongs
 to the chip (plan, Reserved tracks). No block shape comes within 0.048 um
 of such a centre line if it is of minimum width, or within 0.088 um if it
-is wider. The layout is held to this by ``make check-rules``.
+is wider. The layout is held to this by ``make check-rules``, which finds
+no shape in a keep-out on the layout of ``ff98028`` (``make signoff``,
+``logs/check_rules.log``).
 
 The abstract keeps the same keep-outs over the whole block:
 
@@ -213,16 +215,26 @@ written by the power grid stage and copied into
 the outline.
 
 The static drop may be 3% of 0.63 V (18.9 mV) on each rail, shared between
-the block and the chip grid, since their drops add. The chip grid may take
-what the block's own drop leaves of it. The block's own drop on the layout
-of ``ff98028`` waits for the IR drop check of the sign-off run, which had
-not finished, and so does the split between block and chip grid.
+the block and the chip grid, since their drops add. The block's own drop
+below is from the sign-off run, and so is the split that follows from it.
 
-The sign-off run's power check passed on the sign-off workload at SS, but
-its figures (the block's power and the SRAMs' share of it) are written only
-with the run's report, which did not yet exist. The SRAM power is what
-their views and the specification's macro figures state, so the drop and
-the power are estimates.
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block's own drop (sign-off)
+     - Left for the chip grid
+   * - ``VDD``
+     - 1.28% (8.1 mV)
+     - 1.72% (10.8 mV)
+   * - ``VSS``
+     - 1.22% (7.7 mV)
+     - 1.78% (11.2 mV)
+
+The block draws 180.1 mW on the sign-off workload at SS (sign-off). The
+report of that run does not split off the SRAMs' share. The SRAM power is
+what their views and the specification's macro figures state, so the drop
+and the power are estimates.
 The drop holds only with the bumps as assumed: with fewer bumps over the
 block, or bumps off the straps, the block's share grows.
 
@@ -239,11 +251,12 @@ late, and leaves out the SDC's port driver, which the chip's own clock
 driver replaces. These figures of the layout of ``ff98028`` wait for the
 hand-off.
 
-Sign-off measures the same port skew at SS in functional mode, against a
-limit of 35.7 ps, and the skew over every ``clk_core`` pin against 60 ps.
-Its clock check had not run. The timing models carry the tree as
-clock-tree-path arcs, earliest and latest, which also wait for the
-hand-off.
+Sign-off measures the same port skew at SS in functional mode. It reads
+21.1 ps against a limit of 35.7 ps over 1,333 ``clk_core`` port registers,
+with a mean of 321.5 ps that includes the SDC's port driver, and 2.7 ps
+over 79 ``clk_reg`` port registers (sign-off). Its worst clock slew is
+51.5 ps against 60 ps, at TT. The timing models carry the tree as
+clock-tree-path arcs, earliest and latest, which wait for the hand-off.
 
 ``make check-clock`` gives the latest sink and the skew over every sink,
 SRAM clock pins included, with the late derate in, for each mode, clock
@@ -286,9 +299,9 @@ of 0 on both sides.
 
 In shift mode every port has 3.0 ns of the 10 ns period. The worst port
 slack of each interface over SS, TT and FF with the hand-off SDC
-(``reports/ports_func.txt``) waits for the hand-off. The sign-off run's
-slack check passed over every path, mode and corner, but its worst setup
-and hold slack are written only with the run's report.
+(``reports/ports_func.txt``) waits for the hand-off. Over every path, mode
+and corner the sign-off run reads +17.3 ps of setup and +7.8 ps of hold
+(sign-off).
 
 The timing models give each port's arcs at each corner: setup and hold
 from the capturing clock at every input, and clock-to-output at every
@@ -423,6 +436,7 @@ Open items
 
 - The abstract carries no antenna data for the pins.
 - Capture mode is not timed.
-- The drop, power, clock, port slack, timing-model and abstract figures of
-  the layout of ``ff98028`` wait for its sign-off run, and its electrical
-  check failed on slew inside one ROB data RAM's wrapper.
+- The hand-off and check-clock figures of the layout of ``ff98028`` (clock
+  arrivals, port slack, timing-model agreement, abstract, view times) wait
+  for its ``make signoff`` run.
+- Sign-off fails on slew at four pins inside one ROB data RAM's wrapper.
