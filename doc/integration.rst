@@ -27,10 +27,9 @@ names its source:
 The sign-off command of that run ended with ``SIGNOFF FAIL`` on its
 electrical check alone. At SS in both modes four pins exceed the slew limit
 of 0.32 ns inside ``u_rob.g_bank[1].u_bank.g_ram[3].u_ram``, the worst at
-0.3232 ns (``_319_/A2`` and ``_319_/A3``). Of the project's own checks that
-``make signoff`` runs after it, ``make check-rules`` passed, and
-check-clock, the hand-off and the rest had not finished when these notes
-were last updated. Every figure below that waits for them says so, and no
+0.3232 ns (``_319_/A2`` and ``_319_/A3``). Of the project's own checks that ``make signoff`` runs after it, ``make check-rules``
+passed, ``make check-clock`` failed (see Clocks), and the hand-off and the
+rest had not finished when these notes were last updated. Every figure below that waits for them says so, and no
 figure of an earlier layout stands in for it.
 
 Views
@@ -258,14 +257,44 @@ over 79 ``clk_reg`` port registers (sign-off). Its worst clock slew is
 51.5 ps against 60 ps, at TT. The timing models carry the tree as
 clock-tree-path arcs, earliest and latest, which wait for the hand-off.
 
-``make check-clock`` gives the latest sink and the skew over every sink,
-SRAM clock pins included, with the late derate in, for each mode, clock
-and corner, against limits of 380 and 60 ps. It had not run on the layout
-of ``ff98028``.
+The next table gives the latest sink and the skew over every sink, SRAM
+clock pins included, with the late derate in, on the layout of ``ff98028``
+(check-clock, limits 380 and 60 ps). ``make check-clock`` fails on this layout, because the
+latest ``clk_core`` sink at SS in functional mode arrives at 385.6 ps
+(``u_rob.g_bank[2].u_bank.g_out[0].data_n[85]``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - SS
+     - TT
+     - FF
+   * - func
+     - ``clk_core``
+     - 385.6 ps (over), skew 52.7 ps
+     - 303.2 ps, 43.3 ps
+     - 265.1 ps, 44.4 ps
+   * - func
+     - ``clk_reg``
+     - 178.7 ps, 5.7 ps
+     - 134.8 ps, 5.3 ps
+     - 111.9 ps, 5.8 ps
+   * - shift
+     - ``clk_core``
+     - 368.4 ps, 33.9 ps
+     - 287.8 ps, 23.9 ps
+     - 245.1 ps, 18.9 ps
+   * - shift
+     - ``clk_reg``
+     - 175.2 ps, 2.2 ps
+     - 131.7 ps, 1.9 ps
+     - 108.7 ps, 2.1 ps
 
 In shift mode the timer passes no edge through a clock gate whose test
 enable is held at 1, so the shift figures cover only the registers with no
-gate above them. ``clk_core``
+gate above them (584 on ``clk_core``, 24 on ``clk_reg``). ``clk_core``
 and ``clk_reg`` are asynchronous, and every path between them is held
 inside the block.
 
@@ -436,7 +465,9 @@ Open items
 
 - The abstract carries no antenna data for the pins.
 - Capture mode is not timed.
-- The hand-off and check-clock figures of the layout of ``ff98028`` (clock
-  arrivals, port slack, timing-model agreement, abstract, view times) wait
-  for its ``make signoff`` run.
+- The hand-off figures of the layout of ``ff98028`` (clock arrivals, port
+  slack, timing-model agreement, abstract, view times) wait for its
+  ``make signoff`` run.
+- ``make check-clock`` fails on the latest ``clk_core`` sink at SS
+  (385.6 ps against 380 ps).
 - Sign-off fails on slew at four pins inside one ROB data RAM's wrapper.
