@@ -259,9 +259,9 @@ clock-tree-path arcs, earliest and latest, which wait for the hand-off.
 
 The next table gives the latest sink and the skew over every sink, SRAM
 clock pins included, with the late derate in, on the layout of ``ff98028``
-(check-clock, limits 380 and 60 ps). ``make check-clock`` fails on this layout, because the
-latest ``clk_core`` sink at SS in functional mode arrives at 385.6 ps
-(``u_rob.g_bank[2].u_bank.g_out[0].data_n[85]``).
+(check-clock, limits 380 and 60 ps). ``make check-clock`` fails on this
+layout, because the latest ``clk_core`` sink at SS in functional mode
+arrives at 385.6 ps (``u_rob.g_bank[2].u_bank.g_out[0].data_n[85]``).
 
 .. list-table::
    :header-rows: 1
