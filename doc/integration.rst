@@ -27,10 +27,10 @@ names its source:
 The sign-off command of that run ended with ``SIGNOFF FAIL`` on its
 electrical check alone. At SS in both modes four pins exceed the slew limit
 of 0.32 ns inside ``u_rob.g_bank[1].u_bank.g_ram[3].u_ram``, the worst at
-0.3232 ns (``_319_/A2`` and ``_319_/A3``). Of the project's own checks that ``make signoff`` runs after it, ``make check-rules``
-passed, ``make check-clock`` failed (see Clocks), and the hand-off and the
-rest had not finished when these notes were last updated. Every figure below that waits for them says so, and no
-figure of an earlier layout stands in for it.
+0.3232 ns (``_319_/A2`` and ``_319_/A3``). Of the project's own checks that ``make signoff`` runs after it, ``make check-clock``
+failed (see Clocks), and ``make check-rules``, ``make check-handoff`` and
+the others passed, so ``make signoff`` exited with an error. No figure of
+an earlier layout stands in for one of this layout.
 
 Views
 -----
@@ -38,7 +38,7 @@ Views
 ``make handoff`` builds every view from the final database into
 ``build/bowdene_dma/handoff/``, and ``make check-handoff`` checks them.
 ``make signoff`` runs both. Their build and check times on the layout of
-``ff98028`` wait for the hand-off.
+``ff98028`` are not given here.
 
 .. list-table::
    :header-rows: 1
@@ -69,8 +69,9 @@ written by ``flow/handoff_sdc.tcl``, which evaluates the helper on the
 final layout with SS, TT and FF loaded and writes the register clock pin
 that it picks, with the mean arrivals as a comment. The script then reads
 the written SDC alone and requires the same worst setup and hold slack as
-the project's SDC, and writes both to ``reports/sdc_func.txt``. The slack
-of the layout of ``ff98028`` waits for the hand-off.
+the project's SDC. On the layout of ``ff98028`` both give +8.868 and
++9.697 ps in functional mode over the three corners (hand-off,
+``reports/sdc_func.txt``).
 
 Each timing model is written in a session with only its own corner loaded,
 from the hand-off SDC without ``set_driving_cell``, so that no arc counts
@@ -100,8 +101,8 @@ case, so we advise R0 placement.
 
 The specification freezes the outline at 355.840 x 222.464 um (plan,
 RTL freeze). The flow fixes the die at that outline, and the layout of
-``ff98028`` has exactly that size in its final DEF (flow). The abstract's
-size is checked by the hand-off.
+``ff98028`` has exactly that size in its final DEF (flow) and in the
+abstract (hand-off).
 
 Pins
 ----
@@ -192,9 +193,9 @@ the outline is not cleared against the block's own V6 cuts.
 ``scripts/check_lef.py`` checks the abstract against the final DEF: the
 size, every signal pin's name, direction, layer and shapes, the supply
 pins on M8 and M9, no obstruction or pin shape within a reserved track's
-keep-out, and obstructions that cover M1 to M7 elsewhere. The final DEF of
-``ff98028`` has 1,427 signal pins (flow). The check of its abstract, and
-the count of obstruction rectangles, wait for the hand-off.
+keep-out, and obstructions that cover M1 to M7 elsewhere. On the layout of
+``ff98028`` it passes, with 1,427 signal pins and 3,145 obstruction
+rectangles (hand-off).
 
 Power
 -----
@@ -247,15 +248,55 @@ all registers, the number of port registers, their spread and the largest
 offset from the mean, in functional mode (``reports/clock_CORNER.txt``).
 It takes the arrival at each register clock pin midway between early and
 late, and leaves out the SDC's port driver, which the chip's own clock
-driver replaces. These figures of the layout of ``ff98028`` wait for the
-hand-off.
+driver replaces. The table gives them for the layout of ``ff98028``
+(hand-off).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean arrival, all registers
+     - Port registers
+     - Port skew (largest offset from the mean)
+   * - ``clk_core``
+     - SS
+     - 306.3 ps
+     - 1,339, 297.0 to 330.1 ps
+     - 23.8 ps
+   * - ``clk_core``
+     - TT
+     - 242.2 ps
+     - 234.8 to 258.8 ps
+     - 16.6 ps
+   * - ``clk_core``
+     - FF
+     - 208.7 ps
+     - 200.3 to 223.2 ps
+     - 14.4 ps
+   * - ``clk_reg``
+     - SS
+     - 139.4 ps
+     - 85, 136.6 to 140.7 ps
+     - 2.8 ps
+   * - ``clk_reg``
+     - TT
+     - 108.4 ps
+     - 105.4 to 108.9 ps
+     - 2.9 ps
+   * - ``clk_reg``
+     - FF
+     - 92.1 ps
+     - 88.7 to 92.5 ps
+     - 3.4 ps
 
 Sign-off measures the same port skew at SS in functional mode. It reads
 21.1 ps against a limit of 35.7 ps over 1,333 ``clk_core`` port registers,
 with a mean of 321.5 ps that includes the SDC's port driver, and 2.7 ps
 over 79 ``clk_reg`` port registers (sign-off). Its worst clock slew is
 51.5 ps against 60 ps, at TT. The timing models carry the tree as
-clock-tree-path arcs, earliest and latest, which wait for the hand-off.
+clock-tree-path arcs, earliest and latest. Their values on the layout of
+``ff98028`` are not given here.
 
 The next table gives the latest sink and the skew over every sink, SRAM
 clock pins included, with the late derate in, on the layout of ``ff98028``
@@ -313,22 +354,32 @@ of 0 on both sides.
    * - Interface
      - Clock
      - Budget, in and out
+     - Worst slack in (setup, hold)
+     - Worst slack out (setup, hold)
    * - AXI read (``axr_``)
      - ``clk_core``
      - 300 ps
+     - +51.5, +13.1 ps
+     - +112.5, +32.3 ps
    * - AXI write (``axw_``)
      - ``clk_core``
      - 370 ps
+     - +16.8, +17.5 ps
+     - +19.7, +25.6 ps
    * - register port (``reg_``)
      - ``clk_reg``
      - 1.8 ns
+     - +1,886.8, +16.8 ps
+     - +1,866.1, +39.7 ps
    * - scan, in functional mode
      - its chain's clock
      - 300 ps (1.8 ns on chains 30 and 31)
+     - +58.3, +14.5 ps
+     - +33.1, +29.0 ps
 
-In shift mode every port has 3.0 ns of the 10 ns period. The worst port
-slack of each interface over SS, TT and FF with the hand-off SDC
-(``reports/ports_func.txt``) waits for the hand-off. Over every path, mode
+The slack is the worst over SS, TT and FF with the hand-off SDC on the
+layout of ``ff98028`` (hand-off, ``reports/ports_func.txt``). In shift
+mode every port has 3.0 ns of the 10 ns period. Over every path, mode
 and corner the sign-off run reads +17.3 ps of setup and +7.8 ps of hold
 (sign-off).
 
@@ -346,8 +397,10 @@ are constant (listed in the sign-off configuration) have no arcs.
 ``scripts/check_timing_model.tcl`` times the final database at each corner
 with that corner's SPEF and compares every setup, hold and clock-to-output
 arc of the model with it. It fails on a difference over 1% or 0.5 ps,
-whichever is larger, and on an arc that either side lacks. It had not run
-on the layout of ``ff98028``. On the layout of ``7bfe7eb``, where the SS
+whichever is larger, and on an arc that either side lacks. On the layout
+of ``ff98028`` all 5,536 arcs of each corner agree, the largest difference
+0.63 ps (SS), 0.48 ps (TT) and 0.37 ps (FF), all on clock-to-output
+(hand-off). On the layout of ``7bfe7eb``, where the SS
 model had been timed with the FF corner, it found 5,437 arcs off.
 
 Resets
@@ -465,9 +518,9 @@ Open items
 
 - The abstract carries no antenna data for the pins.
 - Capture mode is not timed.
-- The hand-off figures of the layout of ``ff98028`` (clock arrivals, port
-  slack, timing-model agreement, abstract, view times) wait for its
-  ``make signoff`` run.
+- The view build times and the models' clock-tree-path arcs of the layout
+  of ``ff98028`` are not yet given.
+
 - ``make check-clock`` fails on the latest ``clk_core`` sink at SS
   (385.6 ps against 380 ps).
 - Sign-off fails on slew at four pins inside one ROB data RAM's wrapper.
