@@ -27,10 +27,11 @@ names its source:
 The sign-off command of that run ended with ``SIGNOFF FAIL`` on its
 electrical check alone. At SS in both modes four pins exceed the slew limit
 of 0.32 ns inside ``u_rob.g_bank[1].u_bank.g_ram[3].u_ram``, the worst at
-0.3232 ns (``_319_/A2`` and ``_319_/A3``). Of the project's own checks that ``make signoff`` runs after it, ``make check-clock``
-failed (see Clocks), and ``make check-rules``, ``make check-handoff`` and
-the others passed, so ``make signoff`` exited with an error. No figure of
-an earlier layout stands in for one of this layout.
+0.3232 ns (``_319_/A2`` and ``_319_/A3``). Of the project's own checks that
+``make signoff`` runs after it, ``make check-clock`` failed (see Clocks),
+and ``make check-rules``, ``make check-handoff`` and the others passed, so
+``make signoff`` exited with an error. No figure of an earlier layout
+stands in for one of this layout.
 
 Views
 -----
