@@ -25,9 +25,13 @@ names its source:
   ``build/bowdene_dma/handoff/reports/``).
 
 The sign-off command of that run ended with ``SIGNOFF FAIL`` on its
-electrical check alone. At SS in both modes four pins exceed the slew limit
-of 0.32 ns inside ``u_rob.g_bank[1].u_bank.g_ram[3].u_ram``, the worst at
-0.3232 ns (``_319_/A2`` and ``_319_/A3``). Of the project's own checks that
+electrical check alone, and its figures are recorded in
+``runs/signoff.csv``. At SS in both modes four pins of one net exceed the
+slew limit of 0.32 ns, on two gates in bank 1's RAM wrappers, the worst at
+0.3232 ns (``u_rob.g_bank[1].u_bank.g_ram[3].u_ram._319_/A2`` and
+``/A3``). The eco stage of ``342a584`` puts one buffer near those loads;
+on that layout ``signoff run --only electrical,slack`` passes (worst slew
+0.298 ns), and no other figure of these notes has been taken on it. Of the project's own checks that
 ``make signoff`` runs after it, ``make check-clock`` failed (see Clocks),
 and ``make check-rules``, ``make check-handoff`` and the others passed, so
 ``make signoff`` exited with an error. No figure of an earlier layout
