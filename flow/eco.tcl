@@ -1,6 +1,44 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/procs.tcl
 
+# Clock pins of registers and SRAMs reached from the given ports through buffers and gates.
+proc clock_sink_iterms {port_names} {
+  set block [ord::get_db_block]
+  set sinks {}
+  set nets {}
+  foreach port_name $port_names {
+    set bterm [$block findBTerm $port_name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      error "no clock port $port_name"
+    }
+    lappend nets [$bterm getNet]
+  }
+  array set seen {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[info exists seen($net)]} {
+      continue
+    }
+    set seen($net) 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      if {[clock_cell_kind $iterm] eq "sink"} {
+        lappend sinks $iterm
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
 read_db $results_dir/5_route.odb
 set ::clock_tree_built 1
 read_flow_sdc
@@ -205,9 +243,109 @@ if {!$memory_kept} {
   if {$read_pins == 0} {
     error "no pin read from $slew_report"
   }
+  # CLOCK LATENCY
+  # The requirements allow at most 380 ps of clock insertion. The tree builder sizes each gate's
+  # subtree on estimated wires. On the layout of ff98028 the latest registers sat under the ROB
+  # banks' output gates, each of whose 128 registers spread over most of the die: an ICGx1 drove
+  # the subtree's BUFx24 at 55 ps of slew, its branches of 70 to 100 um reached their buffers at
+  # 90 to 110 ps, and the latest register read 385.6 ps at SS with the late derate. Each clock
+  # buffer and gate on the path from a sink later than the target up to its gate (the leaf
+  # buffer alone where no gate stands above) takes the next larger size. There is one round:
+  # on that layout and its wires one round took the latest sink from 385.6 to 375.8 ps, and a
+  # second made another branch 9 ps later through the larger input loads.
+  set insertion_target 370.0            ;# ps at the slow corner, late derate in
+  set clock_upsizes {BUFx4 BUFx8 BUFx4f BUFx8 BUFx5 BUFx8 BUFx6f BUFx12f BUFx8 BUFx12f
+    BUFx10 BUFx12f BUFx12 BUFx16f BUFx12f BUFx16f BUFx16f BUFx24 ICGx1 ICGx2 ICGx2 ICGx3}
+  set clock_report [open $reports_dir/5_3_eco_clock.rpt w]
+  set clock_resizes [dict create]
+  set latest 0.0
+  set late 0
+  set timed 0
+  foreach iterm [clock_sink_iterms {clk_core clk_reg}] {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    # Database names keep their escapes, which the timer reads as they are.
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    if {$arrival eq "" || ![string is double $arrival] || abs($arrival) > 1e6} {
+      continue
+    }
+    incr timed
+    set latest [expr {max($latest, $arrival)}]
+    if {$arrival <= $insertion_target} {
+      continue
+    }
+    incr late
+    # Up from the sink: buffers until the first gate, which is taken too.
+    set path {}
+    set gate_found 0
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other getIoType] eq "OUTPUT"} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq "" || [$driver isDoNotTouch]} {
+        break
+      }
+      set input ""
+      foreach other [$driver getITerms] {
+        if {[$other getIoType] eq "INPUT" && [$other getNet] ne "NULL"
+            && [[$other getNet] getSigType] eq "CLOCK"} {
+          set input $other
+        }
+      }
+      if {$input eq ""} {
+        break
+      }
+      set kind [clock_cell_kind $input]
+      if {$kind eq "sink"} {
+        break
+      }
+      lappend path $driver
+      if {$kind eq "gate"} {
+        set gate_found 1
+        break
+      }
+      set net [$input getNet]
+    }
+    if {!$gate_found} {
+      set path [lrange $path 0 0]
+    }
+    puts $clock_report [format "late sink %.1f ps %s, %d cells above" $arrival $name [llength $path]]
+    foreach inst $path {
+      dict set clock_resizes [$inst getName] $inst
+    }
+  }
+  if {$timed == 0} {
+    error "no clock sink has an arrival"
+  }
+  puts $clock_report [format "latest sink %.1f ps, %d of %d sinks over %.1f ps" $latest $late $timed $insertion_target]
+  set clock_swaps {}
+  dict for {name inst} $clock_resizes {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^([A-Za-z0-9]+)_(ASAP7_75t_(?:L|R|SL))$} $master -> size suffix]
+        || ![dict exists $clock_upsizes $size]} {
+      continue
+    }
+    set larger [[ord::get_db] findMaster [dict get $clock_upsizes $size]_$suffix]
+    if {$larger eq "NULL"} {
+      error "no cell [dict get $clock_upsizes $size]_$suffix"
+    }
+    lappend clock_swaps [list $inst $larger]
+    puts $clock_report "upsize $name $master -> [$larger getName]"
+  }
+  close $clock_report
+  puts [format "clock latency: latest sink %.1f ps, %d sinks over %.1f ps, %d cells to upsize" \
+    $latest $late $insertion_target [llength $clock_swaps]]
+
   set buffered 0
-  if {[dict size $late_loads] > 0} {
+  if {[dict size $late_loads] > 0 || [llength $clock_swaps] > 0} {
     global_route -start_incremental
+    foreach swap $clock_swaps {
+      lassign $swap inst larger
+      replace_cell [get_cells [$inst getName]] [get_lib_cells */[$larger getName]]
+    }
     dict for {net_name pins} $late_loads {
       set x 0.0
       set y 0.0
@@ -236,7 +374,7 @@ if {!$memory_kept} {
     if {[file exists $drc_file]} {
       file copy $drc_file $kept_drc
     }
-    puts "slew buffers: [marker_count $kept_drc] markers after routing them"
+    puts "slew buffers and clock sizes: [marker_count $kept_drc] markers after routing them"
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $reports_dir/5_3_eco.spef
     foreach corner {slow fast} {
@@ -244,7 +382,17 @@ if {!$memory_kept} {
     }
     read_flow_sdc
     report_check_types -max_slew -max_count 500 > $reports_dir/5_3_eco_slew_after_buffers.rpt
+    set latest 0.0
+    foreach iterm [clock_sink_iterms {clk_core clk_reg}] {
+      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set arrival [get_property [get_pins $name] arrival_max_rise]
+      if {$arrival ne "" && [string is double $arrival] && abs($arrival) < 1e6} {
+        set latest [expr {max($latest, $arrival)}]
+      }
+    }
+    puts [format "clock latency: latest sink %.1f ps after the upsizes" $latest]
   }
+  puts "clock upsizes: [llength $clock_swaps]"
   puts "slew buffers: $buffered"
   report_slack 5_3_eco
   write_stage 5_3_eco
