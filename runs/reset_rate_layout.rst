@@ -91,3 +91,59 @@ Both are listed in ``signoff/pending`` with the other stage figures.
 What was not done: no layout attempt aimed at the overflow. It is above the
 36 places of release 1.0, which the README held as the bound, and stays
 listed with its figure.
+
+Clock insertion
+---------------
+
+The whole sign-off of the layout of ``ff98028`` was followed by the
+project's clock check, which failed: the latest ``clk_core`` sink arrived
+at 385.6 ps at SS with the late derate, against the 380 ps that the
+requirements allow (release 1.1: 338.8 ps). Most sinks arrived between
+330 and 360 ps, and the tail above 370 ps lay under the ROB banks' output
+gates and the write buffer's half-entry gates. Each output gate clocks 128
+registers spread over most of the die (x from 99 to 290 um, y from 3 to
+219 um). The path to the latest sink:
+
+.. code-block:: text
+
+   clkbuf_leaf_3_clk_core_trunk/Y (BUFx16f)                 181.2
+   u_rob.g_bank[2].u_bank.g_out[0].u_out_gate.u_icg/GCLK (ICGx1)  223.0  slew 55.4
+   clkbuf_0_u_rob_g_bank_2__u_bank__02689_/Y (BUFx24)   63.8 fF  260.2
+   clkbuf_2_1__f_..._02689_/A (BUFx6f)                 slew 110.6  294.3
+   clkbuf_2_1__f_..._02689_/Y (BUFx6f)                      335.2
+   clkbuf_leaf_5_..._02689_/Y (BUFx4)                       382.8
+   u_rob.g_bank[2].u_bank.g_out[0].data_n[85]/CLK           385.6
+
+The ICGx1 drove the subtree's BUFx24 at 55 ps of slew, and the BUFx24's
+branches of 70 to 100 um reached the next buffers at 90 to 110 ps. The
+tree builder sized the subtree on its estimated wires. The eco stage now
+walks up from each sink later than 370 ps to its gate and gives every
+buffer on the way, and the gate, the next larger size, once (``4698172``).
+Timed on the routed wires before any change, one round took the latest
+sink to 375.8 ps, and a second made another branch 9 ps later through the
+larger input loads, so the stage stops after one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Cells upsized
+     - Latest sink, SS
+     - Skew SS / FF
+     - Flow setup / hold
+   * - ``ff98028`` with the slew buffer (``342a584``)
+     - 0
+     - 385.6
+     - 52.7 / 44.4
+     - +8.9 / +9.7
+   * - and the clock upsizes (``4698172``)
+     - 117 (87 buffers, 30 gates)
+     - 376.0
+     - 45.5 / 50.0
+     - +8.8 / +7.6
+
+Latest sink and skew in ps from ``make check-clock`` (every sink, SRAM
+clock pins included), flow figures from the eco stage's own extraction.
+Detailed routing of the touched nets left no marker. The skew at FF rose,
+because the upsized subtrees' earliest registers now come first there, and
+stays inside the 60 ps limit. The margin to the insertion limit is 4 ps.

@@ -339,3 +339,13 @@ One row per run that decided something. Slack in ps at the slow corner
      - 0
      - as above and one buffer
      - signoff_reset_rates
+   * - eco stage with clock upsizes
+     - 4698172 (layout of ff98028, eco stage rerun)
+     - GDS; check-clock pass (376.0 ps at SS)
+     - +8.8 after eco (flow)
+     - 0
+     - +7.6 (flow)
+     - 553 places
+     - 0
+     - as above, one buffer, and 87 clock buffers and 30 gates one size up
+     - reset_rate_layout
