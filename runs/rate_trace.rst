@@ -104,4 +104,56 @@ was not kept, and it was not synthesized or timed. It would add a path
 from the ROB's output flops in the band to the AW decision at the east
 edge.
 
-All seven misses stay listed in ``signoff/pending``.
+Finishing one context first
+---------------------------
+
+Round-robin read issue shares the reads evenly, so two equal pieces run dry
+together. We tried serving first a context whose allocation walker has
+finished its piece (at most 16 lines left), the lowest-numbered one where
+several qualify. It adds no flop, and its deepest new path is three cells
+from the walker's done flop to read issue's last winner. Spacing the
+engine's hand-outs by 16 to 32 cycles was tried as well and mended only the
+second change of descriptor (11 idle cycles to 7 or 8), because the fabric's
+held ``ARREADY`` brings the contexts back into step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Case
+     - Round-robin (``51572bc``)
+     - First-finishing priority
+   * - 2
+     - ``line_rows``
+     - R and W 0.997449 (11 idle)
+     - R and W 1.000000
+   * - 3
+     - ``line_rows``
+     - W 0.999535 (2 idle)
+     - W 0.999768 (1 idle)
+   * - 3
+     - ``rows``, seeds 2 and 3
+     - W 0.999768 (1 idle)
+     - W 1.000000
+   * - 4
+     - ``line_rows``
+     - W 1.000000
+     - W 0.999768 (1 idle)
+   * - 12
+     - ``every_context``
+     - W 1.000000
+     - W 0.997680 (10 idle)
+   * - 12
+     - ``small``
+     - W 1.000000
+     - W 0.998607 (3 idle)
+
+Seeds 1 to 3 at sizes 2, 3, 4, 8 and 12 gave the same readings; the
+top-level bench passed its twelve runs with it (simulator, seed 1; the
+Verilator build and the reset tests were not run). The priority breaks three
+cases that pass now, so it was not kept. The losses at 4 and 12 were not
+traced. A priority that applies only while two contexts are at work, or
+that rotates among the finishing contexts, is the next thing to try, and
+a second set of piece registers the robust one.
+
+All misses stay listed in ``signoff/pending``.
