@@ -284,6 +284,7 @@ module bowdene_dma #(
   // STREAM CONTEXTS
   wire [NS-1:0]    src_valid;
   wire [NS-1:0]    src_more;
+  wire [NS-1:0]    src_last;
   wire [NS-1:0]    src_ready;
   wire [NS*42-1:0] src_addr;
   wire [NS*35-1:0] src_tag;
@@ -347,6 +348,7 @@ module bowdene_dma #(
         .piece_stride2 (piece_stride2),
         .src_valid     (src_valid[c]),
         .src_more      (src_more[c]),
+        .src_last      (src_last[c]),
         .src_ready     (src_ready[c]),
         .src_addr      (src_addr[42*c +: 42]),
         .src_tag       (src_tag[35*c +: 35]),
@@ -443,6 +445,7 @@ module bowdene_dma #(
     .scan_en          (scan_en),
     .src_valid        (src_valid),
     .src_more         (src_more),
+    .src_last         (src_last),
     .src_ready        (src_ready),
     .src_addr         (src_addr),
     .src_tag          (src_tag),

@@ -9,6 +9,7 @@ module rd_issue #(
   // Bursts from the contexts, two deep, popped by src_ready (a flop)
   input  wire [NUM_STREAMS-1:0]    src_valid,
   input  wire [NUM_STREAMS-1:0]    src_more,
+  input  wire [NUM_STREAMS-1:0]    src_last,
   output reg  [NUM_STREAMS-1:0]    src_ready,
   input  wire [NUM_STREAMS*42-1:0] src_addr,
   input  wire [NUM_STREAMS*35-1:0] src_tag,
@@ -146,6 +147,8 @@ module rd_issue #(
 
   reg       found;
   reg [CB-1:0] winner;
+  reg       last_found;
+  reg [CB-1:0] last_pick;
 
   always @(*) begin : round_robin
     integer step;
@@ -161,6 +164,24 @@ module rd_issue #(
     end
   end
 
+  // A context near the end of its piece goes first, the lowest-numbered
+  // one when several are. Round-robin would bring contexts with equal pieces
+  // to their ends together, and each needs about 15 cycles from walk_done to
+  // its next AR. Taken in turn, the one ending first is covered by the
+  // others, which hold up to 16 allocated lines each.
+  always @(*) begin
+    last_found = 1'b0;
+    last_pick  = {CB{1'b0}};
+    for (i = NS - 1; i >= 0; i = i - 1) begin
+      if (eligible[i] && src_last[i]) begin
+        last_found = 1'b1;
+        last_pick  = i[CB-1:0];
+      end
+    end
+  end
+
+  wire [CB-1:0] pick = last_found ? last_pick : winner;
+
   wire [2:0] hold_after = {1'b0, hold_fill} + {2'd0, sel_valid} - {2'd0, issue};
   wire       grant      = found & (hold_after < 3'd2);
 
@@ -171,7 +192,7 @@ module rd_issue #(
     end else begin
       sel_valid <= grant;
       if (grant)
-        last_winner <= winner;
+        last_winner <= pick;
     end
   end
 
@@ -185,12 +206,12 @@ module rd_issue #(
   );
 
   always @(posedge sel_clk) begin
-    sel_ctx <= winner;
+    sel_ctx <= pick;
   end
 
   always @(posedge clk) begin
     for (i = 0; i < NS; i = i + 1)
-      src_ready[i] <= ~rst & grant & (winner == i[CB-1:0]);
+      src_ready[i] <= ~rst & grant & (pick == i[CB-1:0]);
   end
 
   // HOLD QUEUE UPDATE

@@ -34,6 +34,7 @@ module stream_ctx #(
   output reg  [34:0]  src_tag,     // read tag bits 38:4
   output wire [10:0]  attr,
   output wire         walk_done,   // both walkers have finished the piece
+  output wire         src_last,    // the allocation walker has finished, few bursts remain
 
   // Lines to the allocator, two deep, popped by line_ready (a flop)
   output wire         line_valid,
@@ -425,6 +426,8 @@ module stream_ctx #(
     else if (seg_go & row_done & seg_last_row)
       alloc_done <= 1'b1;
   end
+
+  assign src_last = alloc_done;
 
   wire seg_clk;
 
