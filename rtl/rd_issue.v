@@ -164,11 +164,12 @@ module rd_issue #(
     end
   end
 
-  // A context near the end of its piece goes first, the lowest-numbered
-  // one when several are. Round-robin would bring contexts with equal pieces
-  // to their ends together, and each needs about 15 cycles from walk_done to
-  // its next AR. Taken in turn, the one ending first is covered by the
-  // others, which hold up to 16 allocated lines each.
+  // A context whose allocation walk is through goes first, the lowest-numbered
+  // one when several are, but only while at most two contexts have bursts
+  // waiting. Round-robin brings two equal pieces to their ends together, and
+  // each context then needs about 15 cycles to its next AR. With more contexts
+  // at work the order is left alone, because reading one context at a time
+  // leaves retire's poll finding most contexts with no ready line.
   always @(*) begin
     last_found = 1'b0;
     last_pick  = {CB{1'b0}};
@@ -180,7 +181,29 @@ module rd_issue #(
     end
   end
 
-  wire [CB-1:0] pick = last_found ? last_pick : winner;
+  // Contexts with bursts waiting, at most two
+  wire few_sources;
+
+  generate
+    if (NS > 2) begin : g_count
+      reg few_waiting;
+
+      always @(posedge clk) begin : count
+        integer c;
+        integer waiting;
+        waiting = 0;
+        for (c = 0; c < NS; c = c + 1)
+          waiting = waiting + {31'd0, src_valid[c]};
+        few_waiting <= rst | (waiting <= 2);
+      end
+
+      assign few_sources = few_waiting;
+    end else begin : g_pair
+      assign few_sources = 1'b1;
+    end
+  endgenerate
+
+  wire [CB-1:0] pick = (last_found & few_sources) ? last_pick : winner;
 
   wire [2:0] hold_after = {1'b0, hold_fill} + {2'd0, sel_valid} - {2'd0, issue};
   wire       grant      = found & (hold_after < 3'd2);
