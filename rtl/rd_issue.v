@@ -165,11 +165,11 @@ module rd_issue #(
   end
 
   // A context whose allocation walk is through goes first, the lowest-numbered
-  // one when several are, but only while at most two contexts have bursts
-  // waiting. Round-robin brings two equal pieces to their ends together, and
-  // each context then needs about 15 cycles to its next AR. With more contexts
-  // at work the order is left alone, because reading one context at a time
-  // leaves retire's poll finding most contexts with no ready line.
+  // one when several are, but only while at most three contexts have bursts
+  // waiting. Round-robin brings equal pieces to their ends together, and each
+  // context then needs about 15 cycles to its next AR. With more contexts at
+  // work the order is left alone, because reading the finishing contexts one
+  // after another later leaves retire polling contexts with no ready line.
   always @(*) begin
     last_found = 1'b0;
     last_pick  = {CB{1'b0}};
@@ -181,11 +181,11 @@ module rd_issue #(
     end
   end
 
-  // Contexts with bursts waiting, at most two
+  // Contexts with bursts waiting, at most three
   wire few_sources;
 
   generate
-    if (NS > 2) begin : g_count
+    if (NS > 3) begin : g_count
       reg few_waiting;
 
       always @(posedge clk) begin : count
@@ -194,11 +194,11 @@ module rd_issue #(
         waiting = 0;
         for (c = 0; c < NS; c = c + 1)
           waiting = waiting + {31'd0, src_valid[c]};
-        few_waiting <= rst | (waiting <= 2);
+        few_waiting <= rst | (waiting <= 3);
       end
 
       assign few_sources = few_waiting;
-    end else begin : g_pair
+    end else begin : g_always
       assign few_sources = 1'b1;
     end
   endgenerate
