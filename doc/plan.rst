@@ -141,7 +141,12 @@ accepted lines relies on. Each bank takes at most one allocation a cycle.
 
 Read issue picks a context round-robin among those with a burst ready and
 its lines allocated, holds up to two picked bursts until each has an AXI
-ID, and issues at most one AR a cycle. Bursts are ``INCR`` of 64-byte
+ID, and issues at most one AR a cycle. While at most three contexts have
+bursts waiting, a context whose allocation walk is through goes first (the
+lowest-numbered one where several are), so that two contexts with equal
+pieces do not run dry together. With more contexts at work the order stays
+round-robin, because reading the finishing contexts one after another
+leaves retire polling contexts with no ready line later on. Bursts are ``INCR`` of 64-byte
 beats, 1 to 4 beats within one row, and never cross a 4 KB boundary. Every
 outstanding burst has its own ID, so the fabric may return bursts in any
 order. A per-ID beat counter sits in flops.
@@ -356,61 +361,53 @@ steady-state windows that lie inside aligned rows or inside long shifted
 copies, since a window that spans piece starts reads ``n / (n + p)`` on W.
 
 The rate bench (``tests/streams``) takes R and W over the span from 15% to
-85% of the W beats. On aligned rows of whole lines at NS = 12 (``rows``,
+85% of the W beats. On aligned rows of whole lines (``rows``,
 ``line_rows``, ``every_context`` and ``small``, L = 200) it reads R
-1.000000 and W 1.000000 at seeds 1 to 3 (``make test-streams`` with
-``STREAMS_SEED`` 1 to 3 on ``b04acfd``, whose RTL differs from the present
-one only by the burst at a window pop, which the NS = 12 runs of
-``c65d124`` repeat at seed 1). At seed 1 of the other sizes
-(``STREAMS_SIZES="2 3 4 5 6 7 8 9 10 11"`` on ``c65d124``) these cases
-miss at L = 200:
+1.000000 at every size, and W 1.000000 at NS = 2, 4 to 8, 11 and 12
+(``make test-streams`` with ``STREAMS_SEED`` 1 to 3 on ``83e597e``,
+sizes 2 to 6, 8 to 10 and 12; sizes 7 and 11 at seed 1 on ``c65d124``).
+These cases miss W by one or two cycles:
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - NS
-     - R
      - W
-   * - ``line_rows``
-     - 2
-     - 0.997449 (11 idle)
-     - 0.997449 (11 idle)
    * - ``latency`` with ``STREAMS_LATENCY=200``
      - 2
-     - 1.000000
      - 0.999768 (2 idle)
    * - ``line_rows``
      - 3
-     - 1.000000
-     - 0.999535 (2 idle)
+     - 0.999768 (1 idle)
    * - ``small``
      - 3
-     - 1.000000
      - 0.999535 (1 idle)
    * - ``small``
      - 9
-     - 1.000000
      - 0.999535 (1 idle)
    * - ``small``
      - 10
-     - 1.000000
      - 0.999071 (2 idle)
 
-``rows`` and ``every_context`` read 1.000000 on both at every size. The
-misses of ``line_rows`` at NS = 2 come at the changes between descriptors.
-The engine cuts each descriptor into two equal pieces nine cycles apart, so
-both contexts end their pieces within a few cycles of each other, and a
-context needs about 15 cycles from its last queued burst to the next AR
-(its queue drains through read issue, the walkers start a cycle after the
-piece, and a one-line burst waits for two accepted lines). Neither context
-then covers the other's restart, and AR stops for about seven cycles. The
-remaining idle cycles there come from the line allocator, which hides the
-free list's group for two cycles after each take while both contexts open
-groups. Overlapping a context's next allocation walk with its present
-source walk would cover the restart, at about 330 flops a context for a
-second set of piece registers. The one- and two-cycle W misses at NS = 3,
-9 and 10 were not traced.
+In each, the write master's beat queue runs empty while the next burst's AW
+waits for its last line, whose bank refused the retire read for one or two
+cycles. An R beat that arrives wins its bank, since it has nowhere to wait,
+and a line allocation can take the bank's mask RAM. Each new worst delay
+from a line's last R beat to its W beat inside the span (17, 18, then 20
+cycles) then costs one W cycle, since W cannot catch up while R runs at one
+beat a cycle. At NS = 10 retire's poll, which visits one context a cycle,
+also meets several contexts in a row with no ready line.
+
+At a change of descriptor the engine hands out the two pieces about nine
+cycles apart, and a context needs about 15 cycles from its last queued
+burst to its next AR (its queue drains through read issue, the walkers
+start a cycle after the piece, and a one-line burst waits for two accepted
+lines). With round-robin reads both contexts at NS = 2 ran dry together
+and AR stopped for about seven cycles at each change (``line_rows`` R and
+W 0.997449). The first-finishing order of read issue lets one context end
+its piece first while the other still reads, and ``line_rows`` reads 1.000000
+at every size.
 
 A context takes its next piece as soon as its walkers are through (see
 Contexts and trackers), so the next piece reads while the old one retires,
@@ -1115,9 +1112,7 @@ The workload run returns reads after a fixed 200 cycles, which is the
 latency that the design covers with any burst length. At L = 200 the rate
 bench reads R 1.000000 with two-beat and four-beat bursts at every size
 (``rows``, and ``latency`` with ``STREAMS_LATENCY=200``). With one-beat
-bursts ``line_rows`` misses R at NS = 2, 4 and 5 (Rates), and a copy of the
-bench with that case at L = 100 gives the same idle cycles 100 cycles
-earlier, so latency does not cost them.
+bursts ``line_rows`` reads R 1.000000 at every size (Rates).
 
 Retirement and the write side
 -----------------------------

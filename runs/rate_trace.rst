@@ -156,4 +156,49 @@ traced. A priority that applies only while two contexts are at work, or
 that rotates among the finishing contexts, is the next thing to try, and
 a second set of piece registers the robust one.
 
-All misses stay listed in ``signoff/pending``.
+The order kept
+--------------
+
+The losses at 4 and 12 came from the same serialisation. Where many
+contexts finish together (nine between cycles 2606 and 2708 in
+``every_context`` at 12), the priority reads their tails one context after
+another, so that 170 to 550 cycles later the ready lines sit in only a few
+contexts. Retire's poll visits every context with lines left, one a cycle,
+and most polls then release nothing (15 releases in 50 polls against 27 in
+round-robin order), and bank refusals empty the write master's beat queue.
+
+The order kept (``83e597e``) applies the priority only while at most three
+contexts have bursts waiting. At NS = 2 and 3 it always applies and adds no
+flop; from 4 up one flop holds the count's verdict. A gate at two contexts
+read the same at every size but 3, where three keeps the gains. The
+threshold rests on these readings alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Case
+     - Round-robin (``51572bc``)
+     - Gated priority (``83e597e``)
+   * - 2
+     - ``line_rows``
+     - R and W 0.997449 (11 idle)
+     - R and W 1.000000
+   * - 3
+     - ``line_rows``
+     - W 0.999535 (2 idle)
+     - W 0.999768 (1 idle)
+   * - 3
+     - ``rows``, seeds 2 and 3
+     - W 0.999768 (1 idle)
+     - W 1.000000
+
+Both ran at sizes 2, 3, 4, 5, 6, 8, 9, 10 and 12, seeds 1 to 3, and at
+size 2 with ``STREAMS_LATENCY=200``. Every other case reads the same on
+both. The top-level bench passes its twelve runs in the simulator (seed 1),
+and ``make test-resets`` passes. The new logic reaches only the select in
+front of read issue's ``last_winner``, ``sel_ctx`` and ``src_ready``, three
+cells deep from the walker's done flop at NS = 2, and the grant logic is
+unchanged.
+
+The other misses stay listed in ``signoff/pending``.
