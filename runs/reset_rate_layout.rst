@@ -147,3 +147,14 @@ clock pins included), flow figures from the eco stage's own extraction.
 Detailed routing of the touched nets left no marker. The skew at FF rose,
 because the upsized subtrees' earliest registers now come first there, and
 stays inside the 60 ps limit. The margin to the insertion limit is 4 ps.
+
+``signoff run --only electrical,slack,clocks`` on this layout passed all
+three (worst setup +17.2 ps at SS, hold +5.8 ps at FF, 2 ps less hold than
+before the upsizes). A whole ``make signoff`` with ``SIGNOFF_ARGS=--record``
+on a clean checkout of ``4698172`` reported 20 checks passed, electrical and
+slack among them, and was then killed by the kernel for memory at about
+5,540 s, after a second whole sign-off (of the layout of ``83e597e``,
+``runs/read_order_layout.rst``) had been started beside it. Its main
+process held 24 GB at that point. Its routing, clocks and later checks,
+its record and the project's checks after it did not run. The machine's
+notes allow one whole sign-off at a time, which is the rule we keep.

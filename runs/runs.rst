@@ -349,3 +349,23 @@ One row per run that decided something. Slack in ps at the slow corner
      - 0
      - as above, one buffer, and 87 clock buffers and 30 gates one size up
      - reset_rate_layout
+   * - whole sign-off of the clock upsizes, stopped
+     - 4698172 (layout of ff98028 with the eco stage of 4698172), clean checkout
+     - whole sign-off killed for memory after 5,537 s, with a second sign-off started beside it; the 20 checks reported had passed, electrical and slack among them; signoff --only electrical,slack,clocks passed all three
+     - +17.2 (sign-off slack)
+     - 0
+     - +5.8 (sign-off slack)
+     - 553 places
+     - 0
+     - as above
+     - reset_rate_layout
+   * - first-finishing read order
+     - 83e597e
+     - GDS
+     - +18.0 (placed -7.8, global route +1.1)
+     - 0
+     - +8.2
+     - 2,809 places
+     - 0
+     - 97,874 cells (synthesis, effort 3 build)
+     - read_order_layout
