@@ -200,6 +200,14 @@ check-model-%: $(HANDOFF)/$(DESIGN)_%.lib
 	  SPEF=$(BUILD)/6_final_$(HANDOFF_SPEF_$*).spef PROCESS=$(HANDOFF_PROCESS_$*) \
 	  ARCS=$(HANDOFF)/reports/block_arcs_$*.txt $(PNR) scripts/check_timing_model.tcl 2>&1 | tee $(LOGS)/check_model_$*.log
 
+# LAYOUT PICTURE
+# Placement of the routed block before fill, committed as the README's picture
+PYTHON_EXE ?= python3
+
+.PHONY: picture
+picture: $(BUILD)/5_3_eco.def
+	$(PYTHON_EXE) flow/picture.py $< doc/images/bowdene_dma_layout.png
+
 # PROJECT CHECKS
 # Each runs in OpenROAD on the final DEF and exits non-zero on a miss.
 TIMER ?= openroad

@@ -1,6 +1,6 @@
 # Placement picture of a DEF: standard cells grey, RAMs blue, one pixel for 0.2 um.
-# Written to doc/images/bowdene_dma_layout.png from the eco stage's DEF (before fill):
-#   $PYTHON_EXE flow/picture.py build/bowdene_dma/5_3_eco.def doc/images/bowdene_dma_layout.png
+# Written to doc/images/bowdene_dma_layout.png from the eco stage's DEF (before fill) by
+#   make picture
 import os
 import re
 import sys
