@@ -365,7 +365,7 @@ The rate bench (``tests/streams``) takes R and W over the span from 15% to
 ``line_rows``, ``every_context`` and ``small``, L = 200) it reads R
 1.000000 at every size, and W 1.000000 at NS = 2, 4 to 8, 11 and 12
 (``make test-streams`` with ``STREAMS_SEED`` 1 to 3 on ``83e597e``,
-sizes 2 to 6, 8 to 10 and 12; sizes 7 and 11 at seed 1 on ``c65d124``).
+sizes 2 to 6, 8 to 10 and 12, and at seed 1 at sizes 7 and 11).
 These cases miss W by one or two cycles:
 
 .. list-table::
