@@ -369,3 +369,13 @@ One row per run that decided something. Slack in ps at the slow corner
      - 0
      - 97,874 cells (synthesis, effort 3 build)
      - read_order_layout
+   * - whole sign-off, recorded
+     - 7be0c77 (layout of 83e597e), clean checkout
+     - GDS and whole sign-off, SIGNOFF PASS (28 checks); every project check after it passes
+     - +23.3 (sign-off, every mode and corner)
+     - 0
+     - +4.9
+     - 2,809 places
+     - 0
+     - 97,851 cells (sign-off count), 65.0% utilization (sign-off)
+     - signoff_read_order
