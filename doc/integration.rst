@@ -10,40 +10,57 @@ cross the block on every fourth M6 and M7 track, and the chip feeds its
 supplies from bumps onto the block's M9 straps.
 
 These notes give what the chip needs to place, route, power, clock, time
-and test the block. The figures are from the layout of commit ``ff98028``,
+and test the block. The figures are from the layout of commit ``83e597e``,
 built with the flow of that commit on the frozen outline. Each figure
 names its source:
 
-- *flow*: the final DEF of that layout and the logs of its flow.
+- *flow*: the final DEF of that layout and the logs and reports of its
+  flow.
 - *sign-off*: the whole ``signoff`` run (``make signoff`` with
-  ``SIGNOFF_ARGS=--record``) on a clean checkout of ``c65d124``, whose
-  flow inputs are those of ``ff98028`` and whose layout is the same.
+  ``SIGNOFF_ARGS=--record``) on a clean checkout of ``7be0c77``. That
+  commit adds only documents and the list of pending items to
+  ``83e597e``. The flow results of ``83e597e`` were copied into the
+  checkout and no flow stage ran again, so the layout is the same.
 - *check-clock*: ``make check-clock`` on that layout, as the same
-  ``make signoff`` ran it.
+  ``make signoff`` ran it (``logs/check_clock.log``).
 - *hand-off*: ``make handoff`` and ``make check-handoff`` on that layout,
   as the same ``make signoff`` ran them (reports in
-  ``build/bowdene_dma/handoff/reports/``).
+  ``build/bowdene_dma/handoff/reports/``, logs in
+  ``build/bowdene_dma/logs/``).
 
-The sign-off command of that run ended with ``SIGNOFF FAIL`` on its
-electrical check alone, and its figures are recorded in
-``runs/signoff.csv``. At SS in both modes four pins of one net exceed the
-slew limit of 0.32 ns, on two gates in bank 1's RAM wrappers, the worst at
-0.3232 ns (``u_rob.g_bank[1].u_bank.g_ram[3].u_ram._319_/A2`` and
-``/A3``). The eco stage of ``342a584`` puts one buffer near those loads;
-on that layout ``signoff run --only electrical,slack`` passes (worst slew
-0.298 ns), and no other figure of these notes has been taken on it. Of the project's own checks that
-``make signoff`` runs after it, ``make check-clock`` failed (see Clocks),
-and ``make check-rules``, ``make check-handoff`` and the others passed, so
-``make signoff`` exited with an error. No figure of an earlier layout
-stands in for one of this layout.
+The sign-off command of that run ended with ``SIGNOFF PASS``. Its 28
+checks passed, and six do not apply to the block (frozen, antenna,
+rebuilt, levels, faults and record). The run wrote its 24 recorded figures
+to ``runs/signoff.csv`` of that checkout. The project's own checks that
+``make signoff`` runs after it passed as well, so ``make signoff`` ended
+without an error:
+
+- ``make check-rules``, ``make check-clock`` and ``make check-vt``
+- ``make equiv``, ``make scan-sim`` and ``make reset-sim`` on the final
+  netlist
+- ``make check-handoff``, after ``make handoff``
+- ``make test-resets``, and ``make test-streams`` at ``NUM_STREAMS`` 12
+
+The layout meets the slew limit of 0.32 ns and the limit of 380 ps on the
+latest clock sink. The worst slew is 0.267 ns at SS
+(``u_axi_rd_port.rbeat_data[325]$_DFF_P_/D``, sign-off), and the latest
+sink is at 348.8 ps (see Clocks). No figure of an earlier layout stands in
+for one of this layout.
+
+On this layout the eco stage found no router markers. Two pins of one net
+were over the slew limit after routing, the worst at 0.334 ns
+(``u_axi_rd_port.rbeat_data[13]$_DFF_P_/D``). Their driver was swapped to
+its SLVT variant, which left the worst pin of the stage's report at
+0.300 ns. The latest clock sink read 348.9 ps against the stage's own
+target of 370 ps, so no clock cell was upsized and no slew buffer was
+added (flow, ``logs/5_3_eco.log`` and ``reports/5_3_eco_slew*.rpt``).
 
 Views
 -----
 
 ``make handoff`` builds every view from the final database into
 ``build/bowdene_dma/handoff/``, and ``make check-handoff`` checks them.
-``make signoff`` runs both. Their build and check times on the layout of
-``ff98028`` are not given here.
+``make signoff`` runs both.
 
 .. list-table::
    :header-rows: 1
@@ -68,15 +85,39 @@ Views
      - parasitics at each corner (ASAP7 has one set of extraction rules,
        so the three hold the same values)
 
+In the sign-off run each view was built in a session of its own, one after
+another. The times below are the gaps between the file times of the views,
+reports and logs, so they hold to about a second (hand-off). The views
+took 86 s in all after the copy of the GDS, and the checks 16 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - abstract and both netlists
+     - 3 s
+   * - functional SDC, its port report and its check
+     - 30 s
+   * - shift SDC, its port report and its check
+     - 29 s
+   * - timing model and SPEF copy, each corner
+     - 8 s
+   * - abstract check
+     - 1 s
+   * - timing model check, each corner
+     - 5 s
+
 The project's SDC sources a helper of the sign-off installation to place
 the port delays at the mean clock arrival. The hand-off SDC does not. It is
 written by ``flow/handoff_sdc.tcl``, which evaluates the helper on the
 final layout with SS, TT and FF loaded and writes the register clock pin
 that it picks, with the mean arrivals as a comment. The script then reads
 the written SDC alone and requires the same worst setup and hold slack as
-the project's SDC. On the layout of ``ff98028`` both give +8.868 and
-+9.697 ps in functional mode over the three corners (hand-off,
-``reports/sdc_func.txt``).
+the project's SDC. On the layout of ``83e597e`` both give +18.004 ps
+of setup and +7.942 ps of hold slack in functional mode over the three
+corners, and +480.834 and +7.942 ps in shift mode (hand-off,
+``reports/sdc_func.txt`` and ``reports/sdc_shift.txt``).
 
 Each timing model is written in a session with only its own corner loaded,
 from the hand-off SDC without ``set_driving_cell``, so that no arc counts
@@ -106,14 +147,43 @@ case, so we advise R0 placement.
 
 The specification freezes the outline at 355.840 x 222.464 um (plan,
 RTL freeze). The flow fixes the die at that outline, and the layout of
-``ff98028`` has exactly that size in its final DEF (flow) and in the
-abstract (hand-off).
+``83e597e`` has exactly that size in its final DEF (flow). The abstract has
+the same size (hand-off).
+
+The core is 351.486 x 217.890 um (76,585 um2), and the 23 SRAMs take
+26,155 um2 of it. The outline was frozen for a utilization of 58% with the
+cells of that time (18,296 um2). The netlist of ``83e597e`` with its scan
+flops starts at 60.9% (20,511 um2 of standard cells, tap and end cells
+aside). The buffers and resizing of placement, clock tree and routing add
+the rest. The table counts the standard cells, the SRAMs and the tap and
+end cells against the core (flow, ``logs/2_1_floorplan.log``,
+``logs/check_floorplan.log`` and the utilization that each stage's log
+prints after legalization).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Standard cells
+     - Utilization
+   * - placed
+     - 21,544 um2
+     - 62.9%
+   * - clock tree
+     - 22,876 um2
+     - 64.6%
+   * - routed
+     - 23,326 um2
+     - 65.2%
+
+Sign-off counts 23,332 um2 of standard cells on the final layout and
+reports a utilization of 65.0% (sign-off).
 
 Pins
 ----
 
-The table counts the signal pins by edge, interface and layer. It is
-printed by ``scripts/pin_table.py`` from the final DEF of ``ff98028``
+The table counts the 1,427 signal pins by edge, interface and layer. It is
+printed by ``scripts/pin_table.py`` from the final DEF of ``83e597e``
 (``--buses`` gives a row for each bus). Positions run from the die origin
 along the edge.
 
@@ -129,18 +199,18 @@ along the edge.
      - Along the edge (um)
    * - west
      - AXI read
-     - 450
+     - 445
      - 0
-     - 157
+     - 162
      - 0
-     - 64.908 to 185.196
+     - 58.668 to 160.716
    * - south
      - register port
      - 0
-     - 63
+     - 60
      - 0
-     - 14
-     - 44.556 to 62.028
+     - 17
+     - 44.844 to 61.840
    * - south
      - scan
      - 0
@@ -154,19 +224,19 @@ along the edge.
      - 5
      - 0
      - 0
-     - 58.956 to 171.996
+     - 60.108 to 171.996
    * - east
      - AXI write
-     - 529
+     - 518
      - 0
-     - 144
+     - 155
      - 0
      - 0.780 to 221.580
 
 Pin shapes reach from the die edge into the block: 0.084 x 0.024 um on M4,
 0.069 x 0.032 um on M6, 0.024 um wide and 0.084 or 0.096 um deep on M5,
 and 0.032 x 0.069 um on M7. ``clk_core`` enters on M5 at x = 170.460 um
-and ``clk_reg`` at x = 58.956 um. Both are ``USE SIGNAL`` in the abstract,
+and ``clk_reg`` at x = 60.108 um. Both are ``USE SIGNAL`` in the abstract,
 as in the DEF. ``scan_en`` (x = 171.468 um) and ``test_mode``
 (x = 171.996 um) sit beside ``clk_core``.
 
@@ -177,8 +247,13 @@ Every fourth M6 track (``y = 0.016 + 0.256 k`` um) and every fourth M7
 track (``x = 0.016 + 0.256 k`` um), counted from the block origin, belongs
 to the chip (plan, Reserved tracks). No block shape comes within 0.048 um
 of such a centre line if it is of minimum width, or within 0.088 um if it
-is wider. The layout is held to this by ``make check-rules``, which finds
-no shape in a keep-out on the layout of ``ff98028`` (``make signoff``,
+is wider. The flow blocks every reserved track for routing. On the placed
+layout of ``83e597e``, ``make check-floorplan`` finds all 869 reserved M6
+tracks and all 1,390 reserved M7 tracks blocked, and every M6 and M7 shape
+clear of them (flow, ``logs/check_floorplan.log``). The final layout is
+held to the rule by ``make check-rules``, which finds no shape in a
+keep-out on the final layout of ``83e597e``. It also passes the clock
+nets' layers and the cell padding there (``make signoff``,
 ``logs/check_rules.log``).
 
 The abstract keeps the same keep-outs over the whole block:
@@ -199,8 +274,8 @@ the outline is not cleared against the block's own V6 cuts.
 size, every signal pin's name, direction, layer and shapes, the supply
 pins on M8 and M9, no obstruction or pin shape within a reserved track's
 keep-out, and obstructions that cover M1 to M7 elsewhere. On the layout of
-``ff98028`` it passes, with 1,427 signal pins and 3,145 obstruction
-rectangles (hand-off).
+``83e597e`` it passes, with 1,427 signal pins and 3,096 obstruction
+rectangles (hand-off, ``logs/check_lef.log``).
 
 Power
 -----
@@ -208,7 +283,8 @@ Power
 The block's supply pins are its M8 and M9 straps, 1.6 um wide, ``VDD`` and
 ``VSS`` alternating at 2.8 um, so 5.6 um for each rail. M8 runs east-west
 (39 straps a rail) and M9 north-south (63 straps a rail) in the final DEF
-of ``ff98028`` (flow). Both are ``VDD`` and ``VSS`` pins in the abstract.
+of ``83e597e`` (flow). Both are ``VDD`` and ``VSS`` pins in the abstract,
+on M8 and M9 only (hand-off).
 
 Sign-off assumes the chip's bumps on a 40 um grid over the block, ``VDD``
 and ``VSS`` in a checkerboard, at ``x = 20 + 40 i``, ``y = 20 + 40 j`` um
@@ -216,8 +292,9 @@ from the block origin, ``VDD`` where ``i + j`` is even. Each bump is a 16 um
 pad that lands on its rail's M9 straps, and each rail is fed only there, at
 four points 4 um apart along each strap under a pad. The points are
 written by the power grid stage and copied into
-``signoff/bowdene_dma.toml`` by ``scripts/power_sources.py``; they follow
-the outline.
+``signoff/bowdene_dma.toml`` by ``scripts/power_sources.py``. They follow
+the outline, and for this one they are 278 points on ``VDD`` and 282 on
+``VSS`` (sign-off).
 
 The static drop may be 3% of 0.63 V (18.9 mV) on each rail, shared between
 the block and the chip grid, since their drops add. The block's own drop
@@ -230,16 +307,20 @@ below is from the sign-off run, and so is the split that follows from it.
      - Block's own drop (sign-off)
      - Left for the chip grid
    * - ``VDD``
-     - 1.28% (8.1 mV)
-     - 1.72% (10.8 mV)
+     - 1.33% (8.4 mV)
+     - 1.67% (10.5 mV)
    * - ``VSS``
-     - 1.22% (7.7 mV)
-     - 1.78% (11.2 mV)
+     - 1.25% (7.9 mV)
+     - 1.75% (11.0 mV)
 
-The block draws 180.1 mW on the sign-off workload at SS (sign-off). The
-report of that run does not split off the SRAMs' share. The SRAM power is
-what their views and the specification's macro figures state, so the drop
-and the power are estimates.
+Both worst drops are at the return path's tag RAMs
+(``u_rob.u_rd_return.u_tag_ram0.u_ram`` on ``VDD``, ``u_tag_ram1.u_ram``
+on ``VSS``). The block draws 177.9 mW on the sign-off workload at SS, of
+which the SRAMs take 123.7 mW (sign-off, the figures ``power_mw`` and
+``macro_power_mw`` of its report). The SRAM power is what their views and
+the specification's macro figures state, so the drop and the power are
+estimates.
+
 The drop holds only with the bumps as assumed: with fewer bumps over the
 block, or bumps off the straps, the block's share grows.
 
@@ -253,8 +334,9 @@ all registers, the number of port registers, their spread and the largest
 offset from the mean, in functional mode (``reports/clock_CORNER.txt``).
 It takes the arrival at each register clock pin midway between early and
 late, and leaves out the SDC's port driver, which the chip's own clock
-driver replaces. The table gives them for the layout of ``ff98028``
-(hand-off).
+driver replaces. The table gives them for the layout of ``83e597e``
+(hand-off, ``reports/clock_ss.txt`` and the other corners'). The means
+are over 37,130 ``clk_core`` and 683 ``clk_reg`` registers.
 
 .. list-table::
    :header-rows: 1
@@ -266,48 +348,86 @@ driver replaces. The table gives them for the layout of ``ff98028``
      - Port skew (largest offset from the mean)
    * - ``clk_core``
      - SS
-     - 306.3 ps
-     - 1,339, 297.0 to 330.1 ps
-     - 23.8 ps
+     - 284.1 ps
+     - 1,336, 272.0 to 295.1 ps
+     - 12.1 ps
    * - ``clk_core``
      - TT
-     - 242.2 ps
-     - 234.8 to 258.8 ps
-     - 16.6 ps
+     - 226.2 ps
+     - 215.4 to 235.5 ps
+     - 10.8 ps
    * - ``clk_core``
      - FF
-     - 208.7 ps
-     - 200.3 to 223.2 ps
-     - 14.4 ps
+     - 196.3 ps
+     - 186.4 to 204.6 ps
+     - 10.0 ps
    * - ``clk_reg``
      - SS
-     - 139.4 ps
-     - 85, 136.6 to 140.7 ps
-     - 2.8 ps
+     - 132.8 ps
+     - 84, 131.4 to 136.9 ps
+     - 4.1 ps
    * - ``clk_reg``
      - TT
-     - 108.4 ps
-     - 105.4 to 108.9 ps
-     - 2.9 ps
+     - 103.4 ps
+     - 101.7 to 106.0 ps
+     - 2.6 ps
    * - ``clk_reg``
      - FF
-     - 92.1 ps
-     - 88.7 to 92.5 ps
-     - 3.4 ps
+     - 88.1 ps
+     - 86.1 to 90.0 ps
+     - 2.0 ps
 
 Sign-off measures the same port skew at SS in functional mode. It reads
-21.1 ps against a limit of 35.7 ps over 1,333 ``clk_core`` port registers,
-with a mean of 321.5 ps that includes the SDC's port driver, and 2.7 ps
-over 79 ``clk_reg`` port registers (sign-off). Its worst clock slew is
-51.5 ps against 60 ps, at TT. The timing models carry the tree as
-clock-tree-path arcs, earliest and latest. Their values on the layout of
-``ff98028`` are not given here.
+12.3 ps against a limit of 35.7 ps over 1,330 ``clk_core`` port registers,
+with a mean of 298.3 ps that includes the SDC's port driver, and 3.8 ps
+over 78 ``clk_reg`` port registers (sign-off). Its worst clock slew is
+33.6 ps against 60 ps, at TT.
+
+The timing models carry the tree as clock-tree-path arcs, earliest and
+latest. The table gives their rising values at an input transition of
+0 ps. At the largest transition of the models' tables (about 317 ps on
+``clk_reg`` and 319 ps on ``clk_core``) each arc is about 31 ps later at
+SS, 22 ps at TT and 17 ps at FF (hand-off, ``bowdene_dma_ss.lib`` and the
+other corners').
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest
+     - Latest
+   * - ``clk_core``
+     - SS
+     - 264.0 ps
+     - 316.6 ps
+   * - ``clk_core``
+     - TT
+     - 209.7 ps
+     - 252.2 ps
+   * - ``clk_core``
+     - FF
+     - 181.4 ps
+     - 218.8 ps
+   * - ``clk_reg``
+     - SS
+     - 126.3 ps
+     - 141.0 ps
+   * - ``clk_reg``
+     - TT
+     - 98.6 ps
+     - 108.9 ps
+   * - ``clk_reg``
+     - FF
+     - 83.9 ps
+     - 92.4 ps
 
 The next table gives the latest sink and the skew over every sink, SRAM
-clock pins included, with the late derate in, on the layout of ``ff98028``
-(check-clock, limits 380 and 60 ps). ``make check-clock`` fails on this
-layout, because the latest ``clk_core`` sink at SS in functional mode
-arrives at 385.6 ps (``u_rob.g_bank[2].u_bank.g_out[0].data_n[85]``).
+clock pins included, with the late derate in, on the layout of ``83e597e``
+(check-clock, limits 380 and 60 ps). ``make check-clock`` passes on this
+layout. The latest ``clk_core`` sink at SS in functional mode arrives at
+348.8 ps (``u_rob.g_bank[0].u_bank.g_out[0].data_n[27]``), 31.2 ps inside
+the limit.
 
 .. list-table::
    :header-rows: 1
@@ -319,30 +439,30 @@ arrives at 385.6 ps (``u_rob.g_bank[2].u_bank.g_out[0].data_n[85]``).
      - FF
    * - func
      - ``clk_core``
-     - 385.6 ps (over), skew 52.7 ps
-     - 303.2 ps, 43.3 ps
-     - 265.1 ps, 44.4 ps
+     - 348.8 ps, skew 39.2 ps
+     - 275.6 ps, 33.3 ps
+     - 237.2 ps, 30.1 ps
    * - func
      - ``clk_reg``
-     - 178.7 ps, 5.7 ps
-     - 134.8 ps, 5.3 ps
-     - 111.9 ps, 5.8 ps
+     - 176.3 ps, 6.9 ps
+     - 131.9 ps, 4.8 ps
+     - 108.8 ps, 4.4 ps
    * - shift
      - ``clk_core``
-     - 368.4 ps, 33.9 ps
-     - 287.8 ps, 23.9 ps
-     - 245.1 ps, 18.9 ps
+     - 332.5 ps, 19.0 ps
+     - 261.1 ps, 14.9 ps
+     - 224.2 ps, 13.0 ps
    * - shift
      - ``clk_reg``
-     - 175.2 ps, 2.2 ps
-     - 131.7 ps, 1.9 ps
-     - 108.7 ps, 2.1 ps
+     - 171.7 ps, 1.2 ps
+     - 128.9 ps, 0.9 ps
+     - 106.2 ps, 0.8 ps
 
 In shift mode the timer passes no edge through a clock gate whose test
 enable is held at 1, so the shift figures cover only the registers with no
-gate above them (584 on ``clk_core``, 24 on ``clk_reg``). ``clk_core``
-and ``clk_reg`` are asynchronous, and every path between them is held
-inside the block.
+gate above them (584 of 37,130 on ``clk_core`` and 24 of 683 on
+``clk_reg``, check-clock). ``clk_core`` and ``clk_reg`` are asynchronous,
+and every path between them is held inside the block.
 
 Port budgets
 ------------
@@ -364,29 +484,29 @@ of 0 on both sides.
    * - AXI read (``axr_``)
      - ``clk_core``
      - 300 ps
-     - +51.5, +13.1 ps
-     - +112.5, +32.3 ps
+     - +46.2, +7.9 ps
+     - +89.9, +20.9 ps
    * - AXI write (``axw_``)
      - ``clk_core``
      - 370 ps
-     - +16.8, +17.5 ps
-     - +19.7, +25.6 ps
+     - +19.3, +16.9 ps
+     - +35.3, +32.8 ps
    * - register port (``reg_``)
      - ``clk_reg``
      - 1.8 ns
-     - +1,886.8, +16.8 ps
-     - +1,866.1, +39.7 ps
+     - +1,890.7, +15.0 ps
+     - +1,871.1, +42.8 ps
    * - scan, in functional mode
      - its chain's clock
      - 300 ps (1.8 ns on chains 30 and 31)
-     - +58.3, +14.5 ps
-     - +33.1, +29.0 ps
+     - +70.2, +9.0 ps
+     - +72.7, +34.9 ps
 
 The slack is the worst over SS, TT and FF with the hand-off SDC on the
-layout of ``ff98028`` (hand-off, ``reports/ports_func.txt``). In shift
-mode every port has 3.0 ns of the 10 ns period. Over every path, mode
-and corner the sign-off run reads +17.3 ps of setup and +7.8 ps of hold
-(sign-off).
+layout of ``83e597e`` (hand-off, ``reports/ports_func.txt``). In shift
+mode every port has 3.0 ns of the 10 ns period. Over every path, mode and
+corner the sign-off run reads +23.3 ps of setup, from ``axw_wready`` at
+SS, and +4.9 ps of hold, from ``axr_rdata[424]`` at FF (sign-off).
 
 The timing models give each port's arcs at each corner: setup and hold
 from the capturing clock at every input, and clock-to-output at every
@@ -403,10 +523,12 @@ are constant (listed in the sign-off configuration) have no arcs.
 with that corner's SPEF and compares every setup, hold and clock-to-output
 arc of the model with it. It fails on a difference over 1% or 0.5 ps,
 whichever is larger, and on an arc that either side lacks. On the layout
-of ``ff98028`` all 5,536 arcs of each corner agree, the largest difference
-0.63 ps (SS), 0.48 ps (TT) and 0.37 ps (FF), all on clock-to-output
-(hand-off). On the layout of ``7bfe7eb``, where the SS
-model had been timed with the FF corner, it found 5,437 arcs off.
+of ``83e597e`` all 5,536 arcs of each corner agree (1,224 setup, 1,220
+hold, and 1,546 each of earliest and latest clock-to-output). The largest
+difference is 0.69 ps (SS), 0.45 ps (TT) and 0.34 ps (FF), all on
+clock-to-output (hand-off, ``logs/check_model_ss.log`` and the other
+corners'). The check was seen to fail on the layout of ``7bfe7eb``, where
+the SS model had been timed with the FF corner: it found 5,437 arcs off.
 
 Resets
 ------
@@ -456,7 +578,7 @@ Scan
 
 The block has full scan with mux-D flops, 32 chains that never mix clocks.
 The lengths are those that the scan stitch step printed for the layout of
-``ff98028`` (flow, placement log).
+``83e597e`` (flow, ``logs/3_place.log``).
 
 .. list-table::
    :header-rows: 1
@@ -491,9 +613,11 @@ The lengths are those that the scan stitch step printed for the layout of
      - both 10 ns (100 MHz)
 
 A load of the longest chain takes 12.4 us at 100 MHz. The scan flops have
-only an inverted output, so a chain may invert; ``make scan-sim`` traces
+only an inverted output, so a chain may invert. ``make scan-sim`` traces
 each chain's length and polarity from the netlist and shifts through all
-32. The reset synchronizer flops are outside the chains. ``scan_en`` and
+32. On the final netlist of ``83e597e`` it finds all 37,778 scan flops on
+the 32 chains and passes (``make signoff``). The 12 reset synchronizer
+flops are outside the chains (flow, ``logs/2_1_floorplan.log``). ``scan_en`` and
 ``test_mode`` have no input delay in either SDC: the chip must settle them
 before the first shift edge. Capture (``test_mode`` at 1, ``scan_en`` at 0)
 is not a timed mode of the block.
@@ -514,18 +638,13 @@ in place of 5%. The following figures rest on them and are estimates:
   requirements assume.
 
 No port path reached an SRAM in a hand-off session at SS on the layout of
-``7bfe7eb``, so the models' port arcs rest on the SRAM views only through
-the clock tree's load. The hand-off does not report this, so it is open
-for the layout of ``ff98028``.
+``7bfe7eb``, so the models' port arcs rested on the SRAM views only
+through the clock tree's load. The hand-off does not report this, so it is
+open for the layout of ``83e597e``.
 
 Open items
 ----------
 
 - The abstract carries no antenna data for the pins.
 - Capture mode is not timed.
-- The view build times and the models' clock-tree-path arcs of the layout
-  of ``ff98028`` are not yet given.
-
-- ``make check-clock`` fails on the latest ``clk_core`` sink at SS
-  (385.6 ps against 380 ps).
-- Sign-off fails on slew at four pins inside one ROB data RAM's wrapper.
+- Whether a port path of ``83e597e`` reaches an SRAM is not reported.
