@@ -32,7 +32,7 @@ setting as before, the eco stage's clock upsizes included.
      - +18.0 / +8.2
    * - eco stage
      - 9 threshold swaps, 1 slew buffer, 117 clock cells upsized
-     - no swap, buffer or upsize needed
+     - 1 slew swap; no buffer or clock upsize needed
    * - final, setup / hold
      - +8.8 / +7.6
      - +18.0 / +8.2
@@ -56,5 +56,6 @@ outline and settings, and no layout attempt aimed at it.
 
 The clock tree's latest sink came out 37 ps earlier than on the layout of
 ``ff98028`` (the eco stage's own timer, before its upsizes), so the stage
-found no sink later than 370 ps and changed nothing.
+found no sink later than 370 ps and upsized nothing. One driver took its
+SLVT flavor for slew.
 The whole sign-off of this layout is recorded in ``runs/signoff.csv``.
